@@ -194,13 +194,18 @@ namespace eval clock_tree {
 
   # The buffers in front of each padded pin, the last two at most, take in
   # turn the size that brings its sinks nearest the target once they are
-  # legally placed, because a whole stage moves them by about 0.1 ns.
-  proc trim_pads {items} {
+  # legally placed, because a whole stage moves them by about 0.1 ns. With
+  # first at -1 the pin's own cell is sized before them.
+  proc trim_pads {items {first 0}} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    for {set depth 0} {$depth < 2} {incr depth} {
+    for {set depth $first} {$depth < 2} {incr depth} {
       set pads [dict create]
       foreach item $items {
         set iterm [lindex $item 0]
+        if {$depth < 0} {
+          dict set pads $iterm [$iterm getInst]
+          continue
+        }
         for {set level 0} {$level <= $depth && $iterm ne ""} {incr level} {
           set pad [[[$iterm getNet] getFirstOutput] getInst]
           set iterm [expr {[string match *_pad* [$pad getName]] ? [$pad findITerm A] : ""}]
@@ -668,7 +673,7 @@ namespace eval clock_tree {
     set sram_root [[[$sram_net getFirstOutput] getInst] findITerm A]
     set roots [list $sram_root [expr {$inner_min + 0.03}]]
     foreach iterm $pixel_roots {
-      lappend roots $iterm [expr {$inner_max - 0.12}]
+      lappend roots $iterm [expr {$inner_max - 0.1}]
     }
     pad_all $sram_pairs
     set pixel_slice_arrival [pad_all $pixel_slices [slice_floor $pixel_head $roots]]
@@ -677,7 +682,7 @@ namespace eval clock_tree {
     puts [format "clock: clk_pix slice pins at %.3f ns, their registers from %.3f to %.3f ns" $pixel_slice_arrival $window_start $window_end]
     set items {}
     foreach iterm $pixel_roots {
-      lappend items [list $iterm [clock_sinks [$iterm getInst]] [expr {$window_end - 0.12}]]
+      lappend items [list $iterm [clock_sinks [$iterm getInst]] [expr {$window_end - 0.1}]]
     }
     lappend items [list $sram_root [clock_sinks [$sram_root getInst]] [expr {$window_start + 0.03}]]
     tap_groups clk_pix $pixel_head $pixel_point $items
@@ -699,27 +704,25 @@ namespace eval clock_tree {
   }
 
   # Legalising the repair's buffers moves the pads in front of the slices,
-  # so their last two stages are sized once more against the target.
+  # so each slice's driver and its last two pads are sized once more, to
+  # bring its clock pin to the mean of the four.
   proc retrim {} {
     variable pixel_slices
     variable ring_slices
-    variable pixel_slice_arrival
-    variable ring_slice_arrival
     unset_timing_derate
     update_arrivals
     set items {}
-    foreach pairs [list $pixel_slices $ring_slices] target [list $pixel_slice_arrival $ring_slice_arrival] {
+    foreach pairs [list $pixel_slices $ring_slices] {
+      set target 0.0
+      foreach pair $pairs {
+        set target [expr {$target + [mean_arrival [lindex $pair 1]] / [llength $pairs]}]
+      }
       foreach pair $pairs {
         lassign $pair driver sinks
-        set iterm [$driver findITerm A]
-        if {[string match *_pad* [[[$iterm getNet] getFirstOutput] getInst] getName]]} {
-          lappend items [list $iterm $sinks $target]
-        }
+        lappend items [list [$driver findITerm A] $sinks $target]
       }
     }
-    if {[llength $items] > 0} {
-      trim_pads $items
-    }
+    trim_pads $items -1
     foreach pairs [list $pixel_slices $ring_slices] {
       foreach pair $pairs {
         lassign $pair driver sinks

@@ -48,7 +48,7 @@ export ROUTING_LAYER_ADJUSTMENT = 0.3
 export PDN_TCL = $(level_dir)/pdn.tcl
 export NLM_EDGE = 20
 export NLM_CHANNEL = 40
-export NLM_SPINE = 100
+export NLM_SPINE = 140
 export NLM_BAND = 70
 export NLM_GAP = 100
 export NLM_SOUTH = 40
@@ -78,6 +78,7 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(level_dir)/global_route.tcl
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) -verbose 1 -drc_report_iter_step 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # final: the slice's layout is merged into the top's

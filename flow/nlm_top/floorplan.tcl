@@ -66,6 +66,15 @@ foreach name $slices {
 # clock trunk between them: banks 0 and 1 under the spine, 2 and 3 below the
 # band. Each bank keeps its wide macro next to the gap.
 set upper_y [expr {$slice_y - $::env(NLM_SPINE) - $sram_height}]
+
+# The upper row's pins sit at its north edge. With that edge just above a
+# tile of the global router (15 Metal2 pitches) the row's pins overflowed
+# the tile that the edge cuts, so the block moves down until the edge lies
+# 0.8 um above a tile boundary, out of the south margin.
+set tile [expr {15 * 0.48}]
+set edge [expr {$upper_y + $sram_height}]
+set upper_y [expr {round((floor(($edge - 0.8) / $tile) * $tile + 0.8 - $sram_height) / 0.005) * 0.005}]
+puts [format "outline: SRAM block %.2f um lower, spine %.2f um" [expr {$edge - $upper_y - $sram_height}] [expr {$slice_y - $upper_y - $sram_height}]]
 set lower_y [expr {$upper_y - $::env(NLM_BAND) - $sram_height}]
 set block_x [expr {round(($width - $block_width) / 2 / 0.48) * 0.48}]
 foreach inst [$block getInsts] {
