@@ -258,12 +258,32 @@ timing-top: place-top
 		'report_worst_paths slow 30 $(top_reports)/worst_paths.rpt')
 	@cat $(top_reports)/worst_paths.rpt
 
-image-top: place-top
-	@$(call session,nlm_top,base,'read_db $(top)/3_place.odb' \
-		'write_layout_boxes $(top_objects)/place.boxes TopMetal2') >/dev/null
-	klayout -b -r scripts/layout_image.py -rd boxes=$(top_objects)/place.boxes -rd out=build/nlm_top/top_place.png -rd width=900
+image-top:
+	@$(call session,nlm_top,base,'read_db $(top)/$(image_stage).odb' \
+		'write_layout_boxes $(top_objects)/$(image_stage).boxes TopMetal2') >/dev/null
+	klayout -b -r scripts/layout_image.py -rd boxes=$(top_objects)/$(image_stage).boxes -rd out=build/nlm_top/top_$(image_stage).png -rd width=900
 
 check-floorplan-top: place-top
 	openroad -python -no_splash -exit scripts/check_floorplan.py nlm_top $(top)/3_place.odb $(top_objects)/vars.sh
+
+# Every level from its sources to GDS, the sign-off command on each, then
+# the project's own checks. Each step runs whatever the others give. Only
+# SIGNOFF PASS counts as a pass, and the failures are listed at the end.
+.PHONY: signoff signoff-slice signoff-top
+signoff-slice: views-slice
+	signoff run signoff/nlm_slice.toml -j $(NUM_CORES) --out build/signoff/nlm_slice | tee build/signoff_nlm_slice.log
+	@tail -1 build/signoff_nlm_slice.log | grep -q '^SIGNOFF PASS'
+
+signoff-top: final-top
+	signoff run signoff/nlm_top.toml -j $(NUM_CORES) --out build/signoff/nlm_top | tee build/signoff_nlm_top.log
+	@tail -1 build/signoff_nlm_top.log | grep -q '^SIGNOFF PASS'
+
+signoff:
+	@failed=""; \
+	for target in signoff-slice signoff-top checks; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
 
 include flow/checks.mk

@@ -188,7 +188,7 @@ north edge and the pixel clock at the middle of the south edge.
    | |  slice 0  |  |  slice 1  |  |  slice 2  |  |  slice 3  |          |
    | |           |40|           |40|           |40|           |          |
    | +--pins-----+  +--pins-----+  +--pins-----+  +--pins-----+          |
-   |  spine: column head, return registers, merge (100 um)               |
+   |  spine: column head, return registers, merge (140 um)               |
    | west logic +---------------------+ gap +---------------------+ east |
    | s_axis     | bank 0 row          |100um| bank 1 row          | div  |
    | counters   | (upper SRAM row)    |clock| (upper SRAM row)    | out  |
@@ -212,18 +212,31 @@ bank (one of each, abutted)    1,021.3 x 191.3 um     sum of widths
 SRAM block                     2,142.6 x 452.7 um     two bank columns and a 100 um gap; two rows and a 70 um band
 slice                          about 700 x 860 um     17,000 cells at about 20.5 um2 each is 349,000 um2, at 58%
 row of slices                  2,920 um               four slices and three 40 um channels
-outline                        about 2,960 x 1,460 um slices, 100 um spine and SRAM block stacked, with edge margins
+outline                        2,959.68 x 1,670.76 um slices, 140 um spine and SRAM block stacked, with edge margins
 =============================  =====================  =================================================
 
-The slice outline and the die are fixed at trial synthesis from the slice's
-measured cell area at 58% utilisation. The figures above are the plan's. The
-slice's width stays 699.84 um, which the row of four slices and three 40 um
-channels sets. Its height follows from its synthesised area at ``DIST_BITS``
-6 with scan flops, an 11% allowance for the clock tree and repair, and 58%
-utilisation, which gives 1,016.82 um; the routed slice then sits at 57.9%.
-The die follows as 2,959.68 by 1,632.96 um, 1.81 times as wide as it is tall,
-because the slice is taller than the plan's 860 um. The outline is not yet
-frozen.
+The plan's figures were replaced by measured ones at trial synthesis and at
+the first global route of the top. The slice's width stays 699.84 um, which
+the row of four slices and three 40 um channels sets. Its height follows from
+its synthesised area at ``DIST_BITS`` 6 with scan flops, an 11% allowance for
+the clock tree and repair, and 58% utilisation, which gives 1,016.82 um; the
+routed slice sits at 57.9%. The spine is 140 um instead of the plan's 100 um,
+because the first global route of the top found up to 433 horizontal nets
+crossing the 100 um spine and routed six of them round the north edge of the
+slices.
+
+The outline is fixed at RTL freeze as 2,959.68 by 1,670.76 um, an area of
+4.945 mm2, 1.77 times as wide as it is tall.
+
+=======  =====================================================================
+Edge     Derivation
+=======  =====================================================================
+width    4 x 699.84 um slices, 3 x 40 um channels and 2 x 20 um edges give
+         2,959.36 um, rounded up to the 0.48 um site grid
+height   20 um north edge, 1,016.82 um slice, 140 um spine, 452.68 um SRAM
+         block and 40 um south margin give 1,669.50 um, rounded up to whole
+         3.78 um rows
+=======  =====================================================================
 
 The SRAMs sit in orientation MX so that their pins, all on one long edge,
 face north. The upper row faces the spine directly. The lower row faces a

@@ -15,7 +15,7 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "nlm_slice"
-report = "build/signoff_slice_final/report.json"
+report = "build/signoff/nlm_slice/report.json"
 lef = "build/nlm_slice/views/nlm_slice.lef"
 gds = "build/nlm_slice/results/ihp-sg13g2/nlm_slice/base/6_final.gds"
 lib = { slow = "build/nlm_slice/views/nlm_slice_slow.lib", typical = "build/nlm_slice/views/nlm_slice_typ.lib", fast = "build/nlm_slice/views/nlm_slice_fast.lib" }

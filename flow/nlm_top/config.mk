@@ -78,8 +78,11 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(level_dir)/global_route.tcl
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) -verbose 1 -drc_report_iter_step 5
+export PRE_DETAIL_ROUTE_TCL = $(level_dir)/detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# final: hold ECO on the routed database
+export PRE_FINAL_REPORT_TCL = $(level_dir)/eco.tcl
 
 # final: the slice's layout is merged into the top's
 export ADDITIONAL_GDS += build/nlm_slice/results/ihp-sg13g2/nlm_slice/base/6_final.gds
