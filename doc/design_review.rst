@@ -85,7 +85,7 @@ First review
        acknowledge and loaded into the ring when the synchronised
        acknowledge rises.
      - bench run ``ring`` (a shift right after a commit); sign-off crossings
-       check at the top (planned, with the top's first layout)
+       check at the top: not yet run, the first routed top's netlist could not be read
    * - DR-8
      - With the SRAM clock 0.3 ns early, a lower-row SRAM against a slice 0
        flop gives 0.88 ns of skew; without it the SRAM inputs need two delay
@@ -94,8 +94,9 @@ First review
      - Every sink within a nominal 0.35 ns window, SRAM clock pins at its early
        end and their input registers at its late end, the lower row fed from
        the spine centre, one delay cell per SRAM input net.
-     - clock report per slice and SRAM and hold-buffer share from the routed
-       databases (planned)
+     - hold-buffer share from the routed databases: 0.58% in the slice and
+       3.48% at the top (``make hold-share``, ``runs/nlm_top_first_route``);
+       clock report on the routed top: 1.015 ns of skew with derates, open
    * - DR-9
      - Metal1 and Metal5 are both horizontal, so Metal5 straps reach only one
        rail in ten; the SRAMs' ``VDD!`` pins miss a Metal5 pitch.
@@ -104,14 +105,16 @@ First review
        its Metal5 straps; each SRAM row gets a Metal5 ``VDD`` strap inside the
        ``VDD!`` band.
      - sign-off grid and IR checks: slice passed, 0.12% drop
-       (``runs/nlm_slice_second_route``); top planned
+       (``runs/nlm_slice_signoff``); top grid passed
+       (``runs/nlm_top_first_route``), top IR not yet run
    * - DR-10
      - About 186 signals from the lower SRAM row up a 60 um gap fill 90% of its
        vertical tracks beside the clock trunk.
      - medium
      - The lower banks are selected 2:1 in their band, so 72 bits climb the
        gap, and the gap is 100 um.
-     - the top's global-route congestion map at placement (planned)
+     - the top's global-route gap report: 226 nets on 416 vertical tracks
+       (54%) beside the upper row (``runs/nlm_top_global_route``)
 
 Second reading
 --------------
@@ -134,7 +137,9 @@ Second reading
      - The ports are also timed against a virtual neighbour clock with 4.6 ns
        latency; output paths get the delay that hold needs, or the port
        registers a later clock within the window.
-     - flat timing with the neighbour clocks after the clock tree (planned)
+     - the top's flow report on its routed database: no hold miss with the
+       neighbour clocks (``runs/nlm_top_first_route``); flat timing not yet
+       run
    * - R2-2
      - A commit right after the last ring shift: the request reaches the slices
        before their ring registers have moved, so they load a table one bit

@@ -48,3 +48,12 @@ over a macro that blocks the layer below), and the detailed router is set
 back to Metal2 to Metal5 before it starts. Five nets that cross the channel
 between slices 1 and 2 from the ring's pocket get a buffer at the channel's
 south end.
+
+The gap between the bank columns, from the guides of the 140 um run
+(``make grt-top``)::
+
+    gap from x 1429.76 to 1529.76 um, 100.00 um wide
+    y   133.39 um total      4 nets on  416 tracks,   1.0%
+    y   394.73 um Metal2    75 nets on  208 tracks,  36.1%
+    y   394.73 um Metal4   151 nets on  208 tracks,  72.6%
+    y   394.73 um total    226 nets on  416 tracks,  54.3%

@@ -56,9 +56,12 @@ set slices [lsort [lmap inst [$block getInsts] {
 if {[llength $slices] != 4} {
   utl::error FLW 922 "[llength $slices] slices, not 4"
 }
+# The channel is rounded down to the site grid, so that no channel grows past
+# its width when a slice's origin is rounded.
+set pitch [expr {$slice_width + floor($::env(NLM_CHANNEL) / 0.48 + 1e-6) * 0.48}]
 foreach name $slices {
   regexp {(\d+)$} $name -> index
-  set x [expr {round(($::env(NLM_EDGE) + $index * ($slice_width + $::env(NLM_CHANNEL))) / 0.48) * 0.48}]
+  set x [expr {round($::env(NLM_EDGE) / 0.48) * 0.48 + $index * $pitch}]
   place_macro -macro_name $name -location [list $x $slice_y] -orientation R0
 }
 

@@ -60,8 +60,10 @@ foreach net [$block getNets] {
   if {[llength $north] == 0 || [llength $south] == 0 || $driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
     continue
   }
+  # The buffer and its net need names of their own, or the written netlist
+  # declares one name as both a wire and a cell.
   set name "channel_[llength $crossing]"
-  set cell [odb::dbInst_create $block $repeater $name]
+  set cell [odb::dbInst_create $block $repeater ${name}_buffer]
   $cell setLocation $channel_x [expr {$slice_bottom - 8000}]
   $cell setPlacementStatus PLACED
   set far [odb::dbNet_create $block $name]

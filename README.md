@@ -8,22 +8,24 @@ memory of eight SRAMs and four identical hardened slices that each compute six
 of the 24 search offsets. A register ring on its own 25 MHz clock carries the
 weight tables, the filter strength, the frame height and the status.
 
-![Top level after placement](runs/nlm_top.png)
+![Top level, routed](runs/nlm_top.png)
 
-The top level after detailed placement: four slices along the north edge,
-the spine below them, and the eight SRAMs in two rows with the clock gap
-between the bank columns.
+The routed top level: four slices along the north edge, the 140 um spine
+below them, and the eight SRAMs in two rows with the clock gap between the
+bank columns.
 
 ## Status
 
-The design is not signed off as a whole. The slice, `nlm_slice`, is signed
-off: its whole sign-off run gave SIGNOFF PASS (`runs/nlm_slice_signoff`, at
-commit `5bc2c58`). The top has its clock tree and was being routed when these
-figures were taken; it has no GDS and no sign-off run yet, so the top, the
-flat run and the project's own checks on routed databases are open. Each
-figure names the run that gave it; the run records are in `runs/`. CI passed
-on commit `1deffb1` (9 passed, 0 failed); the commits after it change only
-documents, run records and sign-off rows.
+The design is not signed off. The RTL is frozen at commit `0bcbbca`, and the
+outline is fixed at 2,959.68 by 1,670.76 um (4.945 mm2, 1.77 times as wide as
+it is tall), derived in the specification's Floorplan section. The slice,
+`nlm_slice`, is signed off: its whole sign-off run gave SIGNOFF PASS
+(`runs/nlm_slice_signoff`, built from commit `5bc2c58`; a second whole run
+on the same database passed too and serves the top's `levels` check). The top has been routed to
+GDS once, from the flow of commit `aa4eac5`, and its first whole sign-off run
+failed (`runs/nlm_top_first_route`). Two flow fixes made after that run (the
+channel buffer's name and the channel rounding) have not been rerun. CI
+passed on commit `aa4eac5` (9 passed, 0 failed).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -31,30 +33,28 @@ documents, run records and sign-off rows.
 | latency, input (x+3, y+3) to output (x, y) | 30 cycles | 27 (24 inside the frame) | bench `workload` (RTL) |
 | slice setup slack, slow, extracted | 0 | +0.256 ns | `runs/nlm_slice_signoff` |
 | slice hold slack, fast, extracted | 0 | +0.042 ns | `runs/nlm_slice_signoff` |
-| slice utilisation | 58% | 57.9% routed | `runs/nlm_slice_signoff` |
+| slice utilisation | 58% | 57.9% routed | `runs/nlm_slice_signoff`, `make floorplan-final` |
 | slice DRC and LVS | clean | clean | `runs/nlm_slice_signoff` |
 | slice static IR drop | 1.5% (its share of 3%) | 0.12% | `runs/nlm_slice_signoff` |
-| slice clock latency and skew, slow | part of 4.6 ns and 0.6 ns | 1.78 ns, 0.32 ns | `runs/nlm_slice_hold_eco` |
-| slice cells (plan) | about 17,000 | 24,625 synthesised cells at `DIST_BITS` 6 | `runs/nlm_slice_signoff` |
-| top cells (plan) | about 10,000 | 6,895 (synthesis) | `runs/slice_trial_synthesis` |
-| top setup slack, after placement | 0 | +0.149 ns | `runs/top_first_place` |
-| insertion delay, both levels | 4.6 ns | not measured on routed databases | |
-| skew across both levels | 0.6 ns | not measured on routed databases | |
-| hold buffers | 8% of cell area | not measured on routed databases | |
+| top setup slack, slow, sign-off | 0 | -1.522 ns (194 nets without full parasitics) | `runs/nlm_top_first_route` |
+| top DRC and LVS | clean | clean | `runs/nlm_top_first_route` |
+| insertion delay, both levels, slow with derates | 4.6 ns | 3.016 ns (top's flow report, slices by their views) | `runs/nlm_top_first_route` |
+| skew across both levels, slow with derates | 0.6 ns | 1.015 ns (top's flow report) | `runs/nlm_top_first_route` |
+| hold buffers | 8% of cell area | slice 0.58%, top 3.48% | `make hold-share`, `runs/nlm_top_first_route` |
+| channels between slices | 40 um | 39.84, 39.84 and 40.32 um | `make floorplan-final`, `runs/nlm_top_first_route` |
 | static IR drop, both levels | 3% per rail | top not run | |
+| slice cells (plan) | about 17,000 | 24,625 synthesised at `DIST_BITS` 6 | `runs/nlm_slice_signoff` |
 | mutants caught | 85% and 70% | top 29/30 and 15/20, slice 28/30 and 16/20 | sign-off `mutants` in CI |
 | coverage | 90% lines and branches | top 99.4% and 99.2%, slice 100% and 100% | sign-off `coverage` in CI |
 
-Open:
-- Top: routing, GDS, the whole sign-off run, the `levels` check, and the
-  project's own checks on routed databases (insertion, skew, flat timing, hold
-  share, channel widths, IR sum).
-- The top's outline follows the slice, which is taller than planned: the die
-  is 2,959.68 um wide and 1,632.96 um tall with the routed slice's
-  1,016.82 um, so it is 1.81 times as wide as it is tall. The outline is fixed at RTL freeze, which has
-  not been declared.
-
-Every open item stands in `signoff/pending` with its figure.
+Open, each a row of `signoff/pending` with its figure:
+- The top's final netlist named one buffer and its net alike, which stopped
+  the netlist checks (rtl, structure, equiv, crossings, gatesim, power, IR).
+- 194 top nets without full parasitics, the top's setup miss and its slew,
+  capacitance and fanout misses.
+- Clock skew across both levels (1.015 ns against 0.6), flat timing, the
+  clock report and the IR sum on the routed databases.
+- The channel between slices 2 and 3 on the routed top (40.32 um).
 
 ## Tools
 
@@ -71,7 +71,9 @@ sign-off of both levels, and the floorplan check with its failing case.
 
 | Command | Result |
 | --- | --- |
-| `make place-slice`, `make place-top` | each level through detailed placement |
+| `make signoff` | every level to GDS, the sign-off command on each, then the project's checks |
+| `make final-slice`, `make final-top` | each level to GDS |
+| `make checks`, `make checks-bad` | the project's own checks, and each on its faulty input |
 | `make synth-slice DIST_BITS=6` | trial synthesis in a variant of its own |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `signoff run signoff/nlm_slice.toml` | the slice's sign-off |
