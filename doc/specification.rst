@@ -225,8 +225,10 @@ because the first global route of the top found up to 433 horizontal nets
 crossing the 100 um spine and routed six of them round the north edge of the
 slices.
 
-The outline is fixed at RTL freeze as 2,959.68 by 1,670.76 um, an area of
-4.945 mm2, 1.77 times as wide as it is tall.
+The RTL is frozen at commit ``0bcbbca``, and later RTL changes need a reason
+from a report, a review or a failing test. The outline is fixed at the freeze
+as 2,959.68 by 1,670.76 um, an area of 4.945 mm2, 1.77 times as wide as it
+is tall.
 
 =======  =====================================================================
 Edge     Derivation

@@ -49,7 +49,10 @@ The sign-off run found these misses (each is a row of ``signoff/pending``):
   crossings, gatesim on the final netlist, power and IR could not run. The
   hook now names the buffer ``channel_N_buffer``.
 - 194 of 12,032 loaded nets have no or partial parasitics, among them the
-  ``clk_pix`` trunk and spine nets. Not yet diagnosed.
+  ``clk_pix`` trunk and spine nets. The SPEF's name map holds 280 names
+  twice, once for a cell and once for a net: the clock-tree hook named each
+  buffer's output net after the buffer. The hook now appends ``_net``; the
+  changed tree was rebuilt through the clock-tree stage only.
 - Setup at slow in ``func``: -1.522 ns from ``u_stream_in.step_column[4]`` to
   the configuration clock gate, 51 endpoints. The flow's report did not show
   it, so the missing parasitics are suspected first.

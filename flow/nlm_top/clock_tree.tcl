@@ -50,7 +50,9 @@ namespace eval clock_tree {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x * [$block getDefUnits])}] [expr {round($y * [$block getDefUnits])}]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    # A net must not share its buffer's name: the written netlist and SPEF
+    # keep cells and nets in one namespace.
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
