@@ -70,3 +70,9 @@ their stale pending rows, which are now removed. The run ended::
 The top was not recorded with ``--record``, so the record check stays open. ``make floorplan-final`` on the routed top measured the
 channel between slices 2 and 3 at 40.32 um against 40; the floorplan now
 rounds the channel down to 39.84 um, checked on the new floorplan only.
+
+With the renamed nets and the new slice pitch the top was rebuilt through
+the clock tree (``make cts-top``): no setup or hold miss at slow and fast on
+placement estimates, 298 hold cells (2.42% of the top's cell area), and
+0.607 ns of ``clk_pix`` skew with derates on those estimates. It has not been
+routed.

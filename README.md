@@ -23,9 +23,11 @@ it is tall), derived in the specification's Floorplan section. The slice,
 (`runs/nlm_slice_signoff`, built from commit `5bc2c58`; a second whole run
 on the same database passed too and serves the top's `levels` check). The top has been routed to
 GDS once, from the flow of commit `aa4eac5`, and its first whole sign-off run
-failed (`runs/nlm_top_first_route`). Two flow fixes made after that run (the
-channel buffer's name and the channel rounding) have not been rerun. CI
-passed on commit `aa4eac5` (9 passed, 0 failed).
+failed (`runs/nlm_top_first_route`). Three flow fixes made after that run (nets of the
+clock tree and of the channel buffers named apart from their cells, and the
+channel rounding) are not yet routed; the floorplan and clock-tree changes
+have been rebuilt through the clock tree. CI passed on commit `c832858` (9 passed, 0 failed); the commit after it changes
+only a top flow hook that CI does not run, documents and pending rows.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -48,10 +50,10 @@ passed on commit `aa4eac5` (9 passed, 0 failed).
 | coverage | 90% lines and branches | top 99.4% and 99.2%, slice 100% and 100% | sign-off `coverage` in CI |
 
 Open, each a row of `signoff/pending` with its figure:
-- The top's final netlist named one buffer and its net alike, which stopped
-  the netlist checks (rtl, structure, equiv, crossings, gatesim, power, IR).
-- 194 top nets without full parasitics, the top's setup miss and its slew,
-  capacitance and fanout misses.
+- The top's final netlist and SPEF named buffers and their nets alike, which
+  stopped the netlist checks (rtl, structure, equiv, crossings, gatesim,
+  power, IR) and left 194 nets without full parasitics; the top's setup miss
+  and its slew, capacitance and fanout misses.
 - Clock skew across both levels (1.015 ns against 0.6), flat timing, the
   clock report and the IR sum on the routed databases.
 - The channel between slices 2 and 3 on the routed top (40.32 um).
