@@ -26,7 +26,7 @@ GDS once, from the flow of commit `aa4eac5`, and its first whole sign-off run
 failed (`runs/nlm_top_first_route`). Three flow fixes made after that run (nets of the
 clock tree and of the channel buffers named apart from their cells, and the
 channel rounding) are not yet routed; the floorplan and clock-tree changes
-have been rebuilt through the clock tree. CI passed on commit `c832858` (9 passed, 0 failed); the commit after it changes
+have been rebuilt through the clock tree. CI passed on commit `c832858` (9 passed, 0 failed); the commits after it change
 only a top flow hook that CI does not run, documents and pending rows.
 
 | Target | Limit | Measured | Run |
