@@ -503,7 +503,9 @@ Scan and test
 
 Every flop is a scan flop. The top has ten chains: chains 0 to 7 run through
 slice chains (chain 2k and 2k + 1 through slice k's chains 0 and 1), chain 8
-holds the top's pixel-clock flops, and chain 9 holds the ring-clock flops of
-the top and of all four slices in order. No chain mixes the clocks. The SRAMs
+holds the top's pixel-clock flops, and chain 9 holds the ring-clock flops:
+from ``scan_in[9]`` through the ring chains of slices 0 to 3 in order, then
+through the top's ring-clock flops to ``scan_out[9]``. No chain mixes the
+clocks. The SRAMs
 are outside the chains. While ``scan_en`` is high every clock gate is open.
 With ``test_mode`` high the internal resets follow the reset pins directly.

@@ -48,7 +48,7 @@ def expected_lengths(level, slice_chains, top_chains):
         raise flat_design.Missing("the reports do not list the top's chains 8 and 9 and the slice's 0 to 2")
     lengths = {chain: slice_chains[chain % 2] for chain in range(8)}
     lengths[8] = top_chains[8]
-    # the top's ring flops, then each slice's ring chain in turn
+    # each slice's ring chain in turn, then the top's ring flops
     lengths[9] = top_chains[9] + 4 * slice_chains[2]
     return lengths
 

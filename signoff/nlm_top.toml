@@ -122,6 +122,18 @@ sdc = ["flow/nlm_top/func.sdc"]
 name = "shift"
 sdc = ["flow/nlm_top/shift.sdc"]
 
+# The stream carries 12-bit luma in 16-bit tdata (Tongatapu-NLM interface,
+# Top-level ports): input bits 15:12 are ignored and output bits 15:12 are zero.
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "16-bit tdata carries 12-bit luma; bits 12 to 15 of the input stream are padding"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]"]
+reason = "16-bit tdata carries 12-bit luma; bits 12 to 15 of the output stream are driven low"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -135,6 +135,7 @@ namespace eval clock_tree {
       foreach item $open {
         lassign $item iterm sinks target
         set late [mean_arrival $sinks]
+        puts [format "clock: pad round %d, %s at %.3f ns, target %.3f ns" $round [clock_pin_name $iterm] $late $target]
         if {$target - $late > 0.01} {
           lappend early [list {*}$item $late]
         }
@@ -647,6 +648,33 @@ namespace eval clock_tree {
     set ::env(CTS_ARGS) [list -clk_nets [join $names " "] {*}$::env(CTS_ARGS)]
   }
 
+  # The tree builder moves a clock gate to the middle of its registers, so a
+  # gate can stand hundreds of microns from the clock's root. Left on a tap
+  # of the delay line, it made that tap's small buffer drive the long wire
+  # (0.4 pF and a 0.65 ns edge in the first routed top), where placement
+  # estimates and extraction differ most. Each root pin away from the root
+  # is fed instead from a buffer beside the root, through a chain of its
+  # own; the feed's input becomes the root that is tapped and padded.
+  proc feed_far_roots {prefix roots point} {
+    variable step
+    lassign $point root_x root_y
+    set fed {}
+    foreach iterm $roots {
+      lassign [centre [[$iterm getInst] getBBox]] x y
+      if {abs($x - $root_x) + abs($y - $root_y) <= 40.0} {
+        lappend fed $iterm
+        continue
+      }
+      set name ${prefix}_feed_[plain_name [$iterm getInst]]
+      set start [root_buffer $name sg13g2_buf_16 [$iterm getNet] $point]
+      set chain [clock_chain $name sg13g2_buf_8 $start [list $point [list $x $root_y] [list $x $y]] $step $step]
+      move_pins [list $iterm] [lindex $chain end 0]
+      lappend fed [[[$start getFirstOutput] getInst] findITerm A]
+      puts [format "clock: %s fed from the root over %.0f um" [clock_pin_name $iterm] [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+    }
+    return $fed
+  }
+
   proc balance {} {
     variable pixel_slices
     variable ring_slices
@@ -661,6 +689,10 @@ namespace eval clock_tree {
     variable sram_net
     variable pixel_slice_arrival
     variable ring_slice_arrival
+
+    set pixel_roots [feed_far_roots clk_pix $pixel_roots $pixel_point]
+    set ring_roots [feed_far_roots clk_ring $ring_roots $ring_point]
+    legalize
 
     # the regions of each group
     foreach pairs $region_pairs {
@@ -735,10 +767,13 @@ namespace eval clock_tree {
 }
 
 # The tree is balanced on nominal delays at the slow corner. The derates
-# come back with the constraints before timing repair.
-set ::clock_tree_built 1
-source $::env(NLM_SDC)
-unset_timing_derate
+# come back with the constraints before timing repair. The ECO of the
+# routed top sources this file for its procedures only.
+if {![info exists ::clock_tree_procs_only]} {
+  set ::clock_tree_built 1
+  source $::env(NLM_SDC)
+  unset_timing_derate
 
-clock_tree::landmarks
-clock_tree::build
+  clock_tree::landmarks
+  clock_tree::build
+}

@@ -60,6 +60,11 @@ export MACRO_PLACE_HALO = $(NLM_HALO) $(NLM_HALO)
 # estimate counts their whole area as overflowed and its routability mode
 # never converges. Congestion is judged at global routing instead.
 export PLACE_DENSITY = 0.55
+# Routed long nets drew up to 40% more load than the estimates that the
+# flow's repairs saw (470 fF against the limit of 300 on the first routed
+# top), so the repairs keep a margin on Liberty's slew and load limits.
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 30
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(level_dir)/place.tcl
 # The global placer leaves a few port buffers in the plain strips beside the

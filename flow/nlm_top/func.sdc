@@ -38,6 +38,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports m_axis_*]
 
+# Functional mode runs with test_mode low, so that each reset reaches its
+# registers only through its synchroniser; in shift mode test_mode is high
+# and the reset pins reach them directly. scan_en stays free here, so that
+# the flow, which reads only this file, also repairs the shift paths.
+set_case_analysis 0 [get_ports test_mode]
+
 source /opt/signoff/sdc.tcl
 set pixel [at_mean_arrival clk_pix]
 set ring [at_mean_arrival clk_ring]
