@@ -274,11 +274,24 @@ proc eco_strengthen {report} {
     }
     set pin [lindex $line 0]
     set at [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$at - 1}]]]
-    if {$at < 0 || $inst eq "NULL"} {
+    if {$at < 0} {
+      utl::warn FLW 945 "eco drive: $pin over its limit is no cell pin, left as it is"
       continue
     }
-    set net [[$inst findITerm [string range $pin [expr {$at + 1}] end]] getNet]
+    # the report prints names as written, the database keeps brackets escaped
+    set name [string range $pin 0 [expr {$at - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 946 "eco drive: the report names $pin, which the database does not hold"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$at + 1}] end]]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 947 "eco drive: the report names $pin, which the database does not hold"
+    }
+    set net [$iterm getNet]
     if {$net ne "NULL"} {
       dict set nets [$net getName] $net
     }
@@ -296,8 +309,8 @@ proc eco_strengthen {report} {
     set master [[$inst getMaster] getName]
     set index [lsearch $sizes $master]
     if {$index >= 0 && $index < [llength $sizes] - 1} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index + 1]]
-      puts "eco drive: [$inst getName] from $master to [lindex $sizes $index + 1]"
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      puts "eco drive: [$inst getName] from $master to [lindex $sizes [expr {$index + 1}]]"
       continue
     }
     if {$index >= 0} {
@@ -305,7 +318,8 @@ proc eco_strengthen {report} {
       continue
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_drive_[incr count]]
-    $buffer setLocation {*}[$inst getLocation]
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block eco_drive_${count}_net]
     foreach load [$net getITerms] {
@@ -318,6 +332,87 @@ proc eco_strengthen {report} {
     [$buffer findITerm X] connect $output
     puts "eco drive: [$inst getName] ($master) drives $name through [$buffer getName]"
   }
+}
+
+# scan_en reaches the slices' ring-clock flops as a crossing bounded to
+# 8 ns. Timed flat, the routed top missed that by 0.9 ns, 2.2 ns of the path
+# being the top's buffer tree of ten stages from the pin to a slice. The
+# four slice pins get a line of their own from the pin's buffer instead:
+# sg13g2_buf_16 every 250 um along the south edge, up the gap and along the
+# spine, and an sg13g2_buf_8 below each slice pin. The buffers of the old
+# tree that then drive nothing are removed.
+proc eco_scan_enable_line {} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm scan_en]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 944 "scan_en has no single pin buffer"
+  }
+  set source [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  set tree {}
+  set queue [list $source]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend tree $inst
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+
+  clock_tree::landmarks
+  set gap_x $clock_tree::gap_x
+  set lane [expr {$clock_tree::pixel_lane - 30.0}]
+  set pins {}
+  foreach inst $clock_tree::slices {
+    lappend pins [$inst findITerm scan_en]
+  }
+  lassign [clock_tree::centre [$bterm getBBox]] port_x port_y
+  set edge [expr {[clock_tree::um [[$block getCoreArea] yMin]] + 5.0}]
+  set trunk [clock_tree::clock_chain scan_en_trunk sg13g2_buf_16 $source \
+    [list [list $port_x $edge] [list $gap_x $edge] [list $gap_x $lane]] 250.0 250.0]
+  set root [lindex $trunk end 0]
+  foreach side {west east} {
+    set regions {}
+    set end $gap_x
+    foreach iterm $pins {
+      lassign [clock_tree::centre [$iterm getBBox]] x y
+      if {($x < $gap_x) == ($side eq "west")} {
+        lappend regions [list [clock_tree::plain_name [$iterm getInst]] $x $lane [list $iterm]]
+        set end [expr {$side eq "west" ? min($end, $x) : max($end, $x)}]
+      }
+    }
+    set chain [clock_tree::clock_chain scan_en_spine_$side sg13g2_buf_16 $root [list [list $gap_x $lane] [list $end $lane]] 250.0 250.0]
+    clock_tree::hang_regions scan_en_slice $chain $regions $gap_x sg13g2_buf_8
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_en_* [$net getName]]} {
+      $net setSigType SIGNAL
+    }
+  }
+
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst $tree {
+      if {$inst eq ""} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set tree [lmap other $tree {expr {$other eq $inst ? "" : $other}}]
+        incr removed
+        set again 1
+      }
+    }
+  }
+  puts "eco scan_en: the slice pins hang on a line of their own; $removed buffers of the old tree removed"
 }
 
 # round 1: clock trim, then design and setup repair, in each pass, until
@@ -345,6 +440,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set before_nets [eco_nets]
   remove_fillers
   global_route -start_incremental
+  if {$pass == 1} {
+    eco_scan_enable_line
+  }
   eco_clock_trim
   eco_strengthen $report
   set_dont_use $::env(DONT_USE_CELLS)
