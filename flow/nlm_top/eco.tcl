@@ -66,6 +66,18 @@ proc eco_read_extracted {db spef} {
   }
 }
 
+# one more than the largest number N of a cell named PREFIX<N>, so that a
+# later pass never reuses a name (dbInst_create gives NULL for a name in use)
+proc eco_next_number {prefix} {
+  set largest 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^[string map {. \\.} $prefix](\\d+)\$" [$inst getName] -> number]} {
+      set largest [expr {max($largest, $number)}]
+    }
+  }
+  return [expr {$largest + 1}]
+}
+
 # name -> master and location of every cell, and name -> pins of every net
 proc eco_cells {} {
   set cells [dict create]
@@ -152,6 +164,14 @@ namespace eval clock_tree {
   proc update_arrivals {} {}
   proc legalize {} {}
 }
+# pads are numbered on from the largest number that the tree stage used
+set largest 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_pad(\d+)$} [$inst getName] -> number]} {
+    set largest [expr {max($largest, $number)}]
+  }
+}
+set clock_tree::pad_count $largest
 
 # the root pins that hang on a clock's delay line at its root, with any
 # pads in front of them
@@ -214,13 +234,18 @@ proc eco_unpad {clock items} {
   }
 }
 
-# Each clock's branches are padded once more on extracted delays: the
-# slices' clock pins to the latest of them, the SRAM clock root to the early
-# end of the slices' window and the other roots to 0.1 ns before its late
-# end. A late root can only lose the pads that it has.
-proc eco_clock_trim {} {
+# Each clock's branches are set once more on extracted delays: the slices'
+# clock pins to their mean (to the latest in later passes), the SRAM clock root to the early end of the
+# slices' window and the other roots to 0.1 ns before its late end. An
+# early branch is padded; a late one loses pads, or moves to an earlier
+# tap. Returns the largest distance from a target before the changes.
+# Cells are removed only before the session's first detailed route: the
+# router crashed in pin access (signal 11) when a pad was removed after it
+# had run. Later passes only add pads, and set the slices to the latest.
+proc eco_clock_trim {may_remove} {
   set block [ord::get_db_block]
   unset_timing_derate
+  set worst 0.0
   foreach clock {clk_pix clk_ring} {
     lassign [slice_view_latency slow $clock] inner_min inner_max
     set items {}
@@ -229,11 +254,16 @@ proc eco_clock_trim {} {
       if {[string match ${clock}_slice_u_slice* [$inst getName]]} {
         set sinks [clock_sinks $inst]
         lappend items [list [$inst findITerm A] $sinks]
-        set pin_arrival [expr {max($pin_arrival, [clock_tree::mean_arrival $sinks])}]
+        set pin_arrival [expr {$pin_arrival + [clock_tree::mean_arrival $sinks]}]
       }
     }
-    clock_tree::pad_inputs [lmap item $items {list {*}$item $pin_arrival}]
-    set items {}
+    set pin_arrival [expr {$pin_arrival / [llength $items]}]
+    if {!$may_remove} {
+      foreach item $items {
+        set pin_arrival [expr {max($pin_arrival, [clock_tree::mean_arrival [lindex $item 1]])}]
+      }
+    }
+    set items [lmap item $items {list {*}$item $pin_arrival}]
     foreach iterm [eco_tap_roots $clock] {
       set inst [$iterm getInst]
       if {[$inst getName] eq "clk_pix_sram"} {
@@ -245,7 +275,13 @@ proc eco_clock_trim {} {
       }
       lappend items [list $iterm [clock_sinks $inst] $target]
     }
-    eco_unpad $clock $items
+    foreach item $items {
+      lassign $item iterm sinks target
+      set worst [expr {max($worst, abs([clock_tree::mean_arrival $sinks] - $target))}]
+    }
+    if {$may_remove} {
+      eco_unpad $clock $items
+    }
     clock_tree::pad_inputs $items
     foreach item $items {
       lassign $item iterm sinks target
@@ -255,6 +291,7 @@ proc eco_clock_trim {} {
   }
   set ::clock_tree_built 1
   source $::env(NLM_SDC)
+  return $worst
 }
 
 # The drivers of nets over a slew or load limit in 'report'. A buffer
@@ -298,7 +335,6 @@ proc eco_strengthen {report} {
   }
   close $handle
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set count 0
   dict for {name net} $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $driver eq "" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
@@ -317,7 +353,8 @@ proc eco_strengthen {report} {
       puts "eco drive: [$inst getName] is $master already"
       continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_drive_[incr count]]
+    set count [eco_next_number eco_drive_]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_drive_$count]
     set box [$driver getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
@@ -337,10 +374,10 @@ proc eco_strengthen {report} {
 # scan_en reaches the slices' ring-clock flops as a crossing bounded to
 # 8 ns. Timed flat, the routed top missed that by 0.9 ns, 2.2 ns of the path
 # being the top's buffer tree of ten stages from the pin to a slice. The
-# four slice pins get a line of their own from the pin's buffer instead:
-# sg13g2_buf_16 every 250 um along the south edge, up the gap and along the
-# spine, and an sg13g2_buf_8 below each slice pin. The buffers of the old
-# tree that then drive nothing are removed.
+# four slice pins get a line of their own from the pin's buffer, which
+# becomes an sg13g2_buf_8: sg13g2_buf_16 every 250 um along the south edge,
+# up the gap and along the spine, and one below each slice pin. The
+# buffers of the old tree that then drive nothing are removed.
 proc eco_scan_enable_line {} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm scan_en]
@@ -348,7 +385,9 @@ proc eco_scan_enable_line {} {
   if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     utl::error FLW 944 "scan_en has no single pin buffer"
   }
-  set source [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  set pin_buffer [[lindex $loads 0] getInst]
+  $pin_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  set source [[$pin_buffer findITerm X] getNet]
   set tree {}
   set queue [list $source]
   while {[llength $queue] > 0} {
@@ -386,7 +425,7 @@ proc eco_scan_enable_line {} {
       }
     }
     set chain [clock_tree::clock_chain scan_en_spine_$side sg13g2_buf_16 $root [list [list $gap_x $lane] [list $end $lane]] 250.0 250.0]
-    clock_tree::hang_regions scan_en_slice $chain $regions $gap_x sg13g2_buf_8
+    clock_tree::hang_regions scan_en_slice $chain $regions $gap_x sg13g2_buf_16
   }
   foreach net [$block getNets] {
     if {[string match scan_en_* [$net getName]]} {
@@ -416,9 +455,10 @@ proc eco_scan_enable_line {} {
 }
 
 # round 1: clock trim, then design and setup repair, in each pass, until
-# the extracted database shows no electrical or setup miss or three passes
-# have run
-for {set pass 1} {$pass <= 3} {incr pass} {
+# the extracted database shows no electrical or setup miss and every clock
+# branch within 0.03 ns of its target, or four passes have run
+set clock_error 1.0
+for {set pass 1} {$pass <= 4} {incr pass} {
   set db $::env(RESULTS_DIR)/6_1_fill.odb
   if {$pass > 1} {
     set db $::env(OBJECTS_DIR)/eco_design_$pass.odb
@@ -431,9 +471,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set loads [sta::max_capacitance_violation_count]
   set setup [sta::worst_slack -max]
   puts [format "eco design %d: %d slew and %d capacitance misses, worst setup slack %.3f ns" $pass $slews $loads $setup]
-  if {$pass > 1 && $slews + $loads == 0 && $setup >= 0.0} {
-    break
-  }
   set report $::env(REPORTS_DIR)/eco_design_$pass.rpt
   report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
   set before [eco_cells]
@@ -443,13 +480,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$pass == 1} {
     eco_scan_enable_line
   }
-  eco_clock_trim
-  eco_strengthen $report
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  set clock_error [eco_clock_trim [expr {$pass == 1}]]
+  puts [format "eco design %d: clock branches up to %.3f ns from their targets" $pass $clock_error]
+  set done [expr {$pass > 1 && $slews + $loads == 0 && $setup >= 0.0 && $clock_error <= 0.03}]
+  if {!$done} {
+    eco_strengthen $report
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  }
   eco_place_and_route $before $before_nets design_$pass
   filler_placement $eco_fill_masters
   check_placement
+  if {$done} {
+    break
+  }
 }
 
 # round 2: the slice's hold ECO, whose extraction reads the database of
