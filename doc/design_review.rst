@@ -85,7 +85,7 @@ First review
        acknowledge and loaded into the ring when the synchronised
        acknowledge rises.
      - bench run ``ring`` (a shift right after a commit); sign-off crossings
-       check at the top: not yet run, the first routed top's netlist could not be read
+       check at the top: passed (``runs/nlm_top_signoff``)
    * - DR-8
      - With the SRAM clock 0.3 ns early, a lower-row SRAM against a slice 0
        flop gives 0.88 ns of skew; without it the SRAM inputs need two delay
@@ -95,8 +95,9 @@ First review
        end and their input registers at its late end, the lower row fed from
        the spine centre, one delay cell per SRAM input net.
      - hold-buffer share from the routed databases: 0.58% in the slice and
-       3.48% at the top (``make hold-share``, ``runs/nlm_top_first_route``);
-       clock report on the routed top: 1.015 ns of skew with derates, open
+       2.90% at the top (``make hold-share``, ``runs/nlm_top_signoff``);
+       sign-off hold at the SRAM inputs passed; clock report on both routed
+       levels: 0.637 ns of skew with derates at slow against 0.6, open
    * - DR-9
      - Metal1 and Metal5 are both horizontal, so Metal5 straps reach only one
        rail in ten; the SRAMs' ``VDD!`` pins miss a Metal5 pitch.
@@ -106,7 +107,8 @@ First review
        ``VDD!`` band.
      - sign-off grid and IR checks: slice passed, 0.12% drop
        (``runs/nlm_slice_signoff``); top grid passed
-       (``runs/nlm_top_first_route``), top IR not yet run
+       and IR passed, 0.217% and 0.214% per rail over both levels
+       (``runs/nlm_top_signoff``)
    * - DR-10
      - About 186 signals from the lower SRAM row up a 60 um gap fill 90% of its
        vertical tracks beside the clock trunk.
@@ -137,9 +139,9 @@ Second reading
      - The ports are also timed against a virtual neighbour clock with 4.6 ns
        latency; output paths get the delay that hold needs, or the port
        registers a later clock within the window.
-     - the top's flow report on its routed database: no hold miss with the
-       neighbour clocks (``runs/nlm_top_first_route``); flat timing not yet
-       run
+     - sign-off on the routed top: output hold +0.028 ns at fast against the
+       tone-mapping clock; flat timing of both levels: hold +0.028 ns
+       (``runs/nlm_top_signoff``)
    * - R2-2
      - A commit right after the last ring shift: the request reaches the slices
        before their ring registers have moved, so they load a table one bit

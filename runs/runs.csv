@@ -9,3 +9,4 @@ nlm_slice_second_route,nlm_slice,signed off,0.272,0.000,-0.013,0,0,400179,b1a3c5
 nlm_slice_hold_eco,nlm_slice,signed off,0.256,0.000,0.042,0,0,400322,1deffb1,"hold ECO added 3 delay cells; every check passed, only stale pending rows failed; clock 1.78 ns, skew 0.32 ns at slow"
 nlm_slice_signoff,nlm_slice,signed off,0.256,0.000,0.042,0,0,400322,5bc2c58,"SIGNOFF PASS, 28 checks passed, 6 not applicable"
 nlm_top_first_route,nlm_top,signoff run (partial),-1.522,-31.91,0.000,0,0,207589,aa4eac5,"routed clean; hold ECO 46 cells; final netlist unreadable (channel_0 wire and cell); 194 nets without full parasitics; clk_pix skew 1.015 ns with derates"
+nlm_top_signoff,nlm_top,signed off,0.132,0.000,0.028,0,0,212043,b28faa1,"SIGNOFF PASS, 30 checks passed; ECO: 21 drivers strengthened, scan_en line, clock trim, 11 hold cells, 5 diodes; make checks: all pass but clk_pix skew 0.637 ns at slow"

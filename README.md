@@ -16,47 +16,43 @@ bank columns.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `0bcbbca`, and the
-outline is fixed at 2,959.68 by 1,670.76 um (4.945 mm2, 1.77 times as wide as
-it is tall), derived in the specification's Floorplan section. The slice,
-`nlm_slice`, is signed off: its whole sign-off run gave SIGNOFF PASS
-(`runs/nlm_slice_signoff`, built from commit `5bc2c58`; a second whole run
-on the same database passed too and serves the top's `levels` check). The top has been routed to
-GDS once, from the flow of commit `aa4eac5`, and its first whole sign-off run
-failed (`runs/nlm_top_first_route`). Three flow fixes made after that run (nets of the
-clock tree and of the channel buffers named apart from their cells, and the
-channel rounding) are not yet routed; the floorplan and clock-tree changes
-have been rebuilt through the clock tree. CI passed on commit `c832858` (9 passed, 0 failed); the commits after it change
-only a top flow hook that CI does not run, documents and pending rows.
+Both levels are signed off: the sign-off command gave SIGNOFF PASS for the
+slice, `nlm_slice` (`runs/nlm_slice_signoff`, built from commit `5bc2c58`),
+and for the top, `nlm_top`, with the four slices and eight SRAMs
+(`runs/nlm_top_signoff`, built by the flow of commit `b28faa1`, recorded in
+`runs/signoff.csv`). The RTL is frozen at commit `0bcbbca`, and the outline
+is fixed at 2,959.68 by 1,670.76 um (4.945 mm2, 1.77 times as wide as it is
+tall), derived in the specification's Floorplan section. Of the project's
+own checks on the routed databases, all pass but the clock skew across both
+levels. CI passed on commit `b28faa1` (9 passed, 0 failed); the commits
+after it change documents, run records and pending rows only.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | throughput | 120 Mpixel/s | 120.0 | bench `workload` (RTL) |
 | latency, input (x+3, y+3) to output (x, y) | 30 cycles | 27 (24 inside the frame) | bench `workload` (RTL) |
-| slice setup slack, slow, extracted | 0 | +0.256 ns | `runs/nlm_slice_signoff` |
-| slice hold slack, fast, extracted | 0 | +0.042 ns | `runs/nlm_slice_signoff` |
+| slice setup / hold slack, sign-off | 0 | +0.256 / +0.042 ns | `runs/nlm_slice_signoff` |
+| top setup / hold slack, sign-off | 0 | +0.132 / +0.028 ns | `runs/nlm_top_signoff` |
+| flat setup / hold slack, both levels, func | 0 | +0.132 / +0.028 ns | `make flat-timing`, `runs/nlm_top_signoff` |
 | slice utilisation | 58% | 57.9% routed | `runs/nlm_slice_signoff`, `make floorplan-final` |
-| slice DRC and LVS | clean | clean | `runs/nlm_slice_signoff` |
-| slice static IR drop | 1.5% (its share of 3%) | 0.12% | `runs/nlm_slice_signoff` |
-| top setup slack, slow, sign-off | 0 | -1.522 ns (194 nets without full parasitics) | `runs/nlm_top_first_route` |
-| top DRC and LVS | clean | clean | `runs/nlm_top_first_route` |
-| insertion delay, both levels, slow with derates | 4.6 ns | 3.016 ns (top's flow report, slices by their views) | `runs/nlm_top_first_route` |
-| skew across both levels, slow with derates | 0.6 ns | 1.015 ns (top's flow report) | `runs/nlm_top_first_route` |
-| hold buffers | 8% of cell area | slice 0.58%, top 3.48% | `make hold-share`, `runs/nlm_top_first_route` |
-| channels between slices | 40 um | 39.84, 39.84 and 40.32 um | `make floorplan-final`, `runs/nlm_top_first_route` |
-| static IR drop, both levels | 3% per rail | top not run | |
+| DRC and LVS, both levels | clean | clean | `runs/nlm_slice_signoff`, `runs/nlm_top_signoff` |
+| static IR drop, both levels | 3% per rail | 0.217% VDD, 0.214% VSS | `make ir-sum`, `runs/nlm_top_signoff` |
+| clk_pix insertion, both levels, slow with derates | 4.6 ns | 3.342 ns | `make clock-report`, `runs/nlm_top_signoff` |
+| clk_pix skew, both levels, slow with derates | 0.6 ns | **0.637 ns** (0.302 at fast) | `make clock-report`, `runs/nlm_top_signoff` |
+| hold buffers | 8% of cell area | slice 0.58%, top 2.90% | `make hold-share` |
+| channels between slices | 40 um | 39.84 um each | `make floorplan-final` |
 | slice cells (plan) | about 17,000 | 24,625 synthesised at `DIST_BITS` 6 | `runs/nlm_slice_signoff` |
 | mutants caught | 85% and 70% | top 29/30 and 15/20, slice 28/30 and 16/20 | sign-off `mutants` in CI |
 | coverage | 90% lines and branches | top 99.4% and 99.2%, slice 100% and 100% | sign-off `coverage` in CI |
 
 Open, each a row of `signoff/pending` with its figure:
-- The top's final netlist and SPEF named buffers and their nets alike, which
-  stopped the netlist checks (rtl, structure, equiv, crossings, gatesim,
-  power, IR) and left 194 nets without full parasitics; the top's setup miss
-  and its slew, capacitance and fanout misses.
-- Clock skew across both levels (1.015 ns against 0.6), flat timing, the
-  clock report and the IR sum on the routed databases.
-- The channel between slices 2 and 3 on the routed top (40.32 um).
+- Clock skew across both levels: 0.637 ns with derates at slow against 0.6.
+  Each slice alone spans 0.458 ns with derates, and the slices' clock
+  entries lie 0.079 ns apart after the ECO's clock trim.
+- The kit's antenna deck without its diode credit, run by hand (no project
+  check), flags one gate of the top at a ratio of 243.8, over the 220 that
+  the sign-off command's help on closing lets stand, and two at about 201.
+- `make checks-bad` was last run before this session's changes to the top.
 
 ## Tools
 
