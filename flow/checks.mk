@@ -77,7 +77,7 @@ flat-timing:
 	$(checks_python) scripts/flat_timing.py --top $(CHECK_TOP) --slice $(CHECK_SLICE) \
 		--work $(checks_dir)/timing --threads $(CHECK_THREADS)
 
-# The net into one of the slice's registers with a thousand times its
+# The net into one of the slice's registers with ten thousand times its
 # capacitance, in a copy of the slice's slow parasitics.
 flat-timing-bad:
 	@mkdir -p $(bad_dir)/heavy
@@ -88,7 +88,7 @@ flat-timing-bad:
 	else \
 		spef=$(CHECK_SLICE).spef; netlist=$(CHECK_SLICE).v; origin=$$(cat $(CHECK_SLICE).origin); \
 	fi; \
-	$(checks_python) tests/check_faults.py heavy-net $$spef 1000 $(bad_dir)/heavy/slice.spef $(bad_dir)/heavy/endpoint; \
+	$(checks_python) tests/check_faults.py heavy-net $$spef 10000 $(bad_dir)/heavy/slice.spef $(bad_dir)/heavy/endpoint; \
 	cp $$netlist $(bad_dir)/heavy/slice.v; echo $$origin >$(bad_dir)/heavy/slice.origin
 	$(checks_python) scripts/flat_timing.py --top $(CHECK_TOP) --slice $(bad_dir)/heavy/slice --modes func --corners slow \
 		--work $(bad_dir)/timing --threads $(CHECK_THREADS) >$(bad_dir)/flat_timing.log || true

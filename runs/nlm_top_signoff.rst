@@ -152,4 +152,13 @@ Not run or not judged here
   (2883, 474) and (2438, 450) um. That help lets up to 220 stand, so the
   gate at (2438, 450) is over even that. The previous build of this session
   gave the same three gates.
-- ``make checks-bad`` was not rerun in this session.
+
+``make checks-bad`` on the same folders: clock-report, hold-share,
+floorplan-final, ir-sum, four-state and scan-shift each refused their faulty
+input. flat-timing-bad did not: the fault multiplied by 1,000 the load of
+the first net into a slice register's D pin that the sign-off SPEF lists
+(0.57 fF, into ``part_valid``), and flat timing still passed at +0.051 ns.
+The fault now resolves the SPEF's name map, skips nets that no cell output
+drives and multiplies by 10,000; flat timing then failed by 61.7 ns at
+``u_slice2/part_valid`` and ``make flat-timing-bad`` passed. The other
+checks were not rerun after that change.

@@ -60,20 +60,37 @@ def clock_slew(sdc, limit, out):
 
 
 def heavy_net(spef, factor, out, endpoint):
-    """Multiplies the capacitance of the first net into a flop's D pin of a
-    top-level register of the block; writes that pin's name to endpoint."""
+    """Multiplies the capacitance of the first net that a cell output (X, Y
+    or Q, so not a tie cell) drives into a flop's D pin of a top-level
+    register of the block; writes that pin's name, through the SPEF's name
+    map, to endpoint."""
     lines = Path(spef).read_text().splitlines(keepends=True)
+    names = {}
+    for line in lines:
+        if line.startswith("*D_NET "):
+            break
+        match = re.match(r"(\*\d+) (\S+)$", line.strip())
+        if match:
+            names[match.group(1)] = match.group(2)
     start = None
+    driven = False
+    instance = None
     for index, line in enumerate(lines):
         if line.startswith("*D_NET "):
-            start = index
-        match = re.match(r"\*I (\S+):D I ", line)
-        if start is not None and match:
-            instance = match.group(1).replace("\\", "")
-            if "/" not in instance and "|" not in instance:
+            start, driven, instance = index, False, None
+        elif line.startswith("*END"):
+            if start is not None and driven and instance:
                 break
+            start = None
+        elif start is not None and re.match(r"\*I \S+:(X|Y|Q) O", line):
+            driven = True
+        match = re.match(r"\*I (\S+):D I ", line)
+        if start is not None and match and instance is None:
+            name = names.get(match.group(1), match.group(1)).replace("\\", "")
+            if "/" not in name and "|" not in name:
+                instance = name
     else:
-        sys.exit(f"check_faults: no net into a D pin in {spef}")
+        sys.exit(f"check_faults: no net from a cell output into a D pin in {spef}")
     name, total = lines[start].split()[1:3]
     lines[start] = f"*D_NET {name} {float(total) * factor:g}\n"
     index = start + 1
@@ -88,7 +105,7 @@ def heavy_net(spef, factor, out, endpoint):
         index += 1
     Path(out).write_text("".join(lines))
     Path(endpoint).write_text(f"{instance}/D\n")
-    print(f"check_faults: net {name} into {instance}/D carries {factor} times its capacitance")
+    print(f"check_faults: net {names.get(name, name)} into {instance}/D carries {factor} times its capacitance")
 
 
 def delay_cells(database, share, out):

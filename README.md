@@ -24,7 +24,7 @@ and for the top, `nlm_top`, with the four slices and eight SRAMs
 is fixed at 2,959.68 by 1,670.76 um (4.945 mm2, 1.77 times as wide as it is
 tall), derived in the specification's Floorplan section. Of the project's
 own checks on the routed databases, all pass but the clock skew across both
-levels. CI passed on commit `b28faa1` (9 passed, 0 failed); the commits
+levels, and each refuses its faulty input (`make checks-bad`). CI passed on commit `b28faa1` (9 passed, 0 failed); the commits
 after it change documents, run records and pending rows only.
 
 | Target | Limit | Measured | Run |
@@ -52,7 +52,6 @@ Open, each a row of `signoff/pending` with its figure:
 - The kit's antenna deck without its diode credit, run by hand (no project
   check), flags one gate of the top at a ratio of 243.8, over the 220 that
   the sign-off command's help on closing lets stand, and two at about 201.
-- `make checks-bad` was last run before this session's changes to the top.
 
 ## Tools
 
