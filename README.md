@@ -24,8 +24,9 @@ and for the top, `nlm_top`, with the four slices and eight SRAMs
 is fixed at 2,959.68 by 1,670.76 um (4.945 mm2, 1.77 times as wide as it is
 tall), derived in the specification's Floorplan section. Of the project's
 own checks on the routed databases, all pass but the clock skew across both
-levels, and each refuses its faulty input (`make checks-bad`). CI passed on commit `b28faa1` (9 passed, 0 failed); the commits
-after it change documents, run records and pending rows only.
+levels, and each refuses its faulty input (`make checks-bad`). CI passed on commit `78fcb40` (9 passed, 0 failed), and on `b28faa1`, the
+commit whose flow built the signed-off top; the commits after `78fcb40`
+change the README only.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
