@@ -73,11 +73,13 @@ Sizing parameter
 ``DIST_BITS`` sets the saturation of the pixel difference and therefore the
 width of the squarers and of the distance sums. It moves the slice's size most
 and does not change the throughput. The range allowed by the architecture is 6
-to 8. It is set to the value that brings the slice nearest 17,000 cells at
-trial synthesis, which is 6: the slice synthesised to 23,533 cells at 6,
-about 25,300 at 7 and 27,048 at 8 (without buffers and ties, before scan).
-Even at 6 the slice is 38% over the plan's estimate; its function was not
-cut. At 6 a pixel difference saturates at 63 of 4,095 levels.
+to 8. It is set to 6, the value that brings the slice nearest its estimate
+of 17,000 cells. Counted without the buffers and tie cells of synthesis and
+before scan replacement, the frozen RTL synthesises to 23,400 cells at 6, and
+the trial synthesis of slightly earlier revisions gave 25,258 at 7 and 27,048
+at 8 (*Slice trial synthesis* run record). Even at 6 the slice is over its
+estimate, as *Cell counts* below shows, and no function was cut to reach a
+size. At 6 a pixel difference saturates at 63 of 4,095 levels.
 
 Pipeline and latency
 --------------------
@@ -93,7 +95,7 @@ input port register                                            1
 SRAM read, capture register at the SRAM pins                   2
 bank select, vertical mirroring, column register               1
 slice input pin register                                       1
-slice: mirroring lag, distance, weight, products, output      10
+slice: mirroring lag, distance, weight, products, output       10
 return register at the top                                     1
 sum of partials and centre term                                2
 divide (three quotient bits per stage) and rounding            4
@@ -203,27 +205,41 @@ north edge and the pixel clock at the middle of the south edge.
 Sizes
 ~~~~~
 
-=============================  =====================  =================================================
-Item                           Size                   Derivation
-=============================  =====================  =================================================
-SRAM, 512x64                   784.48 x 191.34 um     kit LEF
-SRAM, 512x16                   236.80 x 191.34 um     kit LEF
-bank (one of each, abutted)    1,021.3 x 191.3 um     sum of widths
-SRAM block                     2,142.6 x 452.7 um     two bank columns and a 100 um gap; two rows and a 70 um band
-slice                          about 700 x 860 um     17,000 cells at about 20.5 um2 each is 349,000 um2, at 58%
-row of slices                  2,920 um               four slices and three 40 um channels
-outline                        2,959.68 x 1,670.76 um slices, 140 um spine and SRAM block stacked, with edge margins
-=============================  =====================  =================================================
+==============================  ======================  ============================================================
+Item                            Size                    Derivation
+==============================  ======================  ============================================================
+SRAM, 512x64                    784.48 x 191.34 um      kit LEF
+SRAM, 512x16                    236.80 x 191.34 um      kit LEF
+bank (one of each, abutted)     1,021.3 x 191.3 um      sum of widths
+SRAM block                      2,142.6 x 452.7 um      two bank columns and a 100 um gap, two rows and a 70 um band
+slice                           699.84 x 1,016.82 um    width from the row of slices, height from the synthesised area
+row of slices                   2,919.36 um             four slices and three 40 um channels
+outline                         2,959.68 x 1,670.76 um  slices, 140 um spine and SRAM block stacked, with edge margins
+==============================  ======================  ============================================================
 
-The plan's figures were replaced by measured ones at trial synthesis and at
-the first global route of the top. The slice's width stays 699.84 um, which
-the row of four slices and three 40 um channels sets. Its height follows from
-its synthesised area at ``DIST_BITS`` 6 with scan flops, an 11% allowance for
-the clock tree and repair, and 58% utilisation, which gives 1,016.82 um; the
-routed slice sits at 57.9%. The spine is 140 um instead of the plan's 100 um,
-because the first global route of the top found up to 433 horizontal nets
-crossing the 100 um spine and routed six of them round the north edge of the
-slices.
+The plan put the slice at about 700 by 860 um, for 17,000 cells at an assumed
+20.5 um2 each (349,000 um2) and 58% utilisation. The slice's size was set
+again at trial synthesis, and its floorplan step derives it on every run from
+the synthesis at ``DIST_BITS`` 6. The width is the 700 um that the row of
+four slices and three 40 um channels allows, rounded down to the 0.48 um site
+grid.
+
+=====================================================  =======================
+Slice height                                           Value
+=====================================================  =======================
+synthesised cells without buffers and ties             321,855 um2
+area that scan flops add over plain flops              38,393 um2
+with 11% for the clock tree, timing repair and diodes  399,875 um2
+core at 58% utilisation                                689,439 um2
+core height at the 690.24 um core width                1,001.70 um (265 rows)
+die, with 4.80 um side and 7.56 um end margins         699.84 x 1,016.82 um
+=====================================================  =======================
+
+The die is 711,611 um2, within the specification's 711,700 um2. The routed
+slice holds 400,322 um2 of cells, 57.9% of its core. The spine is 140 um
+instead of the plan's 100 um, because the first global route of the top found
+up to 433 horizontal nets crossing the 100 um spine and routed six of them
+round the north edge of the slices.
 
 The RTL is frozen at commit ``0bcbbca``, and later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed at the freeze
@@ -247,6 +263,58 @@ read bits climb the 100 um gap between the bank columns beside the clock
 trunk. Every slice pin is on the slice's south edge, facing the spine. The
 SRAMs block Metal1 to Metal4, so the channels between and beside them carry
 the signal routing at the top.
+
+Cell counts
+~~~~~~~~~~~
+
+The six offset units and their weight maps hold 86% of the slice's cells.
+
+======================================  =========  ========================  ======  ======
+Slice unit                              Instances  Cells                     Flops   Share
+======================================  =========  ========================  ======  ======
+offset unit, without its weight map     6          16,344 (2,707 to 2,760)   1,350   66.4%
+weight map                              6          4,830 (805 each)          0       19.6%
+window and border mirroring             1          1,618                     590     6.6%
+accumulator                             1          1,138                     61      4.6%
+active configuration                    1          265                       264     1.1%
+ring segment                            1          269                       267     1.1%
+pin registers and step sequencing       1          161                       113     0.7%
+slice                                              24,625                    2,645   100%
+======================================  =========  ========================  ======  ======
+
+The counts come from the synthesis of the frozen slice RTL at ``DIST_BITS`` 6
+by ``make synth-slice`` with the settings of commit ``91d4a3a`` (hierarchical,
+ABC with the area script). They are taken before scan replacement and include
+the 1,223 buffers and two tie cells of synthesis. The floorplan step removes
+the buffers. Clock gates count as cells but not as flops. The offset units and
+weight maps are separate modules in the synthesis report. The other units are
+flattened into the slice's own module, so their cells were counted in the
+synthesised netlist by ``scripts/slice_units.py``, which generated this table
+from ``1_2_yosys.v``: registers and clock gates by their instance names, and
+every other cell by the unit of the registers that it feeds. The 16 cells that
+feed both the window and the pin registers, and the four cells that tie off
+the scan outputs before the chains are stitched, count with the pin registers.
+
+The estimate gave no split by unit. With the logic outside the offsets at its
+synthesised 3,451 cells, 17,000 cells would leave about 2,260 for each offset,
+against the 3,529 that an offset unit and its weight map take on average. The
+cells are smaller than the plan assumed, 13.7 um2 on average, so the
+synthesised area of 338,416 um2 is 3% under the plan's 349,000 um2. The
+outline grew because the plan's derivation left out the scan flops and the
+allowance for the clock tree and repair.
+
+===================  ========  ===========  ========
+Level                Estimate  Synthesised  Routed
+===================  ========  ===========  ========
+slice, each          17,000    24,625       26,968
+top's own logic      10,000    7,389        12,494
+design               78,000    105,889      120,366
+===================  ========  ===========  ========
+
+Synthesised counts are from each level's synthesis report, with buffers and
+ties, and the top's counts leave out its four slices and eight SRAMs. Routed
+counts are the standard cells in each level's final report, with the clock
+tree, timing-repair buffers and antenna diodes but without fill cells.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -336,14 +404,67 @@ clock. The minimum delays are 0.
 Slice ports
 ~~~~~~~~~~~
 
-Every slice pin is registered on both sides, so a boundary path is one top
-register, a wire along the spine and one slice register. The period leaves
-8.333 - 0.25 = 8.08 ns. The top's side takes 4.5 ns: about 0.5 ns of
-clock-to-output, about 3 ns of buffered wire over up to 1,500 um of spine and
-margin for the clock skew between the levels. The slice's side keeps 3.58 ns
-for its input buffering and setup, or for its clock-to-output and output
-buffering. The slice's SDC therefore sets input and output delays of 4.5 ns on
-the pixel-clock pins and 16 ns on the ring pins against the 40 ns ring clock.
+Every slice pin but ``scan_en`` is registered on both sides, so a boundary
+path is one top register, a wire along the spine and one slice register. The
+pixel period leaves 8.333 - 0.25 = 8.083 ns after the setup uncertainty. The
+top's side takes 4.5 ns: about 0.5 ns of clock-to-output, about 3 ns of
+buffered wire over up to 1,500 um of spine and about 1 ns of margin for the
+clock skew between the levels. The slice keeps 3.58 ns for its input
+buffering and setup, or for its clock-to-output and output buffering. The
+ring pins give the top 16 ns of the 40 ns ring period, as the top's own ring
+ports do. The top fans ``scan_en`` out from its pin to the four slices
+without a register, so that pin gets the 0.5 ns of the top's pin budget and
+about 2 ns of buffering, 2.5 ns in all. The resets reach the slice already
+released by the top's synchronisers and are timed like data.
+
+=======  =================================================  ===  ========  =========  ==========  ==========
+Group    Pins                                               Dir  Clock     func       shift       Slice's
+                                                                           max, min   max, min    side, func
+=======  =================================================  ===  ========  =========  ==========  ==========
+pixel    ``col_*``, ``slice_index``, ``slice_run``,         in   clk_pix   4.5, 0     4.5, 0      3.58
+         ``cfg_load``, ``rst_pix_n``, ``scan_in[1:0]``
+test     ``test_mode``                                      in   clk_pix   4.5, 0     held high   not read
+scan     ``scan_en``                                        in   clk_pix   2.5, 0     held high   5.58
+pixel    ``part_*``, ``scan_out[1:0]``                      out  clk_pix   4.5, 0     4.5, 0      3.58
+ring     ``ring_in``, ``ring_shift``, ``rst_ring_n``,       in   clk_ring  16, 0      16, 0       23.75
+         ``scan_in[2]``
+ring     ``ring_out``, ``scan_out[2]``                      out  clk_ring  16, 0      16, 0       23.75
+=======  =================================================  ===  ========  =========  ==========  ==========
+
+The delays are in nanoseconds. In ``shift`` both clocks run at 40 ns with the
+same delays, and ``scan_en`` and ``test_mode`` are held high by case analysis.
+The slice reads neither ``test_mode`` nor ``col_last``, which keep their
+budgets as pins only. Every minimum delay is 0, so the slice's hold checks
+assume that the top's clock-to-output and wire cover the time by which the
+top's register clock may run ahead of the slice's registers.
+
+The delays count from the mean clock arrival at the slice's own registers
+(``at_mean_arrival`` in the SDC), not from its clock pins. The top builds its
+tree to the internal latency that the slice's timing views carry and
+delivers each slice clock pin so that the slice's registers fall inside the
+common window. The figures below are at the slow corner.
+
+==========  ============  ================  =================  =================
+Clock pin   Planned       Top's tree        Pin to registers   Routed
+==========  ============  ================  =================  =================
+clk_pix     about 1.6 ns  1.241 ns          1.49 to 1.81 ns    1.332 to 1.411 ns
+clk_ring    not planned   1.299 ns          1.10 to 1.30 ns    not measured
+==========  ============  ================  =================  =================
+
+The top's tree column is the latency from the top's clock port to the slice
+pins that the top's clock-tree step builds to, on nominal delays and
+placement-estimated wires. The pin to registers column is the range that the
+slice's slow timing view carries. The routed column is the late latency with
+derates at the four slices' first clock pins, from the clock report of both
+routed levels timed flat (``make clock-report``).
+
+Each budget is checked twice. The slice's own sign-off reads ``func.sdc``
+and ``shift.sdc``, checks their delays against the port entries of its
+configuration, which carry the figures of the table, and times every pin
+path in both modes at slow, typical and fast. The flat timing of both levels
+(``make flat-timing``) then times each boundary path whole, from the top's
+register through the spine to the slice's register, with both levels'
+netlists and parasitics, in both modes at slow and fast.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -376,3 +497,100 @@ frames at the minimum blanking with every border, each stream error, each
 reset alone and both together in mid-traffic and across the commit handshake,
 ring writes and commits in traffic, in bypass and in blanking, and bypass.
 The slice is tested where it stands, by the top's testbench.
+
+Test plan
+~~~~~~~~~
+
+Every run of the testbench compares each output beat with the bench's model of
+the interface document, and checks ``m_axis_tdata[15:12]`` in every cycle,
+``ring_dout`` against the ring contents that the bench tracks and
+``ring_busy`` against the commit handshake. The sign-off mutant check repeats
+the runs on each mutant.
+
+The mutants below survive that check. None of them changes anything that the
+interface document defines, under any stream, ring traffic or reset sequence
+that it allows, so a test that caught them would have to follow the RTL rather
+than the interface. They stay as survivors within the mutant bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Level
+     - Mutant
+     - Why no port shows it
+   * - top
+     - ``u_slice3.u_config.active_q`` never reset
+     - The slice tables are used only while ``bypass`` is 0. ``bypass``
+       leaves its reset value only at a load, which copies all four slices
+       from the still ring two cycles later. A stale table reaches one weight
+       register at the slice clock edge that follows a pixel reset, and from
+       there only ``m_axis_tdata`` in cycles with ``m_axis_tvalid`` low, which
+       the interface leaves open.
+   * - top
+     - ``u_ring_ctrl.u_config.cfg_load`` never reset
+     - The flop then follows the load condition during a pixel reset, while
+       the slices' ``cfg_load`` pin registers are held in reset. What remains
+       is a slice load one cycle ahead of the top's, from a ring that
+       ``ring_busy`` holds still, or a slice load after a commit that a ring
+       reset cancelled. In the second case the top stays in bypass, and the
+       next load overwrites the slices.
+   * - top
+     - ``u_slice2.index_q`` never reset
+     - The register holds the tied ``slice_index``. Its reset value could
+       matter only at the first slice clock edge after a pixel reset, when the
+       window is still clear, so every candidate row that it selects is zero.
+   * - top
+     - ``u_column_head.col_valid`` never reset
+     - The flop takes the cleared ``send_2`` at the first clock edge of a
+       pixel reset. Until then every flop that reads ``col_valid``, in the
+       merge and in the slices, is held in reset as well.
+   * - top
+     - ``u_ring_ctrl.u_ring_port.shift_port`` never reset
+     - A shift is passed on only while ``ring_busy`` is low. ``ring_busy`` is
+       set by the ring reset and falls no earlier than the first ring edge
+       after the release, at which ``shift_port`` samples ``ring_shift`` again.
+   * - top
+     - ``u_line_memory.read_issued[0]`` stuck at 1
+     - Bank 0's capture register then loads at every edge, not only at the
+       edge after a read. The SRAM's read data change only on a read, so the
+       extra loads take the value that the register already holds.
+   * - slice
+     - ``u_window.pick_newest_q``: ``flush`` stuck at 1 in
+       ``flush && flush_index == 3'd1``
+     - ``flush_index_q`` is cleared by every column step and counts the flush
+       steps, which always come as five in a row. It equals 1 only on the
+       second flush step, where ``flush`` is high anyway.
+   * - slice
+     - ``result_q`` never reset
+     - The root gate is open during a pixel reset and the column pin registers
+       are held at zero, so the register shifts in zeros. Eight edges clear it,
+       and the minimum reset of 80 ns gives at least nine. ``part_valid`` is
+       held in reset meanwhile.
+   * - slice
+     - ``run_q`` never reset
+     - The flop then follows ``slice_run``, which is low during a pixel reset,
+       and closes the root gate. Every flop behind the gate has an
+       asynchronous reset of its own. The slice clock edge at the release,
+       which the mutant drops, only moves ``index_q`` to the tied index, as the
+       first edge of the next run does while the window is still clear. The
+       reset value of 1 matters only to a two-state simulation that starts
+       with the reset already low, as the RTL notes.
+   * - slice
+     - ``part_valid`` never reset
+     - At the top ``part_valid`` feeds only the merge's alignment assertion,
+       which is off during reset. The flop clears at the first edge of a pixel
+       reset in any case, because ``result_q`` is held at zero.
+   * - slice
+     - ``flush_index_q``: bit 2 of ``flush_index_q + 3'd1`` stuck at 0
+     - The count runs 0, 1, 2, 3, 0 over the five flush steps instead of 0 to
+       4. The window decodes only the values 1 and 3 and bit 0, so the fifth
+       step picks the same source. After it the count differs, but no flush
+       step follows before the next column step clears it.
+   * - slice
+     - ``count_q``: ``step`` stuck at 1 as the update condition
+     - Column and flush steps come in one unbroken run for each line, longer
+       than the six steps at which the count saturates. The count differs only
+       in the idle cycles after a pixel reset, where the position stays below
+       3 until ``col_first`` of the first column step forces it to 0, so
+       neither the left-edge load nor the history flag is raised.
