@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# leaf levels and nested gates
+split_mixed_nets sg13g2_buf_4
+hoist_nested_gates
+
 # branch balance
 set_propagated_clock [all_clocks]
 balance_branches sg13g2_buf_16 0.1

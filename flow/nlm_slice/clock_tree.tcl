@@ -287,27 +287,193 @@ proc balance_branches {buffer free_lead} {
           set chain [lrange $chain 0 end-1]
         } else {
           set head [expr {[llength $chain] > 0 ? [lindex $chain end] : ""}]
-          if {$head eq ""} {
+          set dbu [$block getDefUnits]
+          if {$head ne ""} {
+            set name [$head getName]_extra$round
+            lassign [tree_inst_location $head] x y
+            set output [[$head findITerm X] getNet]
+            insert_buffer -buffer_cell $buffer -net [$output getName] \
+              -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+          } elseif {[lindex $key 1] ne "free"} {
+            # a gated branch without a chain starts one at its gate
+            set gate [$block findInst [lindex $key 1]]
+            set name delaybuf_[string map {. _} [lindex $key 1]]
+            lassign [tree_inst_location $gate] x y
+            set output [[$gate findITerm CLK] getNet]
+            insert_buffer -buffer_cell $buffer -net [$output getName] -load_pins [get_pins [$gate getName]/CLK] \
+              -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+          } else {
             break
           }
-          set name [$head getName]_extra$round
-          lassign [tree_inst_location $head] x y
-          set dbu [$block getDefUnits]
-          set output [[$head findITerm X] getNet]
-          insert_buffer -buffer_cell $buffer -net [$output getName] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
           # the buffer gets a number appended to its name, so it is found as
-          # the one load left on the net
-          foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-              set added [$iterm getInst]
+          # the one load left on the net, or as the gate's driver
+          if {$head ne ""} {
+            foreach iterm [$output getITerms] {
+              if {[$iterm isInputSignal]} {
+                set added [$iterm getInst]
+              }
             }
+          } else {
+            set added [[tree_driver [[$gate findITerm CLK] getNet]] getInst]
           }
           lappend chain $added
           dict set owners [$added getName] [list $key]
         }
         estimate_parasitics -placement
       }
+    }
+  }
+}
+
+proc tree_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc clock_is_buffer {master} {
+  expr {[$master findMTerm A] ne "NULL" && [$master findMTerm X] ne "NULL" && [$master findMTerm CLK] eq "NULL"}
+}
+
+# nets of the trees below the clock ports, through buffers and gates
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port {clk_pix clk_ring} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set nets {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[clock_is_gate $master]} {
+        lappend queue [[[$iterm getInst] findITerm GCLK] getNet]
+      } elseif {[clock_is_buffer $master]} {
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Registers that the builder hangs on a net of an upper level, next to the
+# buffers of the level below, skip the leaf buffer and reach their clock
+# about 0.15 ns early. Each gets a leaf buffer of its own beside it, as the
+# other registers have one near them.
+proc split_mixed_nets {buffer} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set count 0
+  foreach net [tree_nets] {
+    set registers {}
+    set tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[clock_is_gate $master] || [clock_is_buffer $master]} {
+        incr tree
+      } elseif {[clock_is_sink $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {$tree == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      set name clkleaf_[incr count]
+      lassign [tree_inst_location [$iterm getInst]] x y
+      insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [get_pins [tree_pin_name $iterm]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+    }
+    if {[llength $registers] > 0} {
+      puts "clock: [llength $registers] registers on [$net getName] behind leaf buffers of their own"
+    }
+  }
+}
+
+# registers below a net through buffers only
+proc tree_has_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[clock_is_buffer $master]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [tree_has_registers $output]} {
+        return 1
+      }
+    } elseif {[clock_is_sink $master] && ![clock_is_gate $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The builder gives gates behind another gate a small tree of their own,
+# two levels below the parent's root buffer, so their registers come about
+# 0.1 ns after the parent's. Each such gate moves up to the first net above
+# it that also reaches registers, or to the output of the buffer beside the
+# parent, and the buffers left without loads go.
+proc hoist_nested_gates {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![clock_is_gate [$inst getMaster]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[lindex [clock_branch $clock_pin] 1] eq "free"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set target $net
+    while {1} {
+      set driver [tree_driver $target]
+      if {$driver eq "" || ![clock_is_buffer [[$driver getInst] getMaster]]
+          || [string match clkroot_* [[$driver getInst] getName]]} {
+        break
+      }
+      if {[tree_has_registers $target]} {
+        break
+      }
+      set target [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$target eq $net} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $target
+    puts "clock: [$inst getName] moved up from [$net getName] to [$target getName]"
+    while {$net ne $target} {
+      set driver [tree_driver $net]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq ""} {
+        break
+      }
+      set buffer [$driver getInst]
+      set above [[$buffer findITerm A] getNet]
+      puts "clock: [$buffer getName] removed"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $above
     }
   }
 }

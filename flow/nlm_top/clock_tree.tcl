@@ -700,14 +700,16 @@ namespace eval clock_tree {
     }
 
     # The slices' registers set the window of each clock. The SRAM clock pins
-    # go to its early end, the top's registers near its late end. Where a group
+    # go to its early end and the top's registers to its middle, which leads
+    # the SRAMs by half the window and keeps the top's own spread inside it
+    # (the slice's window is 0.11 ns at slow since its tree was mended). Where a group
     # cannot be as early as that even from the head of the delay line, all the
     # slices come later instead.
     lassign [slice_view_latency slow clk_pix] inner_min inner_max
     set sram_root [[[$sram_net getFirstOutput] getInst] findITerm A]
-    set roots [list $sram_root [expr {$inner_min + 0.03}]]
+    set roots [list $sram_root $inner_min]
     foreach iterm $pixel_roots {
-      lappend roots $iterm [expr {$inner_max - 0.1}]
+      lappend roots $iterm [expr {($inner_min + $inner_max) / 2}]
     }
     pad_all $sram_pairs
     set pixel_slice_arrival [pad_all $pixel_slices [slice_floor $pixel_head $roots]]
@@ -716,9 +718,9 @@ namespace eval clock_tree {
     puts [format "clock: clk_pix slice pins at %.3f ns, their registers from %.3f to %.3f ns" $pixel_slice_arrival $window_start $window_end]
     set items {}
     foreach iterm $pixel_roots {
-      lappend items [list $iterm [clock_sinks [$iterm getInst]] [expr {$window_end - 0.1}]]
+      lappend items [list $iterm [clock_sinks [$iterm getInst]] [expr {($window_start + $window_end) / 2}]]
     }
-    lappend items [list $sram_root [clock_sinks [$sram_root getInst]] [expr {$window_start + 0.03}]]
+    lappend items [list $sram_root [clock_sinks [$sram_root getInst]] $window_start]
     tap_groups clk_pix $pixel_head $pixel_point $items
 
     lassign [slice_view_latency slow clk_ring] inner_min inner_max

@@ -236,7 +236,7 @@ proc eco_unpad {clock items} {
 
 # Each clock's branches are set once more on extracted delays: the slices'
 # clock pins to their mean (to the latest in later passes), the SRAM clock root to the early end of the
-# slices' window and the other roots to 0.1 ns before its late end. An
+# slices' window and the other roots to its middle. An
 # early branch is padded; a late one loses pads, or moves to an earlier
 # tap. Returns the largest distance from a target before the changes.
 # Cells are removed only before the session's first detailed route: the
@@ -267,9 +267,9 @@ proc eco_clock_trim {may_remove} {
     foreach iterm [eco_tap_roots $clock] {
       set inst [$iterm getInst]
       if {[$inst getName] eq "clk_pix_sram"} {
-        set target [expr {$pin_arrival + $inner_min + 0.03}]
+        set target [expr {$pin_arrival + $inner_min}]
       } elseif {$clock eq "clk_pix"} {
-        set target [expr {$pin_arrival + $inner_max - 0.1}]
+        set target [expr {$pin_arrival + ($inner_min + $inner_max) / 2}]
       } else {
         set target [expr {$pin_arrival + ($inner_min + $inner_max) / 2}]
       }
