@@ -99,7 +99,9 @@ views := build/nlm_slice/views
 views-slice: final-slice
 	@rm -rf $(views)
 	@mkdir -p $(views)
-	@cp $(slice)/6_final.v $(views)/nlm_slice.v
+	@$(call session,nlm_slice,$(slice_variant),'source scripts/views_top.tcl' 'read_db $(slice)/6_final.odb' \
+		'write_netlist $(views)/nlm_slice.v') >$(slice_objects)/views_netlist.log
+	@grep -q '^write_netlist:' $(slice_objects)/views_netlist.log
 	@for corner in slow:1.12 typ:1 fast:0.88; do \
 		sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT '$${corner#*:}' PF/' $(slice)/6_final.spef >$(views)/nlm_slice_$${corner%:*}.spef; \
 		grep -q '^\*C_UNIT '$${corner#*:}' PF' $(views)/nlm_slice_$${corner%:*}.spef; \
@@ -195,7 +197,7 @@ top := $(call folder,nlm_top,base,results)
 top_objects := $(call folder,nlm_top,base,objects)
 top_reports := $(call folder,nlm_top,base,reports)
 
-synth-top:
+synth-top: views-slice
 	$(call stage,nlm_top,base,synth,,synth,$(call orfs,nlm_top,base) do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
 	@$(call session,nlm_top,base,'read_db $(top)/1_synth.odb' 'report_cell_count nlm_top')
 
@@ -280,10 +282,11 @@ signoff-top: final-top
 
 signoff:
 	@failed=""; \
-	for target in signoff-slice signoff-top checks; do \
+	for target in signoff-slice signoff-top checks views clock-handoff; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
 include flow/checks.mk
+include flow/views.mk

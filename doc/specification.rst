@@ -523,8 +523,8 @@ than the interface. They stay as survivors within the mutant bars.
      - ``u_slice3.u_config.active_q`` never reset
      - The slice tables are used only while ``bypass`` is 0. ``bypass``
        leaves its reset value only at a load, which copies all four slices
-       from the still ring two cycles later. A stale table reaches one weight
-       register at the slice clock edge that follows a pixel reset, and from
+       from the still ring two cycles later. A stale table reaches the weight
+       registers at the slice clock edge that follows a pixel reset, and from
        there only ``m_axis_tdata`` in cycles with ``m_axis_tvalid`` low, which
        the interface leaves open.
    * - top

@@ -506,6 +506,7 @@ source [file join [file dirname [info script]] .. nlm_slice eco.tcl]
 set ::env(RESULTS_DIR) $eco_results
 
 # round 3: antennas, until check_antennas passes or three rounds have run
+source [file join [file dirname [info script]] antenna_strict.tcl]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 for {set round 1} {$round <= 3} {incr round} {
   set report $::env(REPORTS_DIR)/eco_antenna_$round.rpt
@@ -524,7 +525,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   close $handle
   puts "eco antenna $round: [dict size $pins] gate pins over the antenna rule"
-  if {[dict size $pins] == 0} {
+  set strict [antenna_strict_pins $::env(REPORTS_DIR)/eco_antenna_strict_$round.rpt \
+    $::env(REPORTS_DIR)/eco_antenna_strict_$round.txt $pins]
+  if {[dict size $pins] + [dict size $strict] == 0} {
     break
   }
   set before [eco_cells]
@@ -545,13 +548,14 @@ for {set round 1} {$round <= 3} {incr round} {
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
   }
+  antenna_strict_diodes $strict $round
   global_connect
   eco_place_and_route $before $before_nets antenna_$round
   filler_placement $eco_fill_masters
   check_placement
 }
-if {[dict size $pins] > 0} {
-  utl::warn FLW 943 "[dict size $pins] gate pins still break the antenna rule after three rounds"
+if {[dict size $pins] + [dict size $strict] > 0} {
+  utl::warn FLW 943 "[expr {[dict size $pins] + [dict size $strict]}] gate pins still break the antenna rule after three rounds"
 }
 
 foreach net $eco_pin_nets {
