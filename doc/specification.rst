@@ -351,19 +351,32 @@ the gap, so that its branch shares the trunk with everything else.
 Quantity                                   Budget
 =========================================  ================
 insertion delay, port to any sink, limit   4.6 ns
-insertion delay target                     about 3.2 ns
-port to slice clock pin                    about 1.6 ns
-slice clock pin to slice flop              about 1.6 ns
-nominal arrival window, all sinks          0.35 ns
-on-chip variation on unshared branches     0.25 ns
+insertion delay target                     about 3.1 ns
+port to slice clock pin                    about 1.3 ns
+slice clock pin to slice register          about 1.8 ns
+nominal window inside a slice              0.12 ns
+nominal window, all sinks                  0.25 ns
+on-chip variation on unshared branches     0.30 ns
 skew limit across both levels              0.6 ns
 =========================================  ================
 
-Inside the window the SRAM clock pins sit at the early end and the registers
-that drive the SRAM inputs, on the bank's own branch, at the late end. The
+Skew is the late arrival at one sink less the early arrival at another, with
+the 5% derates of the sign-off constraints, less the derate share of the tree
+that both sinks have in common. Two registers in different slices, or one in
+a slice and one of the top's, share only the first buffers after the port, so
+the derates act on about 2.9 ns of each path at slow and open 0.1 x 2.9, or
+about 0.30 ns, on their own. The first plan allowed 0.25 ns for this and
+0.35 ns for the nominal window, which met the limit with no margin and did
+not count that the slice's own 1.8 ns lies below the last shared pin. The
+budget now gives the nominal window 0.25 ns, of which 0.12 ns is the spread
+inside a slice and the rest the spread of the slice entries and of the top's
+own groups, which leaves about 0.05 ns of margin.
+
+Inside the window the SRAM clock pins sit at the early end, and the top's
+registers, among them those that drive the SRAM inputs, at its middle. The
 slices' abstracts carry their internal latency, and the top's tree is
-balanced to it. Skew is measured on the routed databases with the sign-off
-derates.
+balanced to it before routing and trimmed once more on extracted parasitics.
+Skew is measured on the routed databases by ``make clock-report``.
 
 ``clk_ring`` enters on the north edge, runs down the channel between slices 1
 and 2 to the spine and reaches the ring flops of the top and the slices. Its

@@ -220,3 +220,56 @@ proc antenna_strict_diodes {pins round} {
     puts "antenna strict: [$cell getName] beside $pin on $name"
   }
 }
+
+# The slices' abstract has no antenna values, so the deck's check of a slice
+# input's gate rests on the diode that the global-route stage puts beside
+# each slice pin (and beside each gate that a slice drives). Later repairs
+# move those diodes off their pins: the global-route stage's repair_design
+# split the pixel and ring resets, and the ECO gave scan_en a line of its own,
+# which left seven slice pins of the first top of this flow without a diode.
+# The deck without diode credit then found u_slice2/rst_pix_n at 305.5.
+# Every such pin with no diode on its own net within 20 um gets one.
+proc antenna_slice_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "nlm_slice"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set protected {}
+      if {[$iterm isInputSignal]} {
+        lappend protected $iterm
+      } else {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne "sg13g2_antennanp"} {
+            lappend protected $load
+          }
+        }
+      }
+      foreach pin $protected {
+        set box [$pin getBBox]
+        set near 0
+        foreach load [$net getITerms] {
+          if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            lassign [[$load getInst] getLocation] x y
+            if {abs($x - [$box xMin]) <= 20 * $dbu && abs($y - [$box yMin]) <= 20 * $dbu} {
+              set near 1
+            }
+          }
+        }
+        if {!$near} {
+          dict set pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" [$net getName]
+        }
+      }
+    }
+  }
+  puts "antenna slices: [dict size $pins] pins at the slices without a diode beside them"
+  return $pins
+}

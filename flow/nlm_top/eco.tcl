@@ -527,6 +527,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco antenna $round: [dict size $pins] gate pins over the antenna rule"
   set strict [antenna_strict_pins $::env(REPORTS_DIR)/eco_antenna_strict_$round.rpt \
     $::env(REPORTS_DIR)/eco_antenna_strict_$round.txt $pins]
+  set strict [dict merge $strict [antenna_slice_pins]]
   if {[dict size $pins] + [dict size $strict] == 0} {
     break
   }
