@@ -4,34 +4,34 @@ nlm_slice,bench_latency_cycles,27
 nlm_slice,bench_mpixel_per_s,120.005
 nlm_slice,bench_workload_end_ns,397792
 nlm_slice,bench_workload_start_ns,43993.3
-nlm_slice,cell_area_um2,400322
+nlm_slice,cell_area_um2,399870
 nlm_slice,core_area_um2,691413
 nlm_slice,die_area_um2,711611
 nlm_slice,excepted_endpoints,1592
 nlm_slice,exceptions,8
-nlm_slice,hold_slack_ns,0.041942
+nlm_slice,hold_slack_ns,0.044514
 nlm_slice,max_delays_ns,8
 nlm_slice,period_ns,8.333
-nlm_slice,power_mw,16.5161
-nlm_slice,setup_slack_ns,0.255886
+nlm_slice,power_mw,16.5239
+nlm_slice,setup_slack_ns,0.26422
 nlm_slice,synth_cells,24625
 nlm_slice,timed_endpoints,18092
-nlm_slice,wire_length_um,949946
+nlm_slice,wire_length_um,949164
 nlm_top,bench_cycles,47737
 nlm_top,bench_latency_cycles,27
 nlm_top,bench_mpixel_per_s,120.005
 nlm_top,bench_workload_end_ns,397792
 nlm_top,bench_workload_start_ns,43993.3
-nlm_top,cell_area_um2,212043
+nlm_top,cell_area_um2,213421
 nlm_top,core_area_um2,4.88427e+06
 nlm_top,die_area_um2,4.94491e+06
-nlm_top,excepted_endpoints,726
+nlm_top,excepted_endpoints,732
 nlm_top,exceptions,15
-nlm_top,hold_slack_ns,0.027948
+nlm_top,hold_slack_ns,0.033697
 nlm_top,max_delays_ns,8
 nlm_top,period_ns,8.333
-nlm_top,power_mw,91.5216
-nlm_top,setup_slack_ns,0.132176
+nlm_top,power_mw,91.603
+nlm_top,setup_slack_ns,0.221552
 nlm_top,synth_cells,7389
-nlm_top,timed_endpoints,9566
-nlm_top,wire_length_um,1.26522e+06
+nlm_top,timed_endpoints,9569
+nlm_top,wire_length_um,1.27208e+06

@@ -1,0 +1,584 @@
+Tongatapu-NLM integration notes
+===============================
+
+Tongatapu-NLM (``nlm_top``) is a hard block of 2,959.68 by 1,670.76 um in IHP
+SG13G2 that sits between the demosaic stage and the tone-mapping stage of the
+camera ISP. It takes 12-bit luma on an AXI4-Stream port on its west edge at one
+pixel per cycle of a 120 MHz pixel clock and returns the filtered luma on its
+east edge. A register ring on its own 25 MHz clock, on the north edge, loads
+the filter settings. The block holds four hardened slices (``u_slice0`` to
+``u_slice3``, module ``nlm_slice``) and eight SRAMs of the kit, and both are
+merged into its GDS. The behaviour at the ports is given in the
+*Tongatapu-NLM interface* document and the architecture in the
+*Tongatapu-NLM specification*.
+
+Every measured figure in these notes comes from the release run (clean
+checkout of commit ``0d4be04``, ``make signoff``), unless the text names
+another source. That run built both levels to GDS, ran the sign-off command
+on each, ran the project's checks, and wrote the hand-off views, their
+readback and the clock hand-off report from the final databases of the same
+build. The slice passed sign-off in that run. The top failed on its record
+check alone (see *Open items*).
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the top's
+final database and copies the slice's views, which the top was built and
+checked on, next to them. It then reads every view back and writes
+``build/views/manifest.txt``, which lists each file with its corner, its
+source and its SHA-256 digest, the digests of both final databases, and the
+verdict of the sign-off run that judged each database.
+
+=====================================  ============  ==========  ==================================================
+File                                   View          Corners     Source
+=====================================  ============  ==========  ==================================================
+``nlm_top/nlm_top.gds``                layout        all         top's final GDS, slices and SRAMs merged in
+``nlm_top/nlm_top.lef``                abstract      all         ``write_abstract_lef`` on the final database
+``nlm_top/nlm_top.v``                  netlist       all         every cell with a signal pin, slices as instances
+``nlm_top/nlm_top_<corner>.lib``       timing model  slow, typ,  ``write_timing_model``, one corner per session,
+                                                     fast        functional mode
+``nlm_top/nlm_top_<corner>.spef``      parasitics    slow, typ,  final extraction, capacitance scaled by 1.12, 1
+                                                     fast        and 0.88
+``nlm_top/nlm_top_func.sdc``           constraints   slow, fast  functional mode as the flow reads it
+``nlm_top/nlm_top_shift.sdc``          constraints   slow, fast  scan shift as the flow reads it
+``nlm_slice/nlm_slice.lef``            abstract      all         slice's final database
+``nlm_slice/nlm_slice.v``              netlist       all         slice's final netlist
+``nlm_slice/nlm_slice_<corner>.lib``   timing model  slow, typ,  slice's final database, one corner per session
+                                                     fast
+``nlm_slice/nlm_slice_<corner>.spef``  parasitics    slow, typ,  slice's final extraction, scaled as the top's
+                                                     fast
+=====================================  ============  ==========  ==================================================
+
+The corners are the kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C) standard-cell corners. The SRAMs' fast view is the
+kit's -55 C one. The capacitance scaling of the parasitics is the spread that
+sign-off applies to the kit's extraction rules.
+
+The manifest of the release run gives the digests below, as the first 16
+hexadecimal digits of SHA-256. It records the top's database with the
+verdict FAIL of the top's sign-off run and the slice's database with PASS.
+
+=====================================  ==================
+File                                   SHA-256 (first 16)
+=====================================  ==================
+top database ``6_final.odb``           a9a12aaa3910489b
+slice database ``6_final.odb``         e59b9078c967574a
+``nlm_top/nlm_top.gds``                b32ff09050525eac
+``nlm_top/nlm_top.lef``                b2b7a81a68a83740
+``nlm_top/nlm_top.v``                  d7c16098f0e30b83
+``nlm_top/nlm_top_slow.lib``           a69607391fecc0c6
+``nlm_top/nlm_top_typ.lib``            5b3f1057a7d843df
+``nlm_top/nlm_top_fast.lib``           9b331d632a64a852
+``nlm_top/nlm_top_slow.spef``          24cf58994d5155d8
+``nlm_top/nlm_top_typ.spef``           0493b258fefc104d
+``nlm_top/nlm_top_fast.spef``          3196460cd8c6b48f
+``nlm_top/nlm_top_func.sdc``           e07a0c50cde3cf18
+``nlm_top/nlm_top_shift.sdc``          ec6f893e7f744012
+``nlm_slice/nlm_slice.lef``            be39a2c0323f2278
+``nlm_slice/nlm_slice.v``              c2470dcd9228cc9f
+``nlm_slice/nlm_slice_slow.lib``       54ee5c3f56ad2d80
+``nlm_slice/nlm_slice_typ.lib``        368a4594ae95559c
+``nlm_slice/nlm_slice_fast.lib``       7f979800c780ffa7
+``nlm_slice/nlm_slice_slow.spef``      a19b33f70b183f7d
+``nlm_slice/nlm_slice_typ.spef``       6bdb8573ca12732c
+``nlm_slice/nlm_slice_fast.spef``      1f357e921eb0de32
+=====================================  ==================
+
+The GDS is the top's final GDS, the file that the top's sign-off judges. Its
+check reads it with KLayout and finds every slice and SRAM that the database
+places, in the same orientation and with its layout present. In the release
+run it found all 12 (the slices in R0, the SRAMs in MX), and none of the 273
+cells of the file was without layout.
+
+The constraint files are written by ``write_sdc`` after the project's
+constraints have measured the clock tree, so they name the register clock
+pin that each port budget refers to and need no script of the project. They
+fix the neighbour clocks' latencies at the values that the flow uses, 4.6 ns
+for the demosaic stage and 2.024 ns for the tone-mapping stage (see
+*Neighbour stages*). Sign-off takes each corner's own latencies instead, so
+at the fast corner these files give the ``s_axis`` setup less slack than
+sign-off does.
+
+The timing models are for the functional mode with ``test_mode`` low. They
+carry no on-chip variation derates, so the chip's own derates apply to them.
+They were written without a driving cell on the clock ports, so the chip's
+clock driver adds its own delay to every arc. Each clock-to-output arc has
+one table per edge and no separate early table. On ``m_axis_tdata[0]`` the
+earlier edge lies 0.062 ns below the late arrival at slow and 0.007 ns below
+it at fast, and the readback finds the earliest change on the netlist and
+parasitics within 0.001 ns of that edge. The readback compares one bit only,
+so hold at the receiving stage is best checked on the netlist and
+parasitics.
+
+Pin map
+-------
+
+Every signal pin is a rectangle of 0.2 by 1.0 um at the edge of the outline,
+on Metal2 on the north and south edges and on Metal3 on the east and west
+edges. The tables give the centre of each pin in the block's coordinates, with
+the origin at the south-west corner. They are generated by
+``scripts/views_lef.py --rst`` from the abstract that ``make views`` wrote
+from the top's final database in the release run, and ``make views`` writes
+them again as ``build/views/nlm_top_pins.rst``. The readback holds the
+abstract to that database and to the pin sides of the specification.
+
+North edge
+~~~~~~~~~~
+
+===============  ===  ======  =======  =======
+Pin              Dir  Layer   x (um)   y (um)
+===============  ===  ======  =======  =======
+``ring_din``     in   Metal2  1463.52  1670.26
+``ring_shift``   in   Metal2  1468.80  1670.26
+``ring_commit``  in   Metal2  1474.08  1670.26
+``rst_ring_n``   in   Metal2  1479.84  1670.26
+``clk_ring``     in   Metal2  1485.12  1670.26
+``ring_busy``    out  Metal2  1490.40  1670.26
+``ring_dout``    out  Metal2  1495.68  1670.26
+===============  ===  ======  =======  =======
+
+East edge
+~~~~~~~~~
+
+====================  ===  ======  =======  ======
+Pin                   Dir  Layer   x (um)   y (um)
+====================  ===  ======  =======  ======
+``m_axis_tvalid``     out  Metal3  2959.18  37.80
+``m_axis_tuser``      out  Metal3  2959.18  63.00
+``m_axis_tlast``      out  Metal3  2959.18  88.20
+``m_axis_tdata[0]``   out  Metal3  2959.18  112.98
+``m_axis_tdata[1]``   out  Metal3  2959.18  138.18
+``m_axis_tdata[2]``   out  Metal3  2959.18  163.38
+``m_axis_tdata[3]``   out  Metal3  2959.18  188.58
+``m_axis_tdata[4]``   out  Metal3  2959.18  213.78
+``m_axis_tdata[5]``   out  Metal3  2959.18  238.98
+``m_axis_tdata[6]``   out  Metal3  2959.18  264.18
+``m_axis_tdata[7]``   out  Metal3  2959.18  289.38
+``m_axis_tdata[8]``   out  Metal3  2959.18  314.16
+``m_axis_tdata[9]``   out  Metal3  2959.18  339.36
+``m_axis_tdata[10]``  out  Metal3  2959.18  364.56
+``m_axis_tdata[11]``  out  Metal3  2959.18  389.76
+``m_axis_tdata[12]``  out  Metal3  2959.18  414.96
+``m_axis_tdata[13]``  out  Metal3  2959.18  440.16
+``m_axis_tdata[14]``  out  Metal3  2959.18  465.36
+``m_axis_tdata[15]``  out  Metal3  2959.18  490.56
+====================  ===  ======  =======  ======
+
+South edge
+~~~~~~~~~~
+
+===============  ===  ======  =======  ======
+Pin              Dir  Layer   x (um)   y (um)
+===============  ===  ======  =======  ======
+``scan_in[0]``   in   Metal2  39.84    0.50
+``scan_in[1]``   in   Metal2  76.32    0.50
+``scan_in[2]``   in   Metal2  112.80   0.50
+``scan_in[3]``   in   Metal2  149.28   0.50
+``scan_in[8]``   in   Metal2  185.76   0.50
+``scan_in[9]``   in   Metal2  222.72   0.50
+``scan_out[0]``  out  Metal2  259.20   0.50
+``scan_out[1]``  out  Metal2  295.68   0.50
+``scan_out[2]``  out  Metal2  332.16   0.50
+``scan_out[3]``  out  Metal2  368.64   0.50
+``rst_pix_n``    in   Metal2  1450.08  0.50
+``scan_en``      in   Metal2  1459.68  0.50
+``test_mode``    in   Metal2  1469.76  0.50
+``clk_pix``      in   Metal2  1479.84  0.50
+``scan_in[4]``   in   Metal2  2591.04  0.50
+``scan_in[5]``   in   Metal2  2627.52  0.50
+``scan_in[6]``   in   Metal2  2664.00  0.50
+``scan_in[7]``   in   Metal2  2700.48  0.50
+``scan_out[4]``  out  Metal2  2736.96  0.50
+``scan_out[5]``  out  Metal2  2773.44  0.50
+``scan_out[6]``  out  Metal2  2809.92  0.50
+``scan_out[7]``  out  Metal2  2846.88  0.50
+``scan_out[8]``  out  Metal2  2883.36  0.50
+``scan_out[9]``  out  Metal2  2919.84  0.50
+===============  ===  ======  =======  ======
+
+West edge
+~~~~~~~~~
+
+====================  ===  ======  ======  ======
+Pin                   Dir  Layer   x (um)  y (um)
+====================  ===  ======  ======  ======
+``s_axis_tvalid``     in   Metal3  0.50    37.80
+``s_axis_tuser``      in   Metal3  0.50    63.00
+``s_axis_tlast``      in   Metal3  0.50    88.20
+``s_axis_tdata[0]``   in   Metal3  0.50    112.98
+``s_axis_tdata[1]``   in   Metal3  0.50    138.18
+``s_axis_tdata[2]``   in   Metal3  0.50    163.38
+``s_axis_tdata[3]``   in   Metal3  0.50    188.58
+``s_axis_tdata[4]``   in   Metal3  0.50    213.78
+``s_axis_tdata[5]``   in   Metal3  0.50    238.98
+``s_axis_tdata[6]``   in   Metal3  0.50    264.18
+``s_axis_tdata[7]``   in   Metal3  0.50    289.38
+``s_axis_tdata[8]``   in   Metal3  0.50    314.16
+``s_axis_tdata[9]``   in   Metal3  0.50    339.36
+``s_axis_tdata[10]``  in   Metal3  0.50    364.56
+``s_axis_tdata[11]``  in   Metal3  0.50    389.76
+``s_axis_tdata[12]``  in   Metal3  0.50    414.96
+``s_axis_tdata[13]``  in   Metal3  0.50    440.16
+``s_axis_tdata[14]``  in   Metal3  0.50    465.36
+``s_axis_tdata[15]``  in   Metal3  0.50    490.56
+====================  ===  ======  ======  ======
+
+The supply pins ``VDD`` and ``VSS`` are the stripes of the top's grid, 42 of
+each net on TopMetal1 and 22 of each on TopMetal2 (see *Power*).
+
+Clocks
+------
+
+=============  ========  =========================  ===============================================
+Clock port     Period    Pin                        Sinks
+=============  ========  =========================  ===============================================
+``clk_pix``    8.333 ns  south edge, 1479.84 um     top's pixel registers, eight SRAM clock pins,
+                                                    slices' pixel registers
+``clk_ring``   40 ns     north edge, 1485.12 um     top's ring registers, slices' ring segments
+=============  ========  =========================  ===============================================
+
+The two clocks are asynchronous to each other. In the shift mode both run at
+40 ns. ``clk_pix`` enters at the middle of the south edge, climbs the gap
+between the SRAM bank columns to the spine and branches east and west to the
+SRAMs, the top's registers and the four slice clock pins. ``clk_ring`` comes
+down the channel between ``u_slice1`` and ``u_slice2``.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay runs from the clock port to each register and SRAM clock
+pin of both levels, timed flat on the routed databases with the sign-off
+derates of 5% (early and late). The mean is taken over the top's own
+registers, because the port budgets refer to it. The specification's limits
+for ``clk_pix`` are 4.6 ns of insertion and 0.6 ns of skew across both
+levels.
+
+============  ======  ====================  =============  ===========  ========
+Clock         Corner  Mean, top registers   Earliest sink  Latest sink  Skew
+============  ======  ====================  =============  ===========  ========
+``clk_pix``   slow    2.974                 2.710          3.213        0.448
+``clk_pix``   typ     1.858                 1.684          2.067        0.350
+``clk_pix``   fast    1.243                 1.118          1.422        0.282
+``clk_ring``  slow    2.392                 2.233          2.594        0.322
+``clk_ring``  typ     1.508                 1.420          1.676        0.233
+``clk_ring``  fast    1.022                 0.962          1.163        0.185
+============  ======  ====================  =============  ===========  ========
+
+Times are in nanoseconds, from the release run. The means are the top's
+sign-off figures, and they agree within 0.001 ns with the mean of the top's
+registers in the flat timing of ``make clock-handoff``. The other columns
+come from ``make clock-handoff`` on the sign-off outputs of both levels,
+which times ``clk_pix`` and ``clk_ring`` flat in both modes and writes the
+full report per slice, per SRAM clock pin and for the top's registers to
+``build/views/clock_handoff.txt``. Skew is the largest late arrival at one
+sink less the early arrival at another, less the derates on the part of the
+tree common to both. The shift mode gives the same figures, and the clock
+report of ``make checks`` (``build/checks/clock_report.txt``) gives the same
+insertion delay and skew of ``clk_pix`` at slow and fast.
+
+The skew of ``clk_pix`` at slow is 0.448 ns, within the specification's
+0.6 ns. The worst pair is a register of ``u_slice3`` (``part_valid``, late)
+and one of the top's divider registers (``u_divider.multiples_2[48]``,
+early). On the earlier build of the top the skew was 0.637 ns, and the
+*Clock tree closure* run record gives the changes to both trees.
+
+At the slow corner the tree reaches the groups of sinks as follows. The
+entry is the late arrival at the first cell inside a slice, and the skew of
+an SRAM is taken against every other sink. The figures are from the release
+run.
+
+===========================================  =====  =====  =====  =====  =====
+``clk_pix``, slow                            Sinks  Entry  Early  Late   Skew
+===========================================  =====  =====  =====  =====  =====
+top registers                                1451          2.710  3.213  0.397
+``u_slice0``                                 2378   1.342  2.769  3.178  0.281
+``u_slice1``                                 2378   1.309  2.739  3.145  0.281
+``u_slice2``                                 2378   1.320  2.750  3.157  0.282
+``u_slice3``                                 2378   1.374  2.798  3.210  0.282
+``u_line_memory.g_bank[0].u_sram.u_narrow``  1             2.771  3.062  0.387
+``u_line_memory.g_bank[0].u_sram.u_wide``    1             2.788  3.081  0.371
+``u_line_memory.g_bank[1].u_sram.u_narrow``  1             2.780  3.073  0.378
+``u_line_memory.g_bank[1].u_sram.u_wide``    1             2.773  3.065  0.385
+``u_line_memory.g_bank[2].u_sram.u_narrow``  1             2.773  3.065  0.385
+``u_line_memory.g_bank[2].u_sram.u_wide``    1             2.771  3.062  0.387
+``u_line_memory.g_bank[3].u_sram.u_narrow``  1             2.781  3.074  0.377
+``u_line_memory.g_bank[3].u_sram.u_wide``    1             2.773  3.064  0.386
+both levels                                  10971         2.710  3.213  0.448
+===========================================  =====  =====  =====  =====  =====
+
+===========================================  =====  =====  =====  =====  =====
+``clk_ring``, slow                           Sinks  Entry  Early  Late   Skew
+===========================================  =====  =====  =====  =====  =====
+top ring registers                           32            2.258  2.535  0.144
+``u_slice0``                                 267    1.185  2.265  2.594  0.210
+``u_slice1``                                 267    1.148  2.233  2.558  0.210
+``u_slice2``                                 267    1.177  2.250  2.577  0.209
+``u_slice3``                                 267    1.183  2.263  2.591  0.210
+both levels                                  1100          2.233  2.594  0.322
+===========================================  =====  =====  =====  =====  =====
+
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
+model's clock pins are OpenSTA's summary of the clock network. For a rising
+``clk_pix`` at slow they give 2.797 and 3.004 ns, while the nominal
+arrivals at the registers in the clock hand-off lie between 2.853 and
+3.060 ns. The insertion delay is therefore taken from the clock report, not
+from these arcs.
+
+Neighbour stages
+~~~~~~~~~~~~~~~~
+
+The demosaic and tone-mapping stages run from the same clock source, with
+their trees balanced to 4.6 ns of insertion at slow. The block's constraints
+model each of them as a virtual clock with that latency, scaled by corner as
+a chain of the kit's buffers scales: 4.6 ns at slow, 2.99 ns at typical and
+2.024 ns at fast. The block's own registers are clocked earlier.
+
+======  ================  ==========================  ================
+Corner  Neighbours' tree  Block's registers (mean)    Block ahead by
+======  ================  ==========================  ================
+slow    4.600 ns          2.974 ns                    1.626 ns
+typ     2.990 ns          1.858 ns                    1.132 ns
+fast    2.024 ns          1.243 ns                    0.781 ns
+======  ================  ==========================  ================
+
+An ``m_axis`` register therefore launches before the tone-mapping register
+that captures the same edge, and the hold check at that register would see
+the new pixel. The block repairs this inside itself with delay cells on the
+``m_axis`` paths, so that the earliest change at the pins comes after the
+tone-mapping clock. The repair assumes three things of the tone-mapping
+stage. Its capture clock arrives no later than 2.024 ns after the common
+edge at fast (4.6 ns at slow). Its capture register needs no hold time
+beyond the 0.05 ns hold uncertainty, because the output budget's minimum
+delay is 0. The channel between the two blocks is given no delay, so any
+delay it has adds margin. With these assumptions the ``m_axis`` hold slack
+is +0.044 ns at fast, +0.138 ns at typical and +0.469 ns at slow (top's
+sign-off in the release run). A tone-mapping tree that arrives more than
+0.044 ns later at fast, or a capture register with more hold time, needs
+that much delay in the channel.
+
+On the input side the demosaic stage's data are taken to leave 3.3 ns after
+its own clock, which arrives at 4.6 ns at slow, and the block's ``s_axis``
+setup is checked against that as well as against its own budget.
+
+Port timing
+-----------
+
+The port budgets count from the mean arrival of the clock at the block's
+port registers, not from the clock port. In the constraints each budget names
+the register whose arrival is nearest that mean (``-reference_pin``). Every
+minimum delay is 0. The sign-off constraints also put a ``sg13g2_buf_4``
+driver on every input and a load of 20 fF on each ``m_axis`` pin and 10 fF on
+every other output.
+
+==========  ====================================  ========  =================  =================
+Interface   Ports                                 Clock     ``func`` max, min  ``shift`` max, min
+==========  ====================================  ========  =================  =================
+pixel in    ``s_axis_*``                          clk_pix   3.3, 0             3.3, 0
+pixel out   ``m_axis_*``                          clk_pix   4.2, 0             4.2, 0
+ring in     ``ring_din``, ``ring_shift``,         clk_ring  16, 0              16, 0
+            ``ring_commit``
+ring out    ``ring_dout``, ``ring_busy``          clk_ring  16, 0              16, 0
+scan in     ``scan_in[8:0]``                      clk_pix   2.5, 0             16, 0
+scan out    ``scan_out[8:0]``                     clk_pix   2.5, 0             16, 0
+scan ring   ``scan_in[9]``, ``scan_out[9]``       clk_ring  16, 0              16, 0
+test        ``scan_en``, ``test_mode``            clk_pix   0.5, 0             held high
+resets      ``rst_pix_n``, ``rst_ring_n``         none      at most 8 ns       at most 8 ns
+==========  ====================================  ========  =================  =================
+
+Delays are in nanoseconds. In ``func`` the ``s_axis`` inputs also carry a
+setup budget of 3.3 ns against the demosaic clock and the ``m_axis`` outputs
+a hold requirement of 0 against the tone-mapping clock. ``test_mode`` is held
+low in ``func``. The reset pins are asynchronous. Their paths to the
+registers are bounded to 8 ns and have no hold check.
+
+The worst slack of each interface, read back with the hand-off constraints on
+the top's netlist and parasitics with the slices as their timing models, is
+written to ``build/views/readback.txt``. The figures below are that readback
+in the release run.
+
+==========  ===========  ===========  ===========  ===========
+Interface   ``func``     ``func``     ``shift``    ``shift``
+            setup, slow  hold, fast   setup, slow  hold, fast
+==========  ===========  ===========  ===========  ===========
+pixel in    +1.464       +0.035       +34.610      +0.035
+pixel out   +0.735       +0.044       +32.402      +0.886
+ring in     +21.864      +0.183       +21.864      +0.183
+ring out    +21.994      +0.378       +21.994      +0.378
+scan in     +2.311       +0.120       +20.478      +0.120
+scan out    +2.612       +0.233       +20.779      +0.233
+test        +0.523       +0.141       held high    held high
+resets      +7.199       no check     +2.767       no check
+==========  ===========  ===========  ===========  ===========
+
+Slacks are in nanoseconds. The ``m_axis`` figures in ``func`` agree within
+0.001 ns with the top's sign-off figures for output setup and output hold.
+The scan and test paths end inside the slices, which the readback times as
+models. Timed flat through the slices, the ``scan_en`` paths into the ring
+registers of ``u_slice0`` miss their bound by up to 0.113 ns at slow (see
+*Open items*).
+
+Seen from the block's pins, one bit of each interface times as follows in
+the timing models of the release run, and the readback finds the same values
+on the netlist and parasitics within 0.001 ns.
+
+=====================================  ========  ========  ========
+Arc, from the clock edge at the port   Slow      Typical   Fast
+=====================================  ========  ========  ========
+``s_axis_tdata[0]`` setup              -1.558    -0.986    -0.683
+``s_axis_tdata[0]`` hold               1.668     1.052     0.720
+``clk_pix`` to ``m_axis_tdata[0]``     5.564     3.427     2.274
+late, 20 fF
+``clk_pix`` to ``m_axis_tdata[0]``     5.502     3.406     2.267
+early, 20 fF (netlist)
+=====================================  ========  ========  ========
+
+Times are in nanoseconds without derates. A negative setup means that the
+data may arrive after the clock edge at the port, because the port registers
+are clocked later, at 2.97 ns at slow.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchroniser in its own clock domain at the top, which also drives the
+slices' resets. Each must be held low for at least 80 ns, two ``clk_ring``
+cycles and more than nine ``clk_pix`` cycles, with both clocks running.
+
+=================  ============  ===========================================================
+Reset              Domain        While low and after release
+=================  ============  ===========================================================
+``rst_pix_n``      ``clk_pix``   The pipeline empties and ``m_axis_tvalid`` falls. The active
+                                 configuration returns to bypass. The first beat is taken at
+                                 edge e + 2 if the reset rises before edge e.
+``rst_ring_n``     ``clk_ring``  The ring side of the commit handshake clears and
+                                 ``ring_busy`` is high. The ring keeps its contents. The first
+                                 shift or commit is taken at edge e + 2.
+=================  ============  ===========================================================
+
+A release close to a clock edge can take one edge more. Either reset may be
+applied alone or both together, in any order, and the *Tongatapu-NLM
+interface* document (Resets) gives what each does to a commit in progress.
+At power-up both resets are held low for the minimum length with both clocks
+running. After the release the block passes the stream unfiltered (bypass)
+until the ring has been written with 1,082 shifts and a commit has been
+loaded. With ``test_mode`` high the synchronisers are bypassed and the
+internal resets follow the pins.
+
+Scan
+----
+
+Every flip-flop of both levels is a scan flop, and the SRAMs are outside the
+chains. The block has ten chains, none of which mixes the two clocks or ends
+on a synchroniser's first stage.
+
+=======  ============  ===========  =====================================================
+Chain    Clock         Flops        Path
+=======  ============  ===========  =====================================================
+0        ``clk_pix``   1,189        slice 0, its chain 0
+1        ``clk_pix``   1,189        slice 0, its chain 1
+2 to 7   ``clk_pix``   1,189 each   slices 1 to 3, their chains 0 and 1 in the same order
+8        ``clk_pix``   1,451        top's pixel registers
+9        ``clk_ring``  1,100        ring segments of slices 0 to 3 (267 each), then the
+                                    top's 32 ring registers
+=======  ============  ===========  =====================================================
+
+The counts come from the flow's scan reports of both levels in the release
+run and match the clock report's sinks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+In shift mode ``scan_en`` and ``test_mode`` are held high, both clocks run at
+40 ns and every clock gate is open, because ``scan_en`` is the gates' test
+enable. Chains 0 to 8 shift on ``clk_pix`` and chain 9 on ``clk_ring``, so the
+tester drives both clocks. The shift-mode budgets of the scan pins are 16 ns
+against the 40 ns period. Setup slack in shift mode is +2.767 ns at slow and
+hold slack +0.034 ns at fast (top's sign-off in the release run). In
+functional operation ``scan_en`` and ``test_mode`` must be low. ``make
+scan-shift`` shifts a pattern through every chain of both final netlists,
+and every chain passed in the release run.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at the kit's core voltage. Its
+grid is TopMetal1 stripes running north to south, 3.0 um wide, and TopMetal2
+stripes running east to west, 5.0 um wide, each at 75.6 um pitch per net
+with ``VDD`` and ``VSS`` alternating 37.8 um apart. Metal1 rails feed the
+standard cells. Metal5 straps cross the SRAMs' Metal4 supply pins, and each
+slice's Metal5 straps, its supply pins, are joined from TopMetal1. Every
+TopMetal1 and TopMetal2 stripe is a pin of the abstract. Sign-off fed the grid
+at its TopMetal2 stripes, so the chip's grid is expected to reach every one
+of them.
+
+The specification's limit on static IR drop is 3% per rail, split as
+1.5% for the top and 1.5% inside a slice because the drops of the levels add.
+Both levels were analysed with ideal supplies at their own pins, the top at
+its 22 TopMetal2 stripes of each net and the slice at its Metal5 straps.
+
+=====  ======================  ======================  ==========
+Rail   Top (limit 1.5%)        Slice (limit 1.5%)      Sum (limit 3%)
+=====  ======================  ======================  ==========
+VDD    0.126%, 1.51 mV         0.122%, 1.47 mV         0.248%
+VSS    0.104%, 1.25 mV         0.089%, 1.06 mV         0.193%
+=====  ======================  ======================  ==========
+
+The figures of each level come from its sign-off run in the release run, and
+the sums from ``make ir-sum`` in the same run. The drop of the chip's grid
+down to the block's TopMetal2 stripes is not in these figures. The block
+takes 91.6 mW at the typical corner on the testbench's sustained workload,
+each slice counted with the 16.52 mW of its own run (release run).
+
+Routing layers and keep-outs
+----------------------------
+
+=============  ====================================  ==============================
+Level          Signals                               Supply
+=============  ====================================  ==============================
+``nlm_top``    Metal2 to Metal5                      TopMetal1, TopMetal2, Metal5
+                                                     over the SRAMs, Metal1 rails
+``nlm_slice``  Metal2 to Metal4                      Metal5 straps, Metal4 stripes,
+                                                     Metal1 rails
+=============  ====================================  ==============================
+
+Metal1 carries signals only inside the cells. No signal net of the top runs
+above Metal5 (sign-off routing check). The abstract blocks Metal1 to Metal5
+over the whole outline, so the chip routes over the block only on TopMetal1
+and TopMetal2, between the block's supply stripes, and reaches the block only
+at its edge pins. The abstract carries no antenna areas, so a chip router
+sees no gate area at the block's inputs. The antenna check of the merged
+chip GDS covers those nets.
+
+Open items
+----------
+
+In the release run the slice passed the sign-off command (``SIGNOFF PASS
+nlm_slice``). The top's run ended ``SIGNOFF FAIL`` on its record check, and
+every other check of the top passed. Of the project's checks, flat timing
+failed and the others passed, and ``make views`` and ``make clock-handoff``
+both passed. The items below are open after that run, or are not covered by
+``make signoff``.
+
+- The top's record check found 732 excepted timing endpoints against the
+  726 recorded for the top in ``runs/signoff.csv``. A count must match the
+  recorded one, while the other recorded figures lie within their 2%.
+- Flat setup in ``func`` at slow: the worst slack is -0.113 ns and the
+  total -0.294 ns, over six endpoints, all on the scan enable (``SCE``) pins
+  of ring registers in ``u_slice0``, the worst at ``u_ring.stage_q[1]``. The
+  paths run from ``scan_en``, with its 0.5 ns budget against ``clk_pix``, to
+  ``clk_ring`` registers, and are held to the 8 ns bound between the two
+  clocks. The input budget starts from the clock arrival at its reference
+  register, 3.12 ns, which the bound's ``-ignore_clock_latency`` does not take off, and the
+  rest is the top's ``scan_en`` line (1.37 ns to the slice pin) and the
+  slice's own fanout tree (2.70 ns). The shift mode, the fast corner and hold
+  pass flat. The top's sign-off times the slices as models, so it does not
+  see these paths. ``signoff/pending`` lists the miss as
+  ``flat_timing_scan_en``.
+- The kit's antenna deck without its diode credit is not part of the
+  sign-off command or of ``make signoff``. Run by hand with KLayout on the
+  top's GDS of the release run, it flagged no gate (*Strict antenna deck on
+  the top* run record). The slice's own GDS has not been run through it.
+- The sign-off DRC, LVS and IR analysis of the top treat the slices and SRAMs
+  as black boxes, each slice judged by its own run. No DRC or LVS of the
+  merged GDS as one layout, and no LVS of the hand-off netlists, has been
+  run.
+- The timing models cover the functional mode only. Scan shift is timed with
+  the netlists, parasitics and ``nlm_top_shift.sdc``.

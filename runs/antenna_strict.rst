@@ -1,0 +1,82 @@
+Strict antenna deck on the top
+==============================
+
+The kit's antenna deck counts the diffusion of any driver as a diode on
+every layer of its net, so it passes a gate whose net is joined to its
+driver only through a higher metal. The sign-off command's help on closing
+gives a copy of that deck without this credit, in which a ratio of up to
+220 against the limit of 200 may stand. The deck was run by hand with
+KLayout on the top's GDS. It is no project check and is not committed; the
+copy was made by the ``sed`` line of that help from the kit's
+``antenna.drc``.
+
+Flagged gates
+-------------
+
+On the top built by the flow of commit ``b28faa1`` the deck flagged three
+gates. Each net floats on one layer until a higher metal joins it to its
+driver, and each gate had no diode:
+
+==================  ======================================================  ========  ===============
+Ratio (deck)        Gate pin                                                 Layer     check_antennas
+==================  ======================================================  ========  ===============
+243.8 (2438, 450)   ``u_line_memory.g_bank[1].u_sram.u_narrow/A_ADDR[4]``    Metal3    181.8
+200.8 (2883, 474)   ``u_divider.remainder_4[4]$_DFF_P_/SCD``                 Metal2    198.4
+200.6 (1269, 512)   ``_09989_/A2``                                           Metal3    199.3
+==================  ======================================================  ========  ===============
+
+``check_antennas`` counts only the routed wire. It leaves out the metal
+that a pin brings with it: the Metal1 of a standard cell's pin (1.4 and 2.5
+on the last two), and for an SRAM pin the wiring inside the SRAM up to its
+gate, which the SRAM's LEF gives as ``ANTENNAMAXAREACAR`` (61.6 on the
+first). With that share added its figures equal the deck's.
+
+A first top with the fix below, built by the flow of commit ``e173cc0`` in
+the working build, showed a fourth kind of miss: the input buffer of
+``u_slice2/rst_pix_n`` inside the slice at a ratio of 305.5 on Metal4 and
+above. The slices' abstract has no antenna values, so that gate rests on
+the diode that the global-route stage puts beside each slice pin. The
+stage's own ``repair_design`` had split the pixel and ring resets after the
+diodes were placed, and the ECO's ``scan_en`` line had rebuilt those nets,
+which left seven slice pins without a diode on their net.
+
+Fix
+---
+
+The antenna round of the top's ECO (``flow/nlm_top/antenna_strict.tcl``,
+called from ``flow/nlm_top/eco.tcl``) now adds the pin's own share to
+``check_antennas``' ratio on each layer where no diffusion is joined yet,
+and gives a diode to every gate pin within 5% of the limit. It also gives a
+diode to every slice pin, and every gate that a slice drives, that has none
+on its own net within 20 um. In the release run (clean checkout of commit
+``0d4be04``) the round printed::
+
+    eco antenna 1: 5 gate pins over the antenna rule
+    antenna strict: 5 gate pins within 5% of the limit with their own metal
+    antenna slices: 7 pins at the slices without a diode beside them
+    eco antenna_1: 17 cells added or resized, 14 nets routed again
+    eco antenna 2: 1 gate pins over the antenna rule
+    antenna strict: 0 gate pins within 5% of the limit with their own metal
+    antenna slices: 0 pins at the slices without a diode beside them
+    eco antenna 3: 0 gate pins over the antenna rule
+
+Result
+------
+
+The deck on the release run's top GDS (``6_final.gds``, SHA-1
+``0b58a3ca``), 16 minutes on one thread::
+
+    klayout -b -r strict.drc -rd input=top.gds -rd topcell=nlm_top -rd report=strict.lyrdb
+    categories Ant.a to Ant.i, every metal and via layer: 0 items
+
+=====================================  ===========  ================
+Top GDS                                Deck items   Largest ratio
+=====================================  ===========  ================
+flow of ``b28faa1``                    32           243.8
+working build, flow of ``e173cc0``     8            305.5
+release run, commit ``0d4be04``        0            none over 200
+=====================================  ===========  ================
+
+The rule's 5% margin picks six pins on the ``b28faa1`` top (three at 0%).
+The slice's own GDS was not run through this deck, and the deck was not run
+on the merged GDS of any other build.
