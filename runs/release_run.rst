@@ -1,0 +1,119 @@
+Clean-checkout runs of make signoff
+===================================
+
+Each run is ``make signoff`` (eight threads) on a fresh clone of ``main``
+with an empty ``build/`` and an environment holding only ``HOME`` (empty),
+``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and ``FLOW_HOME``. It builds both
+levels to GDS with every ECO stage, signs off each level, runs the project's
+checks (``make checks``), writes the hand-off views (``make views``) and the
+clock hand-off report (``make clock-handoff``). The runs are deterministic at
+a fixed thread count: the slice of the first run gave the same sign-off
+figures to the last digit as the working build of the same flow.
+
+First run, commit 0d4be04
+-------------------------
+
+Started 23:12:47 UTC, ended 01:19:42 UTC, 7,615 s. It ended
+``signoff: FAIL: signoff-top checks``.
+
+================================================  ===========  =========
+Step                                              Start (UTC)  Minutes
+================================================  ===========  =========
+slice, synthesis to GDS                           23:12:47     18
+slice sign-off                                    23:31:07     12
+top, synthesis to placement                       23:44:19     2
+top clock tree                                    23:46:29     10
+top global and detailed route                     23:56:31     11
+top final stage (ECO rounds, report, GDS)         00:07:32     20
+top sign-off                                      00:27:31     25
+project checks                                    00:52:03     18
+views and clock hand-off                          01:10:21     9
+================================================  ===========  =========
+
+Verdicts::
+
+    SIGNOFF PASS nlm_slice: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL nlm_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+            fail excepted_endpoints: 732, recorded as 726 (within 0.02)
+
+The lock check had nothing to compare there, because the specification's
+lock folder does not lie beside that clone; ``signoff lock`` passes in the
+working repository. The top's only miss was the record check: the figures
+in ``runs/signoff.csv`` were those of the top of commit ``b28faa1``, and the
+new top has six more excepted endpoints (the diodes of the antenna round).
+``signoff run --record`` at each level on that build (both SIGNOFF PASS,
+record not compared) wrote the figures that commit ``dcad55c`` carries.
+
+Project checks::
+
+    clock-report: PASS    skew/slow 0.448 ns (at most 0.6), insertion/slow 3.213 ns (at most 4.6)
+    flat-timing: FAIL     FAIL setup/func/slow: WNS -0.113 ns, TNS -0.294 ns, worst at u_slice0/u_ring.stage_q[1]$_DFF_P_/SCE
+    hold-share: PASS      slice 0.40%, top 3.75% (at most 8)
+    floorplan-final: PASS utilisation 57.8%, channels 39.84 um
+    ir-sum: PASS          VDD 0.248%, VSS 0.193% (at most 3)
+    four-state: PASS
+    scan-shift: PASS      slice chains 0 to 2, top chains 0 to 9
+    views-check: PASS     LEF, GDS (12 of 12 slices and SRAMs), timing models at three corners
+    clock-handoff: PASS
+
+The other flat paths pass: hold in func at fast +0.041 ns, setup in shift
++1.309 ns, hold in shift +0.041 ns. The failing paths start at the
+``scan_en`` port and end on the scan-enable pins of ``u_slice0``'s ring
+flops, under the 8 ns bound on paths from the pixel to the ring clock::
+
+    0.500    3.623 ^ input external delay
+    ...      4.996 ^ scan_en_slice_u_slice0/X (sg13g2_buf_16)
+    0.279    5.276 ^ u_slice0/input362/X (sg13g2_buf_2)
+    0.729    6.004 ^ u_slice0/fanout6415/X (sg13g2_buf_1)
+    ...      7.692 ^ u_slice0/u_ring.stage_q[1]$_DFF_P_/SCE (sg13g2_sdfrbpq_1)
+    8.000    8.000   max_delay
+   -0.421    7.579   library setup time
+            -0.113   slack (VIOLATED)
+
+On the build of ``b28faa1`` the same paths had +0.15 ns. The slice's
+fanout tree on ``scan_en`` is now 0.26 ns slower (a chain of
+``sg13g2_buf_1`` from the timing repair after the new clock tree), and the
+top's line 0.13 ns slower. The bound counts from the port's input delay,
+which the constraints set 0.5 ns after the mean clock arrival of 3.12 ns,
+and ``-ignore_clock_latency`` does not take that arrival off. The slice's
+own sign-off counts from its own clock pin and passes with 0.7 ns to spare,
+and the top's sign-off times the slice as a model. The item is open in
+``signoff/pending``; the check stays as it is.
+
+Faulty inputs, on the same build (``make checks-bad``, ``make views-bad``,
+``make clock-handoff-bad``)::
+
+    clock-report-bad: the check refused the late SRAM clock and the slew over its limit
+    flat-timing-bad: the check refused the slow path into part_valid$_DFF_PN0_/D
+    hold-share-bad: the check refused the added delay cells
+    floorplan-final-bad: the check refused the wide channel
+    ir-sum-bad: the check refused the drop over 3%
+    four-state-bad: the check refused the unknown m_axis_tlast
+    scan-shift-bad: the check refused the cut chain
+    checks-bad: PASS
+    views-bad: the GDS check refused the layout without u_slice2
+    views-bad: the abstract check refused s_axis_tvalid on the north edge
+    views-bad: the readback refused the model's setup 0.5 ns off
+    clock-handoff-bad: the report refused the tree without the clock pin of u_line_memory.g_bank[1].u_sram.u_wide
+
+Sign-off figures of that build:
+
+=====================  ==============  ==============
+Figure                 nlm_slice       nlm_top
+=====================  ==============  ==============
+setup slack, slow      +0.264 ns       +0.222 ns
+hold slack, fast       +0.045 ns       +0.034 ns
+cell area              399,870 um2     213,421 um2
+die                    699.84 x        2,959.68 x
+                       1,016.82 um     1,670.76 um
+power on the workload  16.52 mW        91.60 mW
+synthesised cells      24,625          7,389
+=====================  ==============  ==============
+
+The strict antenna deck was run by hand on this build's top GDS (see the
+strict antenna record) and found nothing.
+
+Second run, commit dcad55c
+--------------------------
+
+This run was started on commit ``dcad55c`` and is reported here once it ends.

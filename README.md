@@ -16,43 +16,59 @@ bank columns.
 
 ## Status
 
-Both levels are signed off: the sign-off command gave SIGNOFF PASS for the
-slice, `nlm_slice` (`runs/nlm_slice_signoff`, built from commit `5bc2c58`),
-and for the top, `nlm_top`, with the four slices and eight SRAMs
-(`runs/nlm_top_signoff`, built by the flow of commit `b28faa1`, recorded in
-`runs/signoff.csv`). The RTL is frozen at commit `0bcbbca`, and the outline
-is fixed at 2,959.68 by 1,670.76 um (4.945 mm2, 1.77 times as wide as it is
-tall), derived in the specification's Floorplan section. Of the project's
-own checks on the routed databases, all pass but the clock skew across both
-levels, and each refuses its faulty input (`make checks-bad`). CI passed on commit `78fcb40` (9 passed, 0 failed), and on `b28faa1`, the
-commit whose flow built the signed-off top; the commits after `78fcb40`
-change the README only.
+Release 1.0 is not signed off as a whole. Both levels pass the sign-off
+command from a clean checkout, but one of the project's own checks, flat
+timing across both levels, misses on six paths. Release 1.0 is commit `0d4be04`, whose clean-checkout `make
+signoff` is recorded in `runs/release_run`; the commits after it carry the
+recorded sign-off figures, the pending row and the documents, and change no
+flow or design file. The sign-off command's release bars on that build are
+recorded there too.
+
+The figures below come from the clean-checkout run of `make signoff` on
+commit `0d4be04` (`runs/release_run`), unless a row names another run. The
+RTL is frozen at commit `0bcbbca`, and the outline is fixed at 2,959.68 by
+1,670.76 um (4.945 mm2), derived in the specification's Floorplan section.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| throughput | 120 Mpixel/s | 120.0 | bench `workload` (RTL) |
-| latency, input (x+3, y+3) to output (x, y) | 30 cycles | 27 (24 inside the frame) | bench `workload` (RTL) |
-| slice setup / hold slack, sign-off | 0 | +0.256 / +0.042 ns | `runs/nlm_slice_signoff` |
-| top setup / hold slack, sign-off | 0 | +0.132 / +0.028 ns | `runs/nlm_top_signoff` |
-| flat setup / hold slack, both levels, func | 0 | +0.132 / +0.028 ns | `make flat-timing`, `runs/nlm_top_signoff` |
-| slice utilisation | 58% | 57.9% routed | `runs/nlm_slice_signoff`, `make floorplan-final` |
-| DRC and LVS, both levels | clean | clean | `runs/nlm_slice_signoff`, `runs/nlm_top_signoff` |
-| static IR drop, both levels | 3% per rail | 0.217% VDD, 0.214% VSS | `make ir-sum`, `runs/nlm_top_signoff` |
-| clk_pix insertion, both levels, slow with derates | 4.6 ns | 3.342 ns | `make clock-report`, `runs/nlm_top_signoff` |
-| clk_pix skew, both levels, slow with derates | 0.6 ns | **0.637 ns** (0.302 at fast) | `make clock-report`, `runs/nlm_top_signoff` |
-| hold buffers | 8% of cell area | slice 0.58%, top 2.90% | `make hold-share` |
-| channels between slices | 40 um | 39.84 um each | `make floorplan-final` |
-| slice cells (plan) | about 17,000 | 24,625 synthesised at `DIST_BITS` 6 | `runs/nlm_slice_signoff` |
-| mutants caught | 85% and 70% | top 29/30 and 15/20, slice 28/30 and 16/20 | sign-off `mutants` in CI |
+| throughput | 120 Mpixel/s | 120.0 | bench `workload` (RTL), `runs/release_run` |
+| latency, input (x+3, y+3) to output (x, y) | 30 cycles | 27 (24 inside the frame) | bench `workload` (RTL), `runs/release_run` |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | `runs/release_run` |
+| top sign-off | SIGNOFF PASS | FAIL on the record check only (figures of the old top), PASS after `--record` | `runs/release_run` |
+| slice setup / hold slack, sign-off | 0 | +0.264 / +0.045 ns | `runs/release_run` |
+| top setup / hold slack, sign-off | 0 | +0.222 / +0.034 ns | `runs/release_run` |
+| flat setup / hold slack, both levels, func | 0 | **-0.113** / +0.041 ns | `make flat-timing`, `runs/release_run` |
+| flat setup / hold slack, both levels, shift | 0 | +1.309 / +0.041 ns | `make flat-timing`, `runs/release_run` |
+| die area, slice / top | 711,700 / 4,945,000 um2 | 711,611 / 4,944,914 um2 | sign-off goals, `runs/release_run` |
+| slice utilisation | 58% | 57.8% routed | `make floorplan-final`, `runs/release_run` |
+| DRC and LVS, both levels | clean | clean | `runs/release_run` |
+| kit antenna deck without diode credit (by hand) | ratio 220 | no item | `runs/antenna_strict` |
+| static IR drop, both levels | 3% per rail | 0.248% VDD, 0.193% VSS | `make ir-sum`, `runs/release_run` |
+| clk_pix insertion, both levels, slow with derates | 4.6 ns | 3.213 ns | `make clock-report`, `runs/clock_tree_closure` |
+| clk_pix skew, both levels, slow with derates | 0.6 ns | 0.448 ns (0.282 at fast) | `make clock-report`, `runs/clock_tree_closure` |
+| hold buffers | 8% of cell area | slice 0.40%, top 3.75% | `make hold-share`, `runs/release_run` |
+| channels between slices | 40 um | 39.84 um each | `make floorplan-final`, `runs/release_run` |
+| power on the workload | | 91.6 mW (slices 16.52 mW each) | `runs/release_run` |
+| cells | about 78,000 planned | 24,625 a slice and 7,389 at the top synthesised (105,889) | specification, Cell counts |
+| mutants caught | 85% and 70% | top 29/30 and 15/20, slice 28/30 and 16/20 | sign-off `mutants`, `runs/release_run` |
 | coverage | 90% lines and branches | top 99.4% and 99.2%, slice 100% and 100% | sign-off `coverage` in CI |
 
-Open, each a row of `signoff/pending` with its figure:
-- Clock skew across both levels: 0.637 ns with derates at slow against 0.6.
-  Each slice alone spans 0.458 ns with derates, and the slices' clock
-  entries lie 0.079 ns apart after the ECO's clock trim.
-- The kit's antenna deck without its diode credit, run by hand (no project
-  check), flags one gate of the top at a ratio of 243.8, over the 220 that
-  the sign-off command's help on closing lets stand, and two at about 201.
+Closed in this release: the skew of `clk_pix` across both levels (the
+slice's tree now spans 0.11 ns instead of 0.32 ns, `runs/clock_tree_closure`),
+the gates that the kit's antenna deck without diode credit flagged
+(`runs/antenna_strict`), the planned size in the specification, the test
+plan for every surviving mutant, the hand-off views and the integration
+notes (`doc/integration.rst`). Every project check refuses its faulty input
+(`make checks-bad`, `make views-bad`, `make clock-handoff-bad` in
+`runs/release_run`).
+
+Open, a row of `signoff/pending`:
+- Flat timing in func at slow: -0.113 ns on six paths from the `scan_en`
+  port to the scan-enable pins of `u_slice0`'s ring flops, under the 8 ns
+  bound between the pixel and the ring clock. The bound counts the port's
+  input delay from the mean clock arrival (3.12 ns), and the slice's fanout
+  tree on `scan_en` is a chain of `sg13g2_buf_1` (2.69 ns). Both levels'
+  sign-off pass, each seeing its own side of the path.
 
 ## Tools
 
@@ -69,7 +85,9 @@ sign-off of both levels, and the floorplan check with its failing case.
 
 | Command | Result |
 | --- | --- |
-| `make signoff` | every level to GDS, the sign-off command on each, then the project's checks |
+| `make signoff` | every level to GDS, the sign-off command on each, the project's checks, the hand-off views and the clock hand-off report |
+| `make views`, `make clock-handoff` | the hand-off views of both levels and the clock report per slice and SRAM (`doc/integration.rst`) |
+| `make views-bad`, `make clock-handoff-bad` | the view and clock checks on faulty inputs |
 | `make final-slice`, `make final-top` | each level to GDS |
 | `make checks`, `make checks-bad` | the project's own checks, and each on its faulty input |
 | `make synth-slice DIST_BITS=6` | trial synthesis in a variant of its own |
@@ -84,7 +102,7 @@ reruns when the text of its inputs changes.
 
 | Folder | Content |
 | --- | --- |
-| `doc/` | specification, interface, design review, reference model |
+| `doc/` | specification, interface, integration notes, design review, reference model |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/`, `tests/` | Python reference model, its tests and the vector cases |
