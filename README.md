@@ -16,9 +16,11 @@ bank columns.
 
 ## Status
 
-Release 1.0 is not signed off as a whole. Both levels pass the sign-off
-command from a clean checkout, but one of the project's own checks, flat
-timing across both levels, misses on six paths. Release 1.0 is commit `0d4be04`, whose clean-checkout `make
+Release 1.0 is not signed off as a whole. On a clean checkout the slice
+passes the sign-off command, and the top passes every check but the one
+that compares its figures with the recorded ones, which were the old top's.
+One of the project's own checks, flat timing across both levels, misses on
+six paths. Release 1.0 is commit `0d4be04`, whose clean-checkout `make
 signoff` is recorded in `runs/release_run`; the commits after it carry the
 recorded sign-off figures, the pending row and the documents, and change no
 flow or design file. The sign-off command's release bars on that build are
