@@ -110,6 +110,17 @@ power on the workload  16.52 mW        91.60 mW
 synthesised cells      24,625          7,389
 =====================  ==============  ==============
 
+Release bars. With the clone moved to commit ``dcad55c`` (recorded figures,
+pending row and documents; no flow or design file differs from
+``0d4be04``), ``signoff run signoff/NAME.toml --release -j 3`` on the same
+build gave::
+
+    SIGNOFF PASS nlm_slice: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS nlm_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The sign-off command does not run the project's flat timing, which stays
+open.
+
 The strict antenna deck was run by hand on this build's top GDS (see the
 strict antenna record) and found nothing.
 

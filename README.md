@@ -23,8 +23,9 @@ One of the project's own checks, flat timing across both levels, misses on
 six paths. Release 1.0 is commit `0d4be04`, whose clean-checkout `make
 signoff` is recorded in `runs/release_run`; the commits after it carry the
 recorded sign-off figures, the pending row and the documents, and change no
-flow or design file. The sign-off command's release bars on that build are
-recorded there too.
+flow or design file. On that build, with the recorded figures of commit `dcad55c`, the
+sign-off command's release bars gave SIGNOFF PASS at both levels
+(`signoff run signoff/NAME.toml --release`, `runs/release_run`).
 
 The figures below come from the clean-checkout run of `make signoff` on
 commit `0d4be04` (`runs/release_run`), unless a row names another run. The
@@ -36,7 +37,7 @@ RTL is frozen at commit `0bcbbca`, and the outline is fixed at 2,959.68 by
 | throughput | 120 Mpixel/s | 120.0 | bench `workload` (RTL), `runs/release_run` |
 | latency, input (x+3, y+3) to output (x, y) | 30 cycles | 27 (24 inside the frame) | bench `workload` (RTL), `runs/release_run` |
 | slice sign-off | SIGNOFF PASS | PASS, 28 checks | `runs/release_run` |
-| top sign-off | SIGNOFF PASS | FAIL on the record check only (figures of the old top), PASS after `--record` | `runs/release_run` |
+| top sign-off | SIGNOFF PASS | FAIL on the record check only (figures of the old top); PASS with `--release` on the same build after `--record` | `runs/release_run` |
 | slice setup / hold slack, sign-off | 0 | +0.264 / +0.045 ns | `runs/release_run` |
 | top setup / hold slack, sign-off | 0 | +0.222 / +0.034 ns | `runs/release_run` |
 | flat setup / hold slack, both levels, func | 0 | **-0.113** / +0.041 ns | `make flat-timing`, `runs/release_run` |
