@@ -27,6 +27,10 @@ flow or design file. On that build, with the recorded figures of commit `dcad55c
 sign-off command's release bars gave SIGNOFF PASS at both levels
 (`signoff run signoff/NAME.toml --release`, `runs/release_run`).
 
+CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
+commit `22b1505`, 9 passed and 0 failed; the commits after it change
+documents only.
+
 The figures below come from the clean-checkout run of `make signoff` on
 commit `0d4be04` (`runs/release_run`), unless a row names another run. The
 RTL is frozen at commit `0bcbbca`, and the outline is fixed at 2,959.68 by
