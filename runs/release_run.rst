@@ -127,4 +127,29 @@ strict antenna record) and found nothing.
 Second run, commit dcad55c
 --------------------------
 
-This run was started on commit ``dcad55c`` and is reported here once it ends.
+A clone in the project's usual place, so that the lock check had the
+specification's lock folder to compare with. Started 01:41:40 UTC, ended
+03:36:08 UTC, 6,868 s. It ended ``signoff: FAIL: checks``. Its netlists,
+DEF and databases of both levels equal those of the first run byte for byte
+(the GDS files differ only in their header).
+
+Verdicts::
+
+    SIGNOFF PASS nlm_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS nlm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Project checks, with the same figures as the first run::
+
+    clock-report: PASS    skew/slow 0.448 ns, insertion/slow 3.213 ns
+    flat-timing: FAIL     FAIL setup/func/slow: WNS -0.113 ns, TNS -0.294 ns, worst at u_slice0/u_ring.stage_q[1]$_DFF_P_/SCE
+    hold-share: PASS      slice 0.40%, top 3.75%
+    floorplan-final: PASS
+    ir-sum: PASS          VDD 0.248%, VSS 0.193%
+    four-state: PASS
+    scan-shift: PASS      slice and top
+    views-check: PASS
+    clock-handoff: PASS
+
+This is the run that release 1.0 rests on: both levels are signed off from
+a clean checkout, and the design as a whole is not, because the flat timing
+check misses on the six ``scan_en`` paths above.

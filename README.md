@@ -16,23 +16,22 @@ bank columns.
 
 ## Status
 
-Release 1.0 is not signed off as a whole. On a clean checkout the slice
-passes the sign-off command, and the top passes every check but the one
-that compares its figures with the recorded ones, which were the old top's.
-One of the project's own checks, flat timing across both levels, misses on
-six paths. Release 1.0 is commit `0d4be04`, whose clean-checkout `make
-signoff` is recorded in `runs/release_run`; the commits after it carry the
-recorded sign-off figures, the pending row and the documents, and change no
-flow or design file. On that build, with the recorded figures of commit `dcad55c`, the
-sign-off command's release bars gave SIGNOFF PASS at both levels
-(`signoff run signoff/NAME.toml --release`, `runs/release_run`).
+Release 1.0 is commit `dcad55c`. Its clean-checkout run of `make signoff`
+(`runs/release_run`) gave SIGNOFF PASS for the slice and for the top, and
+every project check passed but one: flat timing across both levels misses on
+six paths, so the design as a whole is not signed off. The commits after it
+change documents and run records only. An earlier clean-checkout run, of
+commit `0d4be04` (the same flow and design), built the same databases byte
+for byte; the sign-off command's release bars on its build gave SIGNOFF PASS
+at both levels.
 
 CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
 commit `22b1505`, 9 passed and 0 failed; the commits after it change
 documents only.
 
-The figures below come from the clean-checkout run of `make signoff` on
-commit `0d4be04` (`runs/release_run`), unless a row names another run. The
+The figures below come from the clean-checkout runs of `make signoff` on
+commits `0d4be04` and `dcad55c` (`runs/release_run`), whose databases are
+the same, unless a row names another run. The
 RTL is frozen at commit `0bcbbca`, and the outline is fixed at 2,959.68 by
 1,670.76 um (4.945 mm2), derived in the specification's Floorplan section.
 
@@ -40,8 +39,8 @@ RTL is frozen at commit `0bcbbca`, and the outline is fixed at 2,959.68 by
 | --- | --- | --- | --- |
 | throughput | 120 Mpixel/s | 120.0 | bench `workload` (RTL), `runs/release_run` |
 | latency, input (x+3, y+3) to output (x, y) | 30 cycles | 27 (24 inside the frame) | bench `workload` (RTL), `runs/release_run` |
-| slice sign-off | SIGNOFF PASS | PASS, 28 checks | `runs/release_run` |
-| top sign-off | SIGNOFF PASS | FAIL on the record check only (figures of the old top); PASS with `--release` on the same build after `--record` | `runs/release_run` |
+| slice sign-off | SIGNOFF PASS | PASS, 29 checks (`dcad55c`) | `runs/release_run` |
+| top sign-off | SIGNOFF PASS | PASS, 31 checks (`dcad55c`); release bars PASS | `runs/release_run` |
 | slice setup / hold slack, sign-off | 0 | +0.264 / +0.045 ns | `runs/release_run` |
 | top setup / hold slack, sign-off | 0 | +0.222 / +0.034 ns | `runs/release_run` |
 | flat setup / hold slack, both levels, func | 0 | **-0.113** / +0.041 ns | `make flat-timing`, `runs/release_run` |
