@@ -173,7 +173,14 @@ ten chains: 0 to 7 through the slices' two pixel-clock chains each, 8 through
 the top's pixel-clock flops and 9 through the ring-clock flops of the top and
 of the four slices. No chain mixes the clocks and none ends on a
 synchroniser's first stage. Chain ports stand in the RTL so that the slice's
-abstract and RTL agree.
+abstract and RTL agree. The ring-clock scan flops of a slice are held to a
+tighter bound on ``scan_en`` than its pixel flops (see *Slice ports*). At
+placement the flow gives them a branch buffer of their own at their centre,
+and the timing repairs of the same step then rebuild the enable's tree
+against that bound. They take the branch buffer out again: in the routed
+slice the 267 ring flops share one subtree of 1,119 loads, under an
+``sg13g2_buf_16``, and the other 1,532 loads hang on a second subtree (the
+*Scan enable into the ring flops* run record).
 
 Floorplan
 ---------
@@ -427,7 +434,14 @@ buffering and setup, or for its clock-to-output and output buffering. The
 ring pins give the top 16 ns of the 40 ns ring period, as the top's own ring
 ports do. The top fans ``scan_en`` out from its pin to the four slices
 without a register, so that pin gets the 0.5 ns of the top's pin budget and
-about 2 ns of buffering, 2.5 ns in all. The resets reach the slice already
+about 2 ns of buffering, 2.5 ns in all. Inside the slice, ``scan_en`` also
+reaches the ring segment's scan flops, a crossing into ``clk_ring`` under the
+8 ns bound. Timed flat, the port's delay counts from the mean clock arrival
+over both levels, which the bound's ``-ignore_clock_latency`` does not take
+off the launch, so the launch comes later by the top's clock insertion up to
+the slice's clock pin (1.34 to 1.37 ns at slow in the clock hand-off report).
+The slice therefore holds its ``scan_en`` paths into the ring flops to 6.5 ns,
+the bound less 1.5 ns for that insertion. The resets reach the slice already
 released by the top's synchronisers and are timed like data.
 
 =======  =================================================  ===  ========  =========  ==========  ==========

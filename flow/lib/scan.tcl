@@ -292,3 +292,46 @@ proc scan_stitch {chains report} {
   }
   close $out
 }
+
+# Give the scan flops of one clock an enable branch of their own: a buffer of
+# the given master, fed from the enable behind the port buffer and placed at
+# the flops' centre, drives their SCE pins. The repairs then build that
+# branch's tree apart from the rest of the enable's loads.
+proc scan_enable_branch {clock master name} {
+  set block [scan_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set loads [scan_loads $enable]
+  if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} {
+    set enable [scan_output_net [[lindex $loads 0] getInst] X]
+  }
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [scan_loads $enable] {
+    set inst [$iterm getInst]
+    if {![scan_is_scan_flop $inst] || [[$iterm getMTerm] getName] ne "SCE"} {
+      continue
+    }
+    if {[scan_clock_root [$inst findITerm CLK]] ne $clock} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins $iterm
+  }
+  if {[llength $pins] == 0} {
+    utl::error FLW 907 "no scan flop on $clock takes its enable from scan_en"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $enable
+  [$buffer findITerm X] connect $branch
+  foreach iterm $pins {
+    scan_move $iterm $branch
+  }
+  set count [llength $pins]
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  puts "scan_enable_branch: $count scan flops on $clock take scan_en from $name ($master)"
+}

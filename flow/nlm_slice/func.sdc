@@ -64,3 +64,19 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_pix]
 # scan flops, a crossing into the ring clock that is bounded the same way
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_ring]
+
+# The top's bound on that crossing is 8 ns too, but there the port's delay
+# counts from the mean clock arrival over both levels, and the
+# -ignore_clock_latency of the bound does not take that arrival off the
+# launch. Timed flat, the launch is therefore later by the top's clock
+# insertion up to the slice's clock pin: 1.34 to 1.37 ns at slow in the clock
+# hand-off report. The slice keeps its scan_en paths into the ring flops
+# within 8 ns less 1.5 ns, so that they also meet the top's bound timed flat
+# when the top delivers scan_en within its 2.5 ns.
+# Before the tree is built the clocks are ideal and the launch counts from
+# the edge, not from the mean arrival at the slice's registers, so the flow's
+# repairs at placement see the bound less the slice's own planned insertion
+# of 1.6 ns as well.
+set top_clock_entry 1.5
+set slice_insertion [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 0.0 : 1.6}]
+set_max_delay [expr {8.0 - $top_clock_entry - $slice_insertion}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]

@@ -8,8 +8,14 @@ scan_stitch {
   {2 clk_ring scan_in[2] scan_out[2]}
 } $::env(REPORTS_DIR)/scan_chains.rpt
 
+# The ring segment's scan flops are held to a tighter bound on scan_en than
+# the pixel flops (see the SDC's crossing bounds), so they get an enable
+# branch of their own.
+scan_enable_branch clk_ring sg13g2_buf_8 scan_en_ring
+
 # Repair setup here, before legalisation: the scan enable reaches about 2,700
-# pins within 3.6 ns, which a tree built for slew alone misses by 1.8 ns.
+# pins within 3.6 ns, and the ring flops' branch within 1.9 ns, which a tree
+# built for slew alone misses by 1.8 ns.
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
