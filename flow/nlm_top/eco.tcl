@@ -16,6 +16,12 @@
 #   3. Antenna repair. A rerouted net can break the antenna rule again (the
 #      first hold ECO left a ratio of 957 on an input pin's net): each gate
 #      pin that check_antennas flags gets a diode beside it.
+#   4. Slew and load once more, on the wires as they end. Rounds 2 and 3
+#      route again, and the router also reroutes nets that no edit touched:
+#      in one build two such nets that round 1 had left at 291 and 283 fF
+#      ended at 317 and 308 fF (limit 300). Every net over a limit with 5% more wire
+#      capacitance gets the strengthening of round 1, and antennas are
+#      checked again after it.
 #
 # The pins' nets are kept from the repairs, so that no delay cell goes
 # between a pin and its buffer.
@@ -41,7 +47,7 @@ foreach bterm [$block getBTerms] {
 # Parasitics of a saved database, extracted in a session of its own (the
 # extraction drops the router's patches from the wires that it reads), with
 # the capacitance spread that sign-off applies at slow and fast.
-proc eco_read_extracted {db spef} {
+proc eco_read_extracted {db spef {margin 1.0}} {
   set script $::env(OBJECTS_DIR)/eco_extract.tcl
   set handle [open $script w]
   puts $handle "read_db $db"
@@ -60,7 +66,7 @@ proc eco_read_extracted {db spef} {
   }
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set handle [open ${spef}_$corner w]
-    puts -nonewline $handle [string replace $text $at [expr {$at + 11}] "*C_UNIT $scale PF"]
+    puts -nonewline $handle [string replace $text $at [expr {$at + 11}] "*C_UNIT [expr {$scale * $margin}] PF"]
     close $handle
     read_spef -corner $corner ${spef}_$corner
   }
@@ -505,59 +511,98 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 source [file join [file dirname [info script]] .. nlm_slice eco.tcl]
 set ::env(RESULTS_DIR) $eco_results
 
-# round 3: antennas, until check_antennas passes or three rounds have run
+# Antenna rounds FIRST to FIRST+2, until check_antennas passes: each gate
+# pin that it flags gets a diode beside it, as does each pin that the
+# stricter reading of antenna_strict.tcl finds.
 source [file join [file dirname [info script]] antenna_strict.tcl]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-for {set round 1} {$round <= 3} {incr round} {
-  set report $::env(REPORTS_DIR)/eco_antenna_$round.rpt
-  check_antennas -report_file $report
-  set pins [dict create]
-  set handle [open $report]
-  set net ""
-  set pin ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
-      dict set pins $pin $net
+proc eco_antenna_rounds {first fill_masters} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  for {set round $first} {$round <= $first + 2} {incr round} {
+    set report $::env(REPORTS_DIR)/eco_antenna_$round.rpt
+    check_antennas -report_file $report
+    set pins [dict create]
+    set handle [open $report]
+    set net ""
+    set pin ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^Net: (\S+)} $line -> net]} {
+        set pin ""
+      } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+        dict set pins $pin $net
+      }
     }
+    close $handle
+    puts "eco antenna $round: [dict size $pins] gate pins over the antenna rule"
+    set strict [antenna_strict_pins $::env(REPORTS_DIR)/eco_antenna_strict_$round.rpt \
+      $::env(REPORTS_DIR)/eco_antenna_strict_$round.txt $pins]
+    set strict [dict merge $strict [antenna_slice_pins]]
+    if {[dict size $pins] + [dict size $strict] == 0} {
+      break
+    }
+    set before [eco_cells]
+    set before_nets [eco_nets]
+    remove_fillers
+    global_route -start_incremental
+    set count 0
+    dict for {pin name} $pins {
+      set at [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$at - 1}]]]
+      set net [$block findNet $name]
+      if {$inst eq "NULL" || $net eq "NULL"} {
+        utl::error FLW 942 "antenna report names $pin on $name, which the database does not hold"
+      }
+      set cell [odb::dbInst_create $block $diode "eco_diode_${round}_[incr count]"]
+      lassign [$inst getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+    }
+    antenna_strict_diodes $strict $round
+    global_connect
+    eco_place_and_route $before $before_nets antenna_$round
+    filler_placement $fill_masters
+    check_placement
   }
-  close $handle
-  puts "eco antenna $round: [dict size $pins] gate pins over the antenna rule"
-  set strict [antenna_strict_pins $::env(REPORTS_DIR)/eco_antenna_strict_$round.rpt \
-    $::env(REPORTS_DIR)/eco_antenna_strict_$round.txt $pins]
-  set strict [dict merge $strict [antenna_slice_pins]]
-  if {[dict size $pins] + [dict size $strict] == 0} {
+  if {[dict size $pins] + [dict size $strict] > 0} {
+    utl::warn FLW 943 "[expr {[dict size $pins] + [dict size $strict]}] gate pins still break the antenna rule after three rounds"
+  }
+}
+
+# round 3: antennas
+eco_antenna_rounds 1 $eco_fill_masters
+
+# round 4: slew and load judged with 5% more wire capacitance, on the wires
+# that rounds 2 and 3 left; two passes at most, each followed by antenna
+# rounds of its own
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set db $::env(OBJECTS_DIR)/eco_limits_$pass.odb
+  write_db $db
+  eco_read_extracted $db $::env(OBJECTS_DIR)/eco_limits.spef 1.05
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts [format "eco limits %d: %d slew and %d capacitance misses with 5%% more wire capacitance" $pass $slews $loads]
+  set report $::env(REPORTS_DIR)/eco_limits_$pass.rpt
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  if {$slews + $loads == 0} {
     break
   }
   set before [eco_cells]
   set before_nets [eco_nets]
   remove_fillers
   global_route -start_incremental
-  set count 0
-  dict for {pin name} $pins {
-    set at [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$at - 1}]]]
-    set net [$block findNet $name]
-    if {$inst eq "NULL" || $net eq "NULL"} {
-      utl::error FLW 942 "antenna report names $pin on $name, which the database does not hold"
-    }
-    set cell [odb::dbInst_create $block $diode "eco_diode_${round}_[incr count]"]
-    lassign [$inst getLocation] x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-  }
-  antenna_strict_diodes $strict $round
-  global_connect
-  eco_place_and_route $before $before_nets antenna_$round
+  eco_strengthen $report
+  eco_place_and_route $before $before_nets limits_$pass
   filler_placement $eco_fill_masters
   check_placement
+  eco_antenna_rounds [expr {1 + 3 * $pass}] $eco_fill_masters
 }
-if {[dict size $pins] + [dict size $strict] > 0} {
-  utl::warn FLW 943 "[expr {[dict size $pins] + [dict size $strict]}] gate pins still break the antenna rule after three rounds"
-}
+set db $::env(OBJECTS_DIR)/eco_limits_end.odb
+write_db $db
+eco_read_extracted $db $::env(OBJECTS_DIR)/eco_limits.spef
+puts [format "eco limits end: %d slew and %d capacitance misses, worst setup slack %.3f ns" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::worst_slack -max]]
 
 foreach net $eco_pin_nets {
   $net setDoNotTouch 0
