@@ -13,14 +13,12 @@ merged into its GDS. The behaviour at the ports is given in the
 *Tongatapu-NLM specification*.
 
 Every measured figure in these notes comes from the release run (clean
-checkout of commit ``0d4be04``, ``make signoff``), unless the text names
-another source. That run built both levels to GDS, ran the sign-off command
-on each, ran the project's checks, and wrote the hand-off views, their
-readback and the clock hand-off report from the final databases of the same
-build. The slice passed sign-off in that run. The top failed on its record
-check alone, because the recorded figures were those of an earlier top. With
-the figures recorded from that build, the sign-off command's release bars
-gave SIGNOFF PASS at both levels on it.
+checkout of commit ``fd3160b``, ``make signoff``, release 1.1), unless the
+text names another source. That run built both levels to GDS, ran the
+sign-off command on each, ran the project's checks, and wrote the hand-off
+views, their readback and the clock hand-off report from the final
+databases of the same build. Both levels passed sign-off in that run, and
+every project check passed.
 
 Views
 -----
@@ -58,33 +56,33 @@ kit's -55 C one. The capacitance scaling of the parasitics is the spread that
 sign-off applies to the kit's extraction rules.
 
 The manifest of the release run gives the digests below, as the first 16
-hexadecimal digits of SHA-256. It records the top's database with the
-verdict FAIL of the top's sign-off run and the slice's database with PASS.
+hexadecimal digits of SHA-256. It records both databases with the verdict
+PASS of their sign-off runs.
 
 =====================================  ==================
 File                                   SHA-256 (first 16)
 =====================================  ==================
-top database ``6_final.odb``           a9a12aaa3910489b
-slice database ``6_final.odb``         e59b9078c967574a
-``nlm_top/nlm_top.gds``                b32ff09050525eac
+top database ``6_final.odb``           0932ffdef96f5f38
+slice database ``6_final.odb``         2fbabc86e330beab
+``nlm_top/nlm_top.gds``                6f29938de32e8e8b
 ``nlm_top/nlm_top.lef``                b2b7a81a68a83740
-``nlm_top/nlm_top.v``                  d7c16098f0e30b83
-``nlm_top/nlm_top_slow.lib``           a69607391fecc0c6
-``nlm_top/nlm_top_typ.lib``            5b3f1057a7d843df
-``nlm_top/nlm_top_fast.lib``           9b331d632a64a852
-``nlm_top/nlm_top_slow.spef``          24cf58994d5155d8
-``nlm_top/nlm_top_typ.spef``           0493b258fefc104d
-``nlm_top/nlm_top_fast.spef``          3196460cd8c6b48f
-``nlm_top/nlm_top_func.sdc``           e07a0c50cde3cf18
-``nlm_top/nlm_top_shift.sdc``          ec6f893e7f744012
-``nlm_slice/nlm_slice.lef``            be39a2c0323f2278
-``nlm_slice/nlm_slice.v``              c2470dcd9228cc9f
-``nlm_slice/nlm_slice_slow.lib``       54ee5c3f56ad2d80
-``nlm_slice/nlm_slice_typ.lib``        368a4594ae95559c
-``nlm_slice/nlm_slice_fast.lib``       7f979800c780ffa7
-``nlm_slice/nlm_slice_slow.spef``      a19b33f70b183f7d
-``nlm_slice/nlm_slice_typ.spef``       6bdb8573ca12732c
-``nlm_slice/nlm_slice_fast.spef``      1f357e921eb0de32
+``nlm_top/nlm_top.v``                  e064d8208d459cc5
+``nlm_top/nlm_top_slow.lib``           a0a262be914da969
+``nlm_top/nlm_top_typ.lib``            a150394c23b46379
+``nlm_top/nlm_top_fast.lib``           c70936b210973dfb
+``nlm_top/nlm_top_slow.spef``          c7c630c8f28a56e9
+``nlm_top/nlm_top_typ.spef``           3d6d1ebcddc335d3
+``nlm_top/nlm_top_fast.spef``          d8081550dcbaec62
+``nlm_top/nlm_top_func.sdc``           dbf303dfd7545fce
+``nlm_top/nlm_top_shift.sdc``          07227516fbb67024
+``nlm_slice/nlm_slice.lef``            a1fee178726ba2d7
+``nlm_slice/nlm_slice.v``              616b56815b02a327
+``nlm_slice/nlm_slice_slow.lib``       b28cb1d42ece9831
+``nlm_slice/nlm_slice_typ.lib``        4b0aa520decdb044
+``nlm_slice/nlm_slice_fast.lib``       cedfb867eb0eb733
+``nlm_slice/nlm_slice_slow.spef``      e1404b80470d1626
+``nlm_slice/nlm_slice_typ.spef``       078f64ff5a317498
+``nlm_slice/nlm_slice_fast.spef``      a31a00c0ef5b78f2
 =====================================  ==================
 
 The GDS is the top's final GDS, the file that the top's sign-off judges. Its
@@ -107,7 +105,7 @@ carry no on-chip variation derates, so the chip's own derates apply to them.
 They were written without a driving cell on the clock ports, so the chip's
 clock driver adds its own delay to every arc. Each clock-to-output arc has
 one table per edge and no separate early table. On ``m_axis_tdata[0]`` the
-earlier edge lies 0.062 ns below the late arrival at slow and 0.007 ns below
+earlier edge lies 0.089 ns below the late arrival at slow and 0.018 ns below
 it at fast, and the readback finds the earliest change on the netlist and
 parasitics within 0.001 ns of that edge. The readback compares one bit only,
 so hold at the receiving stage is best checked on the netlist and
@@ -259,17 +257,18 @@ levels.
 ============  ======  ====================  =============  ===========  ========
 Clock         Corner  Mean, top registers   Earliest sink  Latest sink  Skew
 ============  ======  ====================  =============  ===========  ========
-``clk_pix``   slow    2.974                 2.710          3.213        0.448
-``clk_pix``   typ     1.858                 1.684          2.067        0.350
-``clk_pix``   fast    1.243                 1.118          1.422        0.282
-``clk_ring``  slow    2.392                 2.233          2.594        0.322
-``clk_ring``  typ     1.508                 1.420          1.676        0.233
-``clk_ring``  fast    1.022                 0.962          1.163        0.185
+``clk_pix``   slow    3.052                 2.768          3.277        0.457
+``clk_pix``   typ     1.905                 1.734          2.079        0.313
+``clk_pix``   fast    1.271                 1.158          1.432        0.252
+``clk_ring``  slow    2.513                 2.255          2.707        0.410
+``clk_ring``  typ     1.592                 1.451          1.738        0.257
+``clk_ring``  fast    1.081                 1.004          1.201        0.178
 ============  ======  ====================  =============  ===========  ========
 
-Times are in nanoseconds, from the release run. The means are the top's
-sign-off figures, and they agree within 0.001 ns with the mean of the top's
-registers in the flat timing of ``make clock-handoff``. The other columns
+Times are in nanoseconds, from the release run. The means are the mean of
+the top's registers (late and early averaged) in the flat timing of ``make
+clock-handoff``; for ``clk_pix`` at slow the top's sign-off gives the same
+3.052 ns. The other columns
 come from ``make clock-handoff`` on the sign-off outputs of both levels,
 which times ``clk_pix`` and ``clk_ring`` flat in both modes and writes the
 full report per slice, per SRAM clock pin and for the top's registers to
@@ -279,11 +278,12 @@ tree common to both. The shift mode gives the same figures, and the clock
 report of ``make checks`` (``build/checks/clock_report.txt``) gives the same
 insertion delay and skew of ``clk_pix`` at slow and fast.
 
-The skew of ``clk_pix`` at slow is 0.448 ns, within the specification's
-0.6 ns. The worst pair is a register of ``u_slice3`` (``part_valid``, late)
-and one of the top's divider registers (``u_divider.multiples_2[48]``,
-early). On the earlier build of the top the skew was 0.637 ns, and the
-*Clock tree closure* run record gives the changes to both trees.
+The skew of ``clk_pix`` at slow is 0.457 ns, within the specification's
+0.6 ns. The worst pair is one of the top's registers
+(``u_merge.centre_delay[7][8]``, late) and a register of ``u_slice1``
+(``g_unit[5].u_unit/history_q[22]``, early). Release 1.0 had 0.448 ns, and
+before the *Clock tree closure* work the skew was 0.637 ns; that run
+record gives the changes to both trees.
 
 At the slow corner the tree reaches the groups of sinks as follows. The
 entry is the late arrival at the first cell inside a slice, and the skew of
@@ -293,39 +293,41 @@ run.
 ===========================================  =====  =====  =====  =====  =====
 ``clk_pix``, slow                            Sinks  Entry  Early  Late   Skew
 ===========================================  =====  =====  =====  =====  =====
-top registers                                1451          2.710  3.213  0.397
-``u_slice0``                                 2378   1.342  2.769  3.178  0.281
-``u_slice1``                                 2378   1.309  2.739  3.145  0.281
-``u_slice2``                                 2378   1.320  2.750  3.157  0.282
-``u_slice3``                                 2378   1.374  2.798  3.210  0.282
-``u_line_memory.g_bank[0].u_sram.u_narrow``  1             2.771  3.062  0.387
-``u_line_memory.g_bank[0].u_sram.u_wide``    1             2.788  3.081  0.371
-``u_line_memory.g_bank[1].u_sram.u_narrow``  1             2.780  3.073  0.378
-``u_line_memory.g_bank[1].u_sram.u_wide``    1             2.773  3.065  0.385
-``u_line_memory.g_bank[2].u_sram.u_narrow``  1             2.773  3.065  0.385
-``u_line_memory.g_bank[2].u_sram.u_wide``    1             2.771  3.062  0.387
-``u_line_memory.g_bank[3].u_sram.u_narrow``  1             2.781  3.074  0.377
-``u_line_memory.g_bank[3].u_sram.u_wide``    1             2.773  3.064  0.386
-both levels                                  10971         2.710  3.213  0.448
+top registers                                1451          2.789  3.277  0.382
+``u_slice0``                                 2378   1.353  2.782  3.183  0.256
+``u_slice1``                                 2378   1.347  2.768  3.167  0.255
+``u_slice2``                                 2378   1.348  2.779  3.179  0.256
+``u_slice3``                                 2378   1.393  2.818  3.223  0.256
+``u_line_memory.g_bank[0].u_sram.u_narrow``  1             2.844  3.144  0.327
+``u_line_memory.g_bank[0].u_sram.u_wide``    1             2.863  3.164  0.344
+``u_line_memory.g_bank[1].u_sram.u_narrow``  1             2.867  3.169  0.349
+``u_line_memory.g_bank[1].u_sram.u_wide``    1             2.854  3.154  0.334
+``u_line_memory.g_bank[2].u_sram.u_narrow``  1             2.821  3.118  0.350
+``u_line_memory.g_bank[2].u_sram.u_wide``    1             2.835  3.134  0.336
+``u_line_memory.g_bank[3].u_sram.u_narrow``  1             2.852  3.153  0.333
+``u_line_memory.g_bank[3].u_sram.u_wide``    1             2.835  3.134  0.336
+both levels                                  10971         2.768  3.277  0.457
 ===========================================  =====  =====  =====  =====  =====
 
 ===========================================  =====  =====  =====  =====  =====
 ``clk_ring``, slow                           Sinks  Entry  Early  Late   Skew
 ===========================================  =====  =====  =====  =====  =====
-top ring registers                           32            2.258  2.535  0.144
-``u_slice0``                                 267    1.185  2.265  2.594  0.210
-``u_slice1``                                 267    1.148  2.233  2.558  0.210
-``u_slice2``                                 267    1.177  2.250  2.577  0.209
-``u_slice3``                                 267    1.183  2.263  2.591  0.210
-both levels                                  1100          2.233  2.594  0.322
+top ring registers                           32            2.352  2.692  0.201
+``u_slice0``                                 267    1.246  2.295  2.653  0.214
+``u_slice1``                                 267    1.211  2.255  2.609  0.213
+``u_slice2``                                 267    1.253  2.302  2.661  0.214
+``u_slice3``                                 267    1.301  2.344  2.707  0.213
+both levels                                  1100          2.255  2.707  0.410
 ===========================================  =====  =====  =====  =====  =====
 
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
 model's clock pins are OpenSTA's summary of the clock network. For a rising
-``clk_pix`` at slow they give 2.797 and 3.004 ns, while the nominal
-arrivals at the registers in the clock hand-off lie between 2.853 and
-3.060 ns. The insertion delay is therefore taken from the clock report, not
-from these arcs.
+``clk_pix`` at slow they give 1.226 and 3.065 ns, while the nominal
+arrivals at the registers in the clock hand-off lie between 2.914 and
+3.121 ns. The minimum lies below every register's arrival; which sink the
+model took it from was not traced (in release 1.0 it was 2.797 ns). The
+insertion delay is therefore taken from the clock report, not from these
+arcs.
 
 Neighbour stages
 ~~~~~~~~~~~~~~~~
@@ -339,9 +341,9 @@ a chain of the kit's buffers scales: 4.6 ns at slow, 2.99 ns at typical and
 ======  ================  ==========================  ================
 Corner  Neighbours' tree  Block's registers (mean)    Block ahead by
 ======  ================  ==========================  ================
-slow    4.600 ns          2.974 ns                    1.626 ns
-typ     2.990 ns          1.858 ns                    1.132 ns
-fast    2.024 ns          1.243 ns                    0.781 ns
+slow    4.600 ns          3.052 ns                    1.548 ns
+typ     2.990 ns          1.905 ns                    1.085 ns
+fast    2.024 ns          1.271 ns                    0.753 ns
 ======  ================  ==========================  ================
 
 An ``m_axis`` register therefore launches before the tone-mapping register
@@ -354,10 +356,11 @@ edge at fast (4.6 ns at slow). Its capture register needs no hold time
 beyond the 0.05 ns hold uncertainty, because the output budget's minimum
 delay is 0. The channel between the two blocks is given no delay, so any
 delay it has adds margin. With these assumptions the ``m_axis`` hold slack
-is +0.044 ns at fast, +0.138 ns at typical and +0.469 ns at slow (top's
-sign-off in the release run). A tone-mapping tree that arrives more than
-0.044 ns later at fast, or a capture register with more hold time, needs
-that much delay in the channel.
+is +0.008 ns at fast, +0.061 ns at typical and +0.326 ns at slow (top's
+sign-off in the release run; release 1.0 had +0.044 ns at fast). A
+tone-mapping tree that arrives more than 0.008 ns later at fast, or a
+capture register with more hold time, needs that much delay in the
+channel.
 
 On the input side the demosaic stage's data are taken to leave 3.3 ns after
 its own clock, which arrives at 4.6 ns at slow, and the block's ``s_axis``
@@ -403,22 +406,24 @@ in the release run.
 Interface   ``func``     ``func``     ``shift``    ``shift``
             setup, slow  hold, fast   setup, slow  hold, fast
 ==========  ===========  ===========  ===========  ===========
-pixel in    +1.464       +0.035       +34.610      +0.035
-pixel out   +0.735       +0.044       +32.402      +0.886
-ring in     +21.864      +0.183       +21.864      +0.183
-ring out    +21.994      +0.378       +21.994      +0.378
-scan in     +2.311       +0.120       +20.478      +0.120
-scan out    +2.612       +0.233       +20.779      +0.233
-test        +0.523       +0.141       held high    held high
-resets      +7.199       no check     +2.767       no check
+pixel in    +1.654       +0.054       +34.714      +0.054
+pixel out   +0.671       +0.008       +32.338      +0.826
+ring in     +21.874      +0.224       +21.874      +0.224
+ring out    +22.120      +0.284       +22.120      +0.284
+scan in     +3.927       +0.114       +22.094      +0.114
+scan out    +2.752       +0.201       +20.919      +0.201
+test        +0.323       +0.373       held high    held high
+resets      +7.035       no check     +1.775       no check
 ==========  ===========  ===========  ===========  ===========
 
 Slacks are in nanoseconds. The ``m_axis`` figures in ``func`` agree within
 0.001 ns with the top's sign-off figures for output setup and output hold.
 The scan and test paths end inside the slices, which the readback times as
-models. Timed flat through the slices, the ``scan_en`` paths into the ring
-registers of ``u_slice0`` miss their bound by up to 0.113 ns at slow (see
-*Open items*).
+models. Timed flat through the slices (``make flat-timing``), every path
+meets its constraint; the ``scan_en`` paths into the slices' ring
+registers, which missed their bound by up to 0.113 ns in release 1.0, now
+have +0.74 ns or more, and the worst under that bound are the top's own
+ring-port registers at +0.384 ns.
 
 Seen from the block's pins, one bit of each interface times as follows in
 the timing models of the release run, and the readback finds the same values
@@ -427,17 +432,17 @@ on the netlist and parasitics within 0.001 ns.
 =====================================  ========  ========  ========
 Arc, from the clock edge at the port   Slow      Typical   Fast
 =====================================  ========  ========  ========
-``s_axis_tdata[0]`` setup              -1.558    -0.986    -0.683
-``s_axis_tdata[0]`` hold               1.668     1.052     0.720
-``clk_pix`` to ``m_axis_tdata[0]``     5.564     3.427     2.274
+``s_axis_tdata[0]`` setup              -1.656    -1.037    -0.712
+``s_axis_tdata[0]`` hold               1.767     1.107     0.748
+``clk_pix`` to ``m_axis_tdata[0]``     5.271     3.277     2.189
 late, 20 fF
-``clk_pix`` to ``m_axis_tdata[0]``     5.502     3.406     2.267
+``clk_pix`` to ``m_axis_tdata[0]``     5.182     3.231     2.171
 early, 20 fF (netlist)
 =====================================  ========  ========  ========
 
 Times are in nanoseconds without derates. A negative setup means that the
 data may arrive after the clock edge at the port, because the port registers
-are clocked later, at 2.97 ns at slow.
+are clocked later, at 3.05 ns at slow.
 
 Resets
 ------
@@ -492,8 +497,8 @@ In shift mode ``scan_en`` and ``test_mode`` are held high, both clocks run at
 40 ns and every clock gate is open, because ``scan_en`` is the gates' test
 enable. Chains 0 to 8 shift on ``clk_pix`` and chain 9 on ``clk_ring``, so the
 tester drives both clocks. The shift-mode budgets of the scan pins are 16 ns
-against the 40 ns period. Setup slack in shift mode is +2.767 ns at slow and
-hold slack +0.034 ns at fast (top's sign-off in the release run). In
+against the 40 ns period. Setup slack in shift mode is +1.775 ns at slow and
+hold slack +0.029 ns at fast (top's sign-off in the release run). In
 functional operation ``scan_en`` and ``test_mode`` must be low. ``make
 scan-shift`` shifts a pattern through every chain of both final netlists,
 and every chain passed in the release run.
@@ -519,15 +524,15 @@ its 22 TopMetal2 stripes of each net and the slice at its Metal5 straps.
 =====  ======================  ======================  ==========
 Rail   Top (limit 1.5%)        Slice (limit 1.5%)      Sum (limit 3%)
 =====  ======================  ======================  ==========
-VDD    0.126%, 1.51 mV         0.122%, 1.47 mV         0.248%
-VSS    0.104%, 1.25 mV         0.089%, 1.06 mV         0.193%
+VDD    0.091%, 1.09 mV         0.110%, 1.32 mV         0.202%
+VSS    0.099%, 1.19 mV         0.089%, 1.07 mV         0.188%
 =====  ======================  ======================  ==========
 
 The figures of each level come from its sign-off run in the release run, and
 the sums from ``make ir-sum`` in the same run. The drop of the chip's grid
 down to the block's TopMetal2 stripes is not in these figures. The block
-takes 91.6 mW at the typical corner on the testbench's sustained workload,
-each slice counted with the 16.52 mW of its own run (release run).
+takes 91.4 mW at the typical corner on the testbench's sustained workload,
+each slice counted with the 16.49 mW of its own run (release run).
 
 Routing layers and keep-outs
 ----------------------------
@@ -552,29 +557,23 @@ chip GDS covers those nets.
 Open items
 ----------
 
-In the release run the slice passed the sign-off command (``SIGNOFF PASS
-nlm_slice``). The top's run ended ``SIGNOFF FAIL`` on its record check, and
-every other check of the top passed. Of the project's checks, flat timing
-failed and the others passed, and ``make views`` and ``make clock-handoff``
-both passed. The items below are open after that run, or are not covered by
-``make signoff``.
+In the release run both levels passed the sign-off command (``SIGNOFF PASS
+nlm_slice``, ``SIGNOFF PASS nlm_top``), every project check passed, flat
+timing across both levels included, and ``make views`` and ``make
+clock-handoff`` both passed. ``signoff/pending`` is empty. The items below
+pass with little to spare, or are not covered by ``make signoff``.
 
-- The top's record check found 732 excepted timing endpoints against the
-  726 recorded for an earlier top in ``runs/signoff.csv``. The figures of
-  the release run's build are now recorded, and the release bars of the
-  sign-off command on that build passed at both levels.
-- Flat setup in ``func`` at slow: the worst slack is -0.113 ns and the
-  total -0.294 ns, over six endpoints, all on the scan enable (``SCE``) pins
-  of ring registers in ``u_slice0``, the worst at ``u_ring.stage_q[1]``. The
-  paths run from ``scan_en``, with its 0.5 ns budget against ``clk_pix``, to
-  ``clk_ring`` registers, and are held to the 8 ns bound between the two
-  clocks. The input budget starts from the clock arrival at its reference
-  register, 3.12 ns, which the bound's ``-ignore_clock_latency`` does not take off, and the
-  rest is the top's ``scan_en`` line (1.37 ns to the slice pin) and the
-  slice's own fanout tree (2.70 ns). The shift mode, the fast corner and hold
-  pass flat. The top's sign-off times the slices as models, so it does not
-  see these paths. ``signoff/pending`` lists the miss as
-  ``flat_timing_scan_en``.
+- The ``m_axis`` hold against the tone-mapping clock has +0.008 ns at fast
+  (release 1.0: +0.044 ns), on ``m_axis_tdata[0]``. It rests on the
+  assumptions of *Neighbour stages*; any later tone-mapping clock, or any
+  hold time of its capture register, needs that much delay in the channel.
+- The top's setup slack at slow is +0.122 ns, on the read path into
+  ``u_line_memory.g_bank[1].u_sram.u_narrow``, and its hold slack in shift
+  mode +0.029 ns at fast.
+- The minimum clock tree arc of the top's timing model (1.226 ns for a
+  rising ``clk_pix`` at slow) lies below every register's arrival, and its
+  source was not traced; the insertion delay is to be taken from the clock
+  report.
 - The kit's antenna deck without its diode credit is not part of the
   sign-off command or of ``make signoff``. Run by hand with KLayout on the
   top's GDS of the release run, it flagged no gate (*Strict antenna deck on

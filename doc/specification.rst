@@ -439,9 +439,10 @@ reaches the ring segment's scan flops, a crossing into ``clk_ring`` under the
 8 ns bound. Timed flat, the port's delay counts from the mean clock arrival
 over both levels, which the bound's ``-ignore_clock_latency`` does not take
 off the launch, so the launch comes later by the top's clock insertion up to
-the slice's clock pin (1.34 to 1.37 ns at slow in the clock hand-off report).
-The slice therefore holds its ``scan_en`` paths into the ring flops to 6.5 ns,
-the bound less 1.5 ns for that insertion. The resets reach the slice already
+the slice's clock pin (1.31 to 1.37 ns at slow in the clock hand-off report
+of release 1.0, 1.35 to 1.39 ns in release 1.1). The slice therefore holds
+its ``scan_en`` paths into the ring flops to 6.5 ns, the bound less 1.5 ns
+for that insertion. The resets reach the slice already
 released by the top's synchronisers and are timed like data.
 
 =======  =================================================  ===  ========  =========  ==========  ==========

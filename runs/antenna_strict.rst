@@ -75,8 +75,21 @@ Top GDS                                Deck items   Largest ratio
 flow of ``b28faa1``                    32           243.8
 working build, flow of ``e173cc0``     8            305.5
 release run, commit ``0d4be04``        0            none over 200
+release run, commit ``fd3160b``        0            none over 200
 =====================================  ===========  ================
 
 The rule's 5% margin picks six pins on the ``b28faa1`` top (three at 0%).
 The slice's own GDS was not run through this deck, and the deck was not run
 on the merged GDS of any other build.
+
+Release 1.1
+-----------
+
+The deck was run again, by hand, on two top GDS files of the flow of commit
+``fd3160b``: the working build's ``6_final.gds`` (SHA-1 ``dd13a334``), and
+the clean-checkout run's (SHA-1 ``ce77f8f5``), whose database differs from
+the working build's (see the record of the clean-checkout runs). Each took
+10 minutes on one thread and wrote every category from Ant.a to Ant.i with
+0 items. Their ECO had run the antenna rounds twice, the second time after
+the fourth round's strengthening (*Top ECO: slew and load once more* run
+record).

@@ -26,12 +26,12 @@ of round 1's last pass and in the final one. Their wires were routed again
 all the same, and their wire capacitance grew (in units of the scaled
 ``*C_UNIT``):
 
-==================  =====================  ==============  ==========
-Net                 Round 1, last pass     Sign-off        Growth
-==================  =====================  ==============  ==========
+==================  =====================  ===============  ==========
+Net                 Round 1, last pass     Sign-off         Growth
+==================  =====================  ===============  ==========
 ``bank_word[141]``  0.2549 (291 fF total)  0.2779 (317 fF)  9.0%
 ``bank_word[181]``  0.2484 (283 fF total)  0.2690 (308 fF)  8.3%
-==================  =====================  ==============  ==========
+==================  =====================  ===============  ==========
 
 Both nets run about 1,100 um from a line-memory capture register to logic
 beside the spine, driven by an ``sg13g2_sdfrbpq_1``. Round 1 had left them
@@ -76,3 +76,9 @@ capture registers above, six registers of ``u_column_head.col_data``,
 ``in_last``, ``pixel_1[11]`` and the gate that drives the read enable of
 bank 0's wide SRAM), and three ``sg13g2_buf_1`` became ``sg13g2_buf_2``.
 The make target of the final stage took 31 minutes instead of 20.
+
+Sign-off of that build: ``SIGNOFF PASS nlm_top: 30 passed; not applicable:
+frozen, rebuilt, faults, record`` (the run that recorded its figures), setup
++0.122 ns, hold +0.008 ns, no electrical miss. The clean-checkout run of the
+same flow repeated the fourth round's edits line for line and also gave
+``SIGNOFF PASS nlm_top`` (record of the clean-checkout runs).

@@ -153,3 +153,82 @@ Project checks, with the same figures as the first run::
 This is the run that release 1.0 rests on: both levels are signed off from
 a clean checkout, and the design as a whole is not, because the flat timing
 check misses on the six ``scan_en`` paths above.
+
+Third run, commit fd3160b (release 1.1)
+---------------------------------------
+
+A clone in the project's usual place, so that the lock check had the
+specification's lock folder to compare with. The commit carries the slice's
+bound on ``scan_en`` into its ring flops (*Scan enable into the ring flops*
+run record), the fourth round of the top's ECO (*Top ECO: slew and load once
+more* run record), the figures recorded from the working build of the same
+flow, and an empty ``signoff/pending``. Started 06:44:49 UTC, ended
+08:26:11 UTC, 6,082 s. It ended ``signoff: PASS``.
+
+================================================  ===========  =========
+Step                                              Start (UTC)  Minutes
+================================================  ===========  =========
+slice, synthesis to GDS                           06:44:49     20
+slice sign-off                                    07:04:42     11
+top, synthesis to placement                       07:16:00     2
+top clock tree                                    07:18:22     8
+top global and detailed route                     07:26:22     9
+top final stage (ECO rounds, report, GDS)         07:34:56     22
+top sign-off                                      07:57:15     15
+project checks                                    08:12:07     9
+views and clock hand-off                          08:21:14     5
+================================================  ===========  =========
+
+Verdicts::
+
+    SIGNOFF PASS nlm_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS nlm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Project checks::
+
+    clock-report: PASS    skew/slow 0.457 ns (at most 0.6), insertion/slow 3.277 ns (at most 4.6)
+    flat-timing: PASS     setup/func/slow +0.122 ns, hold/func/fast +0.008 ns, setup/shift/slow +1.775 ns, hold/shift/fast +0.029 ns
+    hold-share: PASS      slice 0.38%, top 3.86% (at most 8)
+    floorplan-final: PASS utilisation 57.9%, channels 39.84 um
+    ir-sum: PASS          VDD 0.202%, VSS 0.188% (at most 3)
+    four-state: PASS
+    scan-shift: PASS      slice chains 0 to 2, top chains 0 to 9
+    views-check: PASS     LEF, GDS (12 of 12 slices and SRAMs), timing models at three corners
+    clock-handoff: PASS
+    signoff: PASS
+
+Timed flat, the worst setup path in ``func`` at slow is now the read path
+into ``u_line_memory.g_bank[1].u_sram.u_narrow/A_MEN`` (+0.122 ns), and the
+worst hold in ``func`` at fast ``m_axis_tdata[0]`` against the tone-mapping
+clock (+0.008 ns). Under the bound from the pixel to the ring clock the
+worst paths are the top's own ``scan_en`` paths into
+``u_ring_ctrl.u_ring_port`` (+0.38 ns); the slices' ring flops, which missed
+by 0.113 ns in release 1.0, are not among the ten worst.
+
+Sign-off figures of that build:
+
+=====================  ==============  ==============
+Figure                 nlm_slice       nlm_top
+=====================  ==============  ==============
+setup slack, slow      +0.295 ns       +0.122 ns
+hold slack, fast       +0.029 ns       +0.008 ns
+cell area              400,142 um2     213,502 um2
+die                    699.84 x        2,959.68 x
+                       1,016.82 um     1,670.76 um
+power on the workload  16.49 mW        91.42 mW
+synthesised cells      24,625          7,389
+=====================  ==============  ==============
+
+The figures in ``runs/signoff.csv`` were recorded from the working build of
+the same flow, before this run. Its slice database equals this run's byte
+for byte. Its top database does not: the working build's final stage had
+run once before and stopped with an error in the new antenna procedure,
+and the second attempt, with the files of the first in its folder, gave a
+top whose sign-off figures differ from this run's by up to 0.0008 ns of
+setup and 0.0002 ns of hold (0.12169 and 0.007676 ns there, 0.12246 and
+0.007524 ns here), within the record check's 2%. The cause of that
+difference was not traced. The netlists of the two tops are equal.
+
+``make checks-bad``, ``make views-bad`` and ``make clock-handoff-bad`` were
+run on the working build, not in this run; every check refused its faulty
+input with the same lines as in the first run above.

@@ -10,3 +10,7 @@ nlm_slice_hold_eco,nlm_slice,signed off,0.256,0.000,0.042,0,0,400322,1deffb1,"ho
 nlm_slice_signoff,nlm_slice,signed off,0.256,0.000,0.042,0,0,400322,5bc2c58,"SIGNOFF PASS, 28 checks passed, 6 not applicable"
 nlm_top_first_route,nlm_top,signoff run (partial),-1.522,-31.91,0.000,0,0,207589,aa4eac5,"routed clean; hold ECO 46 cells; final netlist unreadable (channel_0 wire and cell); 194 nets without full parasitics; clk_pix skew 1.015 ns with derates"
 nlm_top_signoff,nlm_top,signed off,0.132,0.000,0.028,0,0,212043,b28faa1,"SIGNOFF PASS, 30 checks passed; ECO: 21 drivers strengthened, scan_en line, clock trim, 11 hold cells, 5 diodes; make checks: all pass but clk_pix skew 0.637 ns at slow"
+scan_en_ring_slice,nlm_slice,signed off,0.295,0.000,0.029,0,0,400142,947c995,"scan_en into the ring flops held to 6.5 ns; a first run without the pre-tree allowance stopped after the tree at -0.219 ns on 24 endpoints; SIGNOFF PASS, recorded"
+nlm_top_limits_round_before,nlm_top,signoff run,0.053,0.000,0.005,0,0,213220,947c995,"top on the new slice views; SIGNOFF FAIL on electrical alone: loads of 317 and 308 fF (limit 300) on two nets rerouted by the hold and antenna rounds"
+nlm_top_limits_round,nlm_top,signed off,0.122,0.000,0.008,0,0,213502,fd3160b,"ECO round 4 strengthened 14 drivers, antenna rounds after it 3 diodes; SIGNOFF PASS, recorded; make flat-timing passes in both modes"
+release_run_3,both,signoff (clean checkout),0.122,0.000,0.008,0,0,213502,fd3160b,"make signoff PASS in 6,082 s: SIGNOFF PASS nlm_slice (setup +0.295, hold +0.029) and nlm_top; every project check passes, flat timing +0.122 / +0.008 ns; release 1.1"

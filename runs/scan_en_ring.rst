@@ -35,8 +35,9 @@ counts from the mean clock arrival at the registers (``at_mean_arrival``),
 and the bound does not take that arrival off the launch. Timed flat, the
 mean arrival is 3.12 ns over both levels. In the slice's own sign-off it is
 the slice's alone, 1.86 ns at the reference register. The difference is the
-top's clock insertion up to the slice's clock pin, 1.34 to 1.37 ns at slow
-(clock hand-off report of release 1.0). The slice's own run therefore saw
+top's clock insertion up to the slice's clock pin, 1.31 to 1.37 ns at slow
+(clock hand-off report of release 1.0; the comment in the slice's
+constraints gives 1.34 to 1.37 ns, which misreads the lower end). The slice's own run therefore saw
 1.3 ns more room on these paths than the flat check does. The slice's
 enable tree was built for that room, as a chain of ``sg13g2_buf_1`` of
 2.69 ns, and the top's side (0.5 ns budget and a 1.37 ns line of
@@ -47,7 +48,7 @@ Fix
 
 The slice's constraints now hold ``scan_en`` into the ring clock to
 8 - 1.5 = 6.5 ns, the bound less the top's clock entry (1.5 ns with margin
-over the 1.37 ns measured). Before the tree is built, the launch counts from
+over the 1.37 ns measured; 1.39 ns in the build that followed). Before the tree is built, the launch counts from
 the ideal edge rather than from the mean arrival, so the flow's repairs at
 placement see a further 1.6 ns off, the slice's planned insertion. Sign-off
 reads the constraints with the tree built and sees 6.5 ns. The flow also
