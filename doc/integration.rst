@@ -554,6 +554,44 @@ at its edge pins. The abstract carries no antenna areas, so a chip router
 sees no gate area at the block's inputs. The antenna check of the merged
 chip GDS covers those nets.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare cells for a later change on the metal
+layers alone. The specification's *Spare cells* section gives the mix, its
+reasons and the grid. Every spare is named ``spare_c<NN>_...``, with ``<NN>``
+the cluster, and ``spare_c<NN>_tie_<k>`` are the tie cells that hold its
+inputs low. ``make views`` writes ``spares.txt`` beside the views, with the
+count of each cell by level, the clusters' positions and their areas.
+
+SPARE_TABLE
+
+A change is made on the final database of the level that it touches, as a
+script of its own, and leaves every cell where it is:
+
+1. Synthesise the changed RTL and find the cells that the change needs. Map
+   them onto spares of the clusters nearest to the logic that they join.
+2. In an OpenROAD session on ``6_final.odb``, start an incremental global
+   route (``global_route -start_incremental``), disconnect the used spares'
+   inputs from their tie nets and connect them and their outputs to the
+   design's nets, destroy the wires of every net whose pins changed
+   (``odb::dbWire_destroy``), end it (``global_route -end_incremental``) and
+   run ``detailed_route``. A tie cell whose loads are all gone stays, with an
+   open output.
+3. A used flop keeps its clock pin on its tree leaf. Its ``RESET_B`` moves to
+   the reset net of its neighbours, and it joins a chain as the
+   specification's *Spare cells* section says. A used clock gate takes its
+   clock from the leaf net of a spare flop of its cluster, in place of that
+   flop's clock pin.
+4. Write the result as a new variant's ``6_1_fill.odb`` with its constraints,
+   and let the flow write the report, the GDS and the views from it.
+5. Sign the change off with a configuration of its own, with the same limits
+   and a ``[frozen]`` table that keeps the base layers of the released
+   database.
+
+The spares are in the hand-off netlists and parasitics, and every check of
+the release ran with them in place.
+
 Open items
 ----------
 

@@ -329,6 +329,73 @@ Routing layers
 The slices route on Metal1 to Metal4 and carry their supply grid on Metal5.
 The top routes up to Metal5, with power on TopMetal1 and TopMetal2.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a later functional change can be made
+on the metal layers alone. They are placed in small clusters by the flow's
+``spares.tcl`` step, which runs after detailed placement, and are named
+``spare_c<NN>_<cell>_<copy>`` and ``spare_c<NN>_tie_<copy>``, with ``<NN>``
+the cluster.
+
+The mix follows what a change to this design would take. Most of the logic is
+comparison and selection on small words, so a change is mostly a gate or two
+with an inversion, a selection or a compare bit, sometimes a new register
+stage, and on a new enable a clock gate.
+
+=====================  =====  =====  =================================================
+Cell                   Slice  Top    Use
+=====================  =====  =====  =================================================
+``sg13g2_inv_1``       4      1      inversion, swapped polarity
+``sg13g2_nand2_1``     4      1      general logic, qualifying a valid or an enable
+``sg13g2_nor2_1``      3      1      general logic, active-low terms
+``sg13g2_a21oi_1``     2      1      set or hold terms of a register's next state
+``sg13g2_o21ai_1``     2      1      the same in the other polarity
+``sg13g2_xor2_1``      1             compare or parity bit
+``sg13g2_xnor2_1``     1      1      equality bit
+``sg13g2_mux2_1``      2      1      selection, bypass
+``sg13g2_buf_1``       2      1      a delay for a hold fix, a short net
+``sg13g2_buf_4``       1      1      a long net or a high fanout
+``sg13g2_sdfrbpq_1``   2      1      a register stage, the design's own scan flop
+``sg13g2_slgcp_1``     1      1      a clock gate for a new enable
+``sg13g2_tielo``       7      4      holds the inputs, eight pins a tie at most
+=====================  =====  =====  =================================================
+
+The slice places 20 clusters on a grid of 173 by 200 um over its whole core,
+which puts a cluster within 134 um of every point. Its registers fill the
+core, so every grid point is used. A cluster is about 412 um2, so the slice
+gets 8,237 um2 of spares, about 2% of its cell area.
+
+The top's registers lie in the spine, in the line memory's bank-select band
+between the SRAM rows, beside the SRAM columns and on the input and output
+paths. Its clusters are chosen from the points of a 50 um grid that lie off
+the macros, the fewest that bring every register within 145 um, so they
+follow the logic. A point on a macro is replaced by the register of its grid
+cell nearest to it. Because the top's logic lies in bands far apart, reach
+and not area sets the number of clusters, and a top cluster holds one cell
+of each kind (about 216 um2).
+
+The limit for a register's distance to its nearest cluster is 150 um at both
+levels. ``make spares`` measures it on the final databases, with the count of
+each cell in every cluster, their ties and open outputs, and fails on any
+miss.
+
+Every input of a spare is tied low through a tie cell of its own cluster, and
+every output is open, except that the flops' clock pins are on the pixel
+clock's tree. IHP's fanout limit of 8 binds the tree's leaves, so a flop added
+later would need a leaf with room. On the tree from the start, a used spare
+flop keeps a balanced clock, and a used spare clock gate takes the clock pin
+net of a spare flop of its cluster, whose pin is freed for it. A spare flop is
+held in reset (``RESET_B`` low), so its output stays low and its data and
+scan pins are quiet. No spare is on a scan chain, on ``scan_en`` or on a reset
+net.
+
+A used flop joins a chain by a metal change as well: its ``SCD`` takes the
+``Q`` of the nearest flop of the same clock in a chain, the next flop's
+``SCD`` moves to its ``Q``, and its ``SCE`` joins the ``scan_en`` net of that
+neighbour. The chain report and the scan shift test then count one flop more.
+Its ``RESET_B`` moves to the reset net of the registers that it joins.
+
 Power
 -----
 

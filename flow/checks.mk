@@ -3,7 +3,7 @@
 
 .PHONY: checks checks-bad checks-views clock-report clock-report-bad flat-timing flat-timing-bad
 .PHONY: hold-share hold-share-bad floorplan-final floorplan-final-bad ir-sum ir-sum-bad
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad spares spares-bad
 
 CHECK_THREADS ?= 4
 checks_dir := build/checks
@@ -24,7 +24,7 @@ TOP_CHAINS ?= $(call folder,nlm_top,base,reports)/scan_chains.rpt
 checks_python := $(PYTHON_EXE)
 checks_odb := openroad -python -no_splash -exit
 
-checks_all := clock-report flat-timing hold-share floorplan-final ir-sum four-state scan-shift
+checks_all := clock-report flat-timing hold-share floorplan-final ir-sum four-state scan-shift spares
 
 # every check runs, whatever the others give
 checks checks-bad:
@@ -175,3 +175,19 @@ scan-shift-bad:
 	@grep -q '^FAIL nlm_slice/chain 1: ' $(bad_dir)/scan_shift.log
 	@grep -q '^PASS nlm_slice/chain 0: ' $(bad_dir)/scan_shift.log
 	@echo "scan-shift-bad: the check refused the cut chain"
+
+# spare cells of both levels: the mix of each cluster, ties, open outputs,
+# clock pins and the distance from every register to a cluster
+spares:
+	$(checks_odb) scripts/spare_check.py --report $(checks_dir)/spares.txt \
+		nlm_slice=$(SLICE_DB),$(slice_objects)/vars.sh nlm_top=$(TOP_DB),$(top_objects)/vars.sh
+
+# a copy of the slice without its cluster c05
+spares-bad:
+	@mkdir -p $(bad_dir)
+	$(checks_odb) tests/check_faults.py drop-cluster $(SLICE_DB) c05 $(bad_dir)/slice_without_c05.odb
+	$(checks_odb) scripts/spare_check.py nlm_slice=$(bad_dir)/slice_without_c05.odb,$(slice_objects)/vars.sh \
+		>$(bad_dir)/spares.log || true
+	@cat $(bad_dir)/spares.log
+	@grep -q '^FAIL spares/nlm_slice/reach: ' $(bad_dir)/spares.log
+	@echo "spares-bad: the check refused the slice without cluster c05"

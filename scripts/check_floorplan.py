@@ -95,9 +95,11 @@ def is_scan_flop(inst):
     return inst.getMaster().findMTerm("SCD") is not None
 
 
+# spare flops stay off the chains and the enable until a change uses them
 def is_flop(inst):
     master = inst.getMaster()
-    return master.findMTerm("CLK") is not None and master.findMTerm("D") is not None
+    spare = inst.getName().startswith("spare_")
+    return master.findMTerm("CLK") is not None and master.findMTerm("D") is not None and not spare
 
 
 def clock_root(iterm):

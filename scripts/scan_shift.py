@@ -36,7 +36,8 @@ def chain_report(path):
 
 
 def scan_flops(netlist):
-    return len(re.findall(r"^\s*sg13g2_sdf\w+\s", netlist.read_text(), re.M))
+    # spare flops are on no chain
+    return len(re.findall(r"^\s*sg13g2_sdf\w+\s+(?!spare_)", netlist.read_text(), re.M))
 
 
 def expected_lengths(level, slice_chains, top_chains):

@@ -146,6 +146,29 @@ def move_slice(database, instance, offset, out):
     print(f"check_faults: {instance} moved {offset} um west")
 
 
+def drop_cluster(database, cluster, out):
+    """Removes one cluster of spare cells and its tie nets."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    cells = [inst for inst in block.getInsts() if inst.getName().startswith(f"spare_{cluster}_")]
+    if not cells:
+        sys.exit(f"check_faults: no cluster {cluster} in {database}")
+    nets = {iterm.getNet() for inst in cells for iterm in inst.getITerms()
+            if iterm.getNet() is not None and iterm.getNet().getName().startswith(f"spare_{cluster}_")}
+    for net in nets:
+        net.setDoNotTouch(False)
+    for inst in cells:
+        inst.setDoNotTouch(False)
+        odb.dbInst_destroy(inst)
+    for net in nets:
+        odb.dbNet_destroy(net)
+    odb.write_db(db, out)
+    print(f"check_faults: {len(cells)} cells of spare cluster {cluster} removed")
+
+
 FAULTS = {
     "cut-chain": cut_chain,
     "no-reset": no_reset,
@@ -154,6 +177,7 @@ FAULTS = {
     "heavy-net": lambda spef, factor, out, endpoint: heavy_net(spef, float(factor), out, endpoint),
     "delay-cells": delay_cells,
     "move-slice": move_slice,
+    "drop-cluster": drop_cluster,
 }
 
 if len(sys.argv) < 2 or sys.argv[1] not in FAULTS:

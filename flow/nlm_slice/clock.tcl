@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] .. lib clock.tcl]
 # The procedures are in clock_tree.tcl, which the flow sources ahead of the
 # tree builder.
 
-# far loads of the clock pins and of every clock gate
+# far loads of the clock pins and of every clock gate but the spares,
+# which drive nothing
 set block [ord::get_db_block]
 foreach port {clk_pix clk_ring} {
   set bterm [$block findBTerm $port]
@@ -12,7 +13,7 @@ foreach port {clk_pix clk_ring} {
     40 sg13g2_buf_16 clkroot_$port
 }
 foreach inst [$block getInsts] {
-  if {[clock_is_gate [$inst getMaster]]} {
+  if {[clock_is_gate [$inst getMaster]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
     lassign [tree_inst_location $inst] x y
     isolate_far_loads [[$inst findITerm GCLK] getNet] $x $y 40 sg13g2_buf_16 clkroot_[string map {. _} [$inst getName]]
   }

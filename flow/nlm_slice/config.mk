@@ -44,6 +44,16 @@ export NLM_REPAIR_ALLOWANCE = 0.11
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(level_dir)/place.tcl
 
+# spare cells
+# Twenty clusters on a 173 by 200 um grid put one within 134 um of every
+# register. Each holds what a small functional change takes, about 412 um2.
+export POST_DETAIL_PLACE_TCL = $(level_dir)/spares.tcl
+export NLM_SPARE_MIX = sg13g2_inv_1 4 sg13g2_nand2_1 4 sg13g2_nor2_1 3 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 \
+	sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 2 sg13g2_buf_1 2 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1
+export NLM_SPARE_PITCH = 173 200
+export NLM_SPARE_REACH = 145
+export NLM_SPARE_CLOCK = clk_pix
+
 # clock tree
 # Leaf buffers of the smallest size that drives eight flops within the slew
 # limit, and no dummy loads: together they halved the tree's area and left

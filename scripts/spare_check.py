@@ -1,0 +1,252 @@
+"""Spare cells of each level: the mix in every cluster, their ties, open
+outputs and clock pins, and the distance from every register to the
+nearest cluster.
+
+openroad -python -exit scripts/spare_check.py [--limit UM] [--report FILE] LEVEL=DATABASE,VARS ...
+"""
+
+import argparse
+import math
+import re
+import shlex
+import sys
+from collections import Counter, defaultdict
+
+import odb
+
+PREFIX = "spare_"
+TIE = "sg13g2_tielo"
+TIE_FANOUT = 8
+CLUSTER = re.compile(r"^spare_(c\d+)_")
+
+
+class Missing(Exception):
+    pass
+
+
+def read_vars(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("export "):
+                words = shlex.split(line[len("export "):])
+                if words and "=" in words[0]:
+                    name, value = words[0].split("=", 1)
+                    values[name] = value
+    return values
+
+
+def read_mix(path):
+    settings = read_vars(path)
+    if "NLM_SPARE_MIX" not in settings or "NLM_SPARE_CLOCK" not in settings:
+        raise Missing(f"{path} sets no NLM_SPARE_MIX or NLM_SPARE_CLOCK")
+    words = settings["NLM_SPARE_MIX"].split()
+    if not words or len(words) % 2:
+        raise Missing(f"NLM_SPARE_MIX in {path} is not pairs of master and count: {settings['NLM_SPARE_MIX']}")
+    return {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}, settings["NLM_SPARE_CLOCK"]
+
+
+def center(inst, dbu):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+def area(master, dbu):
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+def is_cell(master):
+    if master.isBlock() or not master.isCore() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+        return False
+    if master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+        return False
+    return any(pin.getSigType() not in ("POWER", "GROUND") for pin in master.getMTerms())
+
+
+def is_flop(master):
+    return master.findMTerm("CLK") is not None and master.findMTerm("Q") is not None
+
+
+def signal_pins(inst, output):
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if (iterm.isOutputSignal() if output else iterm.isInputSignal()):
+            yield iterm
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_source(net):
+    """The port that a net is fed from through single-input cells."""
+    for _ in range(100):
+        if net is None:
+            return None
+        bterms = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if bterms:
+            return bterms[0].getName()
+        source = driver(net)
+        if source is None:
+            return None
+        inputs = list(signal_pins(source.getInst(), False))
+        if len(inputs) != 1 or source.getInst().getName().startswith(PREFIX):
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def check_level(level, database, mix, clock, limit, items, report):
+    def item(ok, text):
+        items.append((ok, f"spares/{level}/{text}"))
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    chip = db.getChip()
+    if chip is None or chip.getBlock().getName() != level:
+        raise Missing(f"{database} does not hold {level}")
+    block = chip.getBlock()
+    dbu = block.getDefUnits()
+
+    clusters = defaultdict(list)
+    registers = []
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if is_cell(master):
+            cell_area += area(master, dbu)
+        name = inst.getName()
+        if name.startswith(PREFIX):
+            match = CLUSTER.match(name)
+            clusters[match.group(1) if match else "?"].append(inst)
+        elif master.isSequential() and not master.isBlock():
+            registers.append(inst)
+    if not clusters:
+        item(False, f"counts: no cell named {PREFIX}* in {database}")
+        return
+    if not registers:
+        raise Missing(f"no register in {database}")
+
+    # mix and ties
+    wrong_mix = []
+    bad_inputs = []
+    bad_outputs = []
+    bad_clocks = []
+    ties_short = []
+    flops = 0
+    positions = {}
+    spare_area = 0.0
+    kinds = Counter()
+    for name, cells in sorted(clusters.items()):
+        counts = Counter(inst.getMaster().getName() for inst in cells if inst.getMaster().getName() != TIE)
+        kinds.update(inst.getMaster().getName() for inst in cells)
+        if name == "?" or counts != Counter(mix):
+            wrong_mix.append(f"{name}: {dict(counts)}")
+        ties = [inst for inst in cells if inst.getMaster().getName() == TIE]
+        inputs = 0
+        for inst in cells:
+            master = inst.getMaster()
+            spare_area += area(master, dbu)
+            if master.getName() == TIE:
+                continue
+            for iterm in signal_pins(inst, False):
+                pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                net = iterm.getNet()
+                if is_flop(master) and iterm.getMTerm().getName() == "CLK":
+                    flops += 1
+                    if clock_source(net) != clock:
+                        bad_clocks.append(pin)
+                    continue
+                inputs += 1
+                source = driver(net) if net is not None else None
+                if source is None or source.getInst() not in ties:
+                    bad_inputs.append(pin)
+            for iterm in signal_pins(inst, True):
+                net = iterm.getNet()
+                if net is not None and (len(net.getITerms()) > 1 or len(net.getBTerms()) > 0):
+                    bad_outputs.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+        for tie in ties:
+            net = tie.findITerm("L_LO").getNet()
+            loads = [] if net is None else [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            if len(loads) > TIE_FANOUT or any(iterm.getInst() not in cells for iterm in loads) or net.getBTerms():
+                bad_inputs.append(f"{tie.getName()} drives {len(loads)} pins, not all of its cluster")
+        if inputs > TIE_FANOUT * len(ties):
+            ties_short.append(f"{name}: {inputs} inputs on {len(ties)} ties")
+        points = [center(inst, dbu) for inst in cells]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        spread = max(math.hypot(px - x, py - y) for px, py in points)
+        positions[name] = (x, y, spread, len(cells), sum(area(inst.getMaster(), dbu) for inst in cells))
+
+    item(not wrong_mix, f"counts: {len(clusters)} clusters of {sum(mix.values())} cells and their ties"
+         + (f", {len(wrong_mix)} with another mix, such as {wrong_mix[0]}" if wrong_mix else ""))
+    item(not bad_inputs and not ties_short, f"ties: every input on a tie cell of its cluster, at most {TIE_FANOUT} a tie"
+         + (f", {len(bad_inputs)} pins not, such as {bad_inputs[0]}" if bad_inputs else "")
+         + (f", {ties_short[0]}" if ties_short else ""))
+    item(not bad_outputs, "outputs: every output open"
+         + (f", {len(bad_outputs)} connected, such as {bad_outputs[0]}" if bad_outputs else ""))
+    item(flops > 0 and not bad_clocks, f"clock: {flops} spare flops clocked from {clock}"
+         + (f", {len(bad_clocks)} not, such as {bad_clocks[0]}" if bad_clocks else ""))
+    widest = max(positions.items(), key=lambda pair: pair[1][2])
+    item(widest[1][2] <= 50.0, f"spread: every cell within {widest[1][2]:.1f} um of its cluster's centre ({widest[0]}), at most 50")
+
+    # reach
+    far = []
+    worst = (0.0, None)
+    for inst in registers:
+        rx, ry = center(inst, dbu)
+        distance = min(math.hypot(rx - x, ry - y) for x, y, *_ in positions.values())
+        if distance > worst[0]:
+            worst = (distance, inst.getName())
+        if distance > limit:
+            far.append(inst.getName())
+    item(not far, f"reach: {len(registers)} registers, farthest {worst[0]:.1f} um from a cluster ({worst[1]}), at most {limit:g}"
+         + (f", {len(far)} beyond" if far else ""))
+
+    share = 100.0 * spare_area / cell_area
+    report.append(f"{level}: {len(clusters)} clusters, {sum(kinds.values())} cells, {spare_area:.0f} um2, "
+                  f"{share:.2f}% of {cell_area:.0f} um2 of cells, from {database}")
+    report.append("")
+    report.append(f"{'master':<20} {'count':>6}")
+    for master, count in sorted(kinds.items()):
+        report.append(f"{master:<20} {count:>6}")
+    report.append("")
+    report.append(f"{'cluster':<8} {'x um':>8} {'y um':>8} {'cells':>6} {'um2':>7} {'spread um':>10}")
+    for name, (x, y, spread, count, cluster_area) in sorted(positions.items()):
+        report.append(f"{name:<8} {x:>8.1f} {y:>8.1f} {count:>6} {cluster_area:>7.1f} {spread:>10.1f}")
+    report.append("")
+    print(f"spares/{level}: {len(clusters)} clusters, {spare_area:.0f} um2, {share:.2f}% of the cell area")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("levels", nargs="+", help="LEVEL=DATABASE,VARS")
+    parser.add_argument("--limit", type=float, default=150.0, help="farthest a register may be from a cluster, um")
+    parser.add_argument("--report", help="the count by type and cluster, and the cluster positions")
+    args = parser.parse_args()
+
+    items = []
+    report = ["Spare cells by level, type and cluster, written by scripts/spare_check.py", ""]
+    for argument in args.levels:
+        level, _, paths = argument.partition("=")
+        database, _, vars_path = paths.partition(",")
+        try:
+            mix, clock = read_mix(vars_path)
+            check_level(level, database, mix, clock, args.limit, items, report)
+        except (Missing, OSError) as error:
+            items.append((False, f"spares/{level}: {error}"))
+    for ok, text in items:
+        print(("PASS " if ok else "FAIL ") + text)
+    failed = not items or not all(ok for ok, _ in items)
+    if args.report and not failed:
+        with open(args.report, "w") as handle:
+            handle.write("\n".join(report))
+    print(f"spares: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+sys.exit(main())
