@@ -18,6 +18,10 @@ views_tech_lef = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 views_session = $(call session,nlm_top,base,'source scripts/views_top.tcl' $(1)) >$(2) 2>&1; \
 	grep -q '^$(3)' $(2) || { tail -5 $(2); echo "views: see $(2)"; exit 1; }
 
+# the same on the slice's final database
+views_slice_session = $(call session,nlm_slice,$(slice_variant),'source scripts/views_top.tcl' $(1)) >$(2) 2>&1; \
+	grep -q '^$(3)' $(2) || { tail -5 $(2); echo "views: see $(2)"; exit 1; }
+
 views: final-top views-slice
 	@for file in $(top)/6_final.odb $(top)/6_final.spef $(top)/6_final.gds \
 		$(views)/nlm_slice.lef $(views)/nlm_slice.v $(foreach corner,slow typ fast,$(views)/nlm_slice_$(corner).lib $(views)/nlm_slice_$(corner).spef); do \
@@ -31,11 +35,19 @@ views: final-top views-slice
 		grep -q '^\*C_UNIT '$${corner#*:}' PF' $(views_top)/nlm_top_$${corner%:*}.spef; \
 	done
 	@cp $(views)/nlm_slice.lef $(views)/nlm_slice.v $(views)/nlm_slice_*.lib $(views)/nlm_slice_*.spef $(views_slice)/
-	@$(call views_session,'views_constraints flow/nlm_top/func.sdc $(views_logs)/func_views.sdc',$(views_logs)/constraints.log,views_constraints:)
+	@for mode in func shift; do \
+		$(call views_session,"views_constraints flow/nlm_top/$$mode.sdc $(views_logs)/$${mode}_views.sdc",$(views_logs)/constraints_$$mode.log,views_constraints:); \
+	done
 	@for corner in fast typ slow; do \
-		$(call views_session,"write_top_model $$corner $(views_logs)/func_views.sdc $(views_top)/nlm_top_$$corner.spef $(views_top)/nlm_top_$$corner.lib",$(views_logs)/model_$$corner.log,write_top_model: $(views_top)); \
+		$(call views_session,"write_model $$corner $(views_logs)/func_views.sdc $(views_top)/nlm_top_$$corner.spef $(views_top)/nlm_top_$$corner.lib",$(views_logs)/model_$$corner.log,write_model: $(views_top)); \
+	done
+	@for corner in fast slow; do \
+		$(call views_session,"write_model $$corner $(views_logs)/shift_views.sdc $(views_top)/nlm_top_$$corner.spef $(views_top)/nlm_top_shift_$$corner.lib",$(views_logs)/model_shift_$$corner.log,write_model: $(views_top)); \
+		$(call views_slice_session,"write_model $$corner flow/nlm_slice/shift.sdc $(views_slice)/nlm_slice_$$corner.spef $(views_slice)/nlm_slice_shift_$$corner.lib",$(views_logs)/slice_model_shift_$$corner.log,write_model: $(views_slice)); \
 	done
 	@$(call views_session,'write_top_abstract $(views_top)/nlm_top.lef $(views_top)/nlm_top.v $(views_logs)/macros.tsv',$(views_logs)/abstract.log,write_top_abstract:)
+	@openroad -python -no_splash -exit scripts/views_antenna.py $(views_top)/nlm_top.lef $(top)/6_final.odb >$(views_logs)/antenna.log 2>&1; \
+		grep -q '^views-antenna: ' $(views_logs)/antenna.log || { tail -5 $(views_logs)/antenna.log; exit 1; }
 	@for mode in func shift; do \
 		$(call views_session,"write_top_sdc flow/nlm_top/$$mode.sdc $(views_top)/nlm_top_slow.spef $(views_top)/nlm_top_fast.spef $(views_top)/nlm_top_$$mode.sdc",$(views_logs)/sdc_$$mode.log,write_top_sdc:); \
 	done
@@ -57,13 +69,15 @@ views-check:
 	echo "views-check: PASS ($(VIEWS_DIR))"
 
 # The checks on faulty copies: the GDS without u_slice2, the abstract with
-# s_axis_tvalid on the north edge, and the fast timing model of the top with
-# 0.5 ns added to the setup of s_axis_tdata[0]. Each must be refused.
+# s_axis_tvalid on the north edge and with the gate area of scan_en halved,
+# the fast timing models of the top with 0.5 ns added to the setup of
+# s_axis_tdata[0] and, in shift mode, of scan_in[8], and the slow one with
+# 0.3 ns taken off the earliest clk_pix arrival. Each must be refused.
 views_bad = $(VIEWS_DIR)/bad
 views-bad:
 	@test -s $(views_top)/nlm_top.gds || { echo "views-bad: run make views first"; exit 1; }
 	@rm -rf $(views_bad)
-	@mkdir -p $(views_bad)/nlm_top
+	@mkdir -p $(views_bad)/nlm_top $(views_bad)/antenna
 	$(PYTHON_EXE) scripts/views_gds.py drop $(views_top)/nlm_top.gds $(views_logs)/macros.tsv u_slice2 $(views_bad)/nlm_top.gds
 	@$(PYTHON_EXE) scripts/views_gds.py check $(views_bad)/nlm_top.gds $(views_logs)/macros.tsv >$(views_bad)/gds.log || true
 	@grep '^FAIL' $(views_bad)/gds.log || true
@@ -77,6 +91,14 @@ views-bad:
 	@grep '^FAIL' $(views_bad)/lef.log || true
 	@grep -q '^FAIL nlm_top/sides: 1 pins off their side (s_axis_tvalid on north, not west)' $(views_bad)/lef.log
 	@echo "views-bad: the abstract check refused s_axis_tvalid on the north edge"
+	@awk '/^  PIN scan_en$$/ {pin = 1} /^  END scan_en$$/ {pin = 0} \
+		pin && /ANTENNAGATEAREA/ {$$2 = sprintf("%.5f", $$2 / 2); $$0 = "      " $$0} {print}' \
+		$(views_top)/nlm_top.lef >$(views_bad)/antenna/nlm_top.lef
+	@openroad -python -no_splash -exit scripts/views_lef.py $(views_tech_lef) --top $(views_bad)/antenna/nlm_top.lef $(top)/6_final.odb \
+		--slice $(views_slice)/nlm_slice.lef $(slice)/6_final.odb >$(views_bad)/antenna/lef.log 2>&1 || true
+	@grep '^FAIL' $(views_bad)/antenna/lef.log || true
+	@grep -q '^FAIL nlm_top/antenna: .* 1 differ in the abstract (scan_en gate ' $(views_bad)/antenna/lef.log
+	@echo "views-bad: the abstract check refused the gate area of scan_en halved"
 	@cp -r $(views_slice) $(views_bad)/
 	@cp $(views_top)/nlm_top.v $(views_top)/nlm_top_*.spef $(views_top)/nlm_top_*.sdc $(views_top)/nlm_top_*.lib $(views_bad)/nlm_top/
 	@awk '/pin\(/ {pin = ($$0 ~ /"s_axis_tdata\[0\]"/)} pin && /setup_rising/ {left = 2} \

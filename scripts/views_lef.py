@@ -125,7 +125,67 @@ def check_level(level, lib, database):
     else:
         # the slice's abstract as views-slice wrote it and the top was built on it
         check(set(want) <= set(blocked) and not others, f"{level}/obstructions: {', '.join(sorted(blocked))}")
+    if level == "nlm_top":
+        check_antenna(level, master, block)
     return master, pins, dbu
+
+
+def layout_antenna(block):
+    """{port: (layer, gate area, diffusion area)} from the cells on each port's net."""
+    by_net = {}
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None:
+                continue
+            mterm = iterm.getMTerm()
+            gate = diffusion = 0.0
+            if mterm.getIoType() in ("INPUT", "INOUT") and mterm.hasDefaultAntennaModel():
+                gate = max(area for area, _ in mterm.getDefaultAntennaModel().getGateArea())
+            diffusion = sum(area for area, _ in mterm.getDiffArea())
+            areas = by_net.setdefault(net.getName(), [0.0, 0.0])
+            areas[0] += gate
+            areas[1] += diffusion
+    ports = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+        ports[bterm.getName()] = (min(layers), *by_net.get(bterm.getNet().getName(), (0.0, 0.0)))
+    return ports
+
+
+def lef_antenna(mterm):
+    """([(layer, gate area)], [(layer, diffusion area)]) of an abstract's pin."""
+    gates = []
+    if mterm.hasDefaultAntennaModel():
+        gates = [(layer.getName(), area) for area, layer in mterm.getDefaultAntennaModel().getGateArea()]
+    return gates, [(layer.getName(), area) for area, layer in mterm.getDiffArea()]
+
+
+def check_antenna(level, master, block):
+    # the abstract's values are the layout's to their 5 decimals
+    tolerance = 0.00001
+    layout = layout_antenna(block)
+    wrong = []
+    gated = diffused = 0
+    for name, (layer, gate, diffusion) in sorted(layout.items()):
+        mterm = master.findMTerm(name)
+        if mterm is None:
+            wrong.append(f"{name} missing")
+            continue
+        gates, diffusions = lef_antenna(mterm)
+        for kind, want, have in (("gate", gate, gates), ("diffusion", diffusion, diffusions)):
+            expected = [(layer, want)] if want > 0 else []
+            if len(have) != len(expected) or any(got_layer != layer or abs(got - want) > tolerance
+                                                 for got_layer, got in have):
+                shown = ", ".join(f"{value:.5f} on {where}" for where, value in have) or "none"
+                wrong.append(f"{name} {kind} {shown}, layout {want:.5f} on {layer}")
+        gated += gate > 0
+        diffused += diffusion > 0
+    check(gated > 0 and diffused > 0 and not wrong,
+          f"{level}/antenna: {len(layout)} signal pins, {gated} reach a gate and {diffused} a diffusion in the layout, "
+          f"{len(wrong)} differ in the abstract" + (f" ({'; '.join(wrong[:3])})" if wrong else ""))
 
 
 def write_rst(path, master, pins, dbu):

@@ -28,10 +28,11 @@ proc views_constraints {sdc out} {
   puts "views_constraints: $out"
 }
 
-# One corner's timing model of the top, with only that corner's Liberty
-# loaded, so that the fast model gets the fast clock-to-output. The flow's
+# One corner's timing model of the loaded level in one mode, with only that
+# corner's Liberty loaded, so that the fast model gets the fast
+# clock-to-output. The library is named after the file. The flow's
 # read_liberty.tcl takes the name "corner" for its own.
-proc write_top_model {view sdc spef lib} {
+proc write_model {view sdc spef lib} {
   set ::env(CORNERS) $view
   set ::env(SIGNOFF_ROLE) [dict get $::views_roles $view]
   set ::env(NLM_VIEWS) 1
@@ -45,17 +46,95 @@ proc write_top_model {view sdc spef lib} {
     set pin [sta::get_port_pin_error port [get_ports $port]]
     set slew [get_property $pin slew_max_rise]
     if {$slew > 0.0} {
-      error "write_top_model: $port has an input slew of $slew ns, so a driving cell reaches it"
+      error "write_model: $port has an input slew of $slew ns, so a driving cell reaches it"
     }
   }
 
   # Time the design only after the model is written. Timed before it, the
   # model kept the outputs' arrivals with the SDC's load and added its own
   # load table on top, 0.11 ns late at slow on m_axis_tdata.
-  write_timing_model -library_name nlm_top_$view $lib
-  puts [format "write_top_model: %s, worst setup %.3f ns, worst hold %.3f ns" $view \
+  write_timing_model -library_name [file rootname [file tail $lib]] $lib
+  puts [format "write_model: %s, worst setup %.3f ns, worst hold %.3f ns" $view \
     [worst_slack -max] [worst_slack -min]]
-  puts "write_top_model: $lib"
+
+  # write_timing_model leaves the derates out of the model, so the clock
+  # tree arcs are measured without them too
+  unset_timing_derate
+  set latencies {}
+  foreach clock {clk_pix clk_ring} {
+    dict set latencies $clock [clock_latency $clock]
+  }
+  set_clock_tree_arcs $lib $latencies
+  puts "write_model: $lib"
+}
+
+# Earliest and latest arrival of each edge of a clock at the register and
+# macro clock pins, with a slice's own tree from its model's clock tree arcs
+# added at its pin: {rise {min max first last} fall {...}}
+proc clock_latency {clock} {
+  sta::redirect_string_begin
+  report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 5
+  set text [sta::redirect_string_end]
+  set latency {}
+  set edges ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+      if {$from ne $to} {
+        error "write_model: a $from edge of $clock reaches its sinks as a $to edge"
+      }
+      set edges $from
+      set pins {}
+    } elseif {$edges ne "" && [regexp {network latency (\S+)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {$edges ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> min max]} {
+      if {[llength $pins] != 2} {
+        error "write_model: report_clock_latency gave no sink pins for the $edges edge of $clock"
+      }
+      dict set latency $edges [list $min $max {*}$pins]
+      set edges ""
+    }
+  }
+  if {![dict exists $latency rise] || ![dict exists $latency fall]} {
+    error "write_model: no latency of both edges of $clock in\n$text"
+  }
+  return $latency
+}
+
+# OpenSTA picks the sink of each clock tree arc by its latency but writes
+# only the delay to the sink's pin. At a slice pin that leaves out the
+# slice's own tree, so the arcs are replaced by the latencies themselves.
+proc set_clock_tree_arcs {lib latencies} {
+  set handle [open $lib]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set pin ""
+  set type ""
+  set edge ""
+  set count 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    } elseif {[dict exists $latencies $pin] && $type in {min_clock_tree_path max_clock_tree_path}
+              && [regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $line -> head old tail]} {
+      lassign [dict get $latencies $pin $edge] min max first last
+      set bound [expr {$type eq "min_clock_tree_path" ? "min" : "max"}]
+      set value [set $bound]
+      set sink [expr {$bound eq "min" ? $first : $last}]
+      puts [format "write_model: %s %s %s %.5f ns at %s, written %.5f ns" $pin $edge $type $value $sink $old]
+      set line $head[format %.5f $value]$tail
+      incr count
+    }
+    lappend out $line
+  }
+  if {$count != 4 * [dict size $latencies]} {
+    error "write_model: $lib has $count clock tree arc values, not four for each of [dict keys $latencies]"
+  }
+  set handle [open $lib w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
 }
 
 # Every cell with a signal pin goes into a netlist of the loaded database.
