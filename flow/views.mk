@@ -54,13 +54,15 @@ views: final-top views-slice
 	@ls -l $(views_top)
 	@$(MAKE) --no-print-directory views-check
 
-# each view read back once, and the manifest
+# Each view read back once, and the manifest. The clock tree arcs are held
+# to the network dumps of make clock-handoff, which must have run before.
 views-check:
 	@status=0; \
 	openroad -python -no_splash -exit scripts/views_lef.py $(views_tech_lef) --top $(views_top)/nlm_top.lef $(top)/6_final.odb \
 		--slice $(views_slice)/nlm_slice.lef $(slice)/6_final.odb --rst $(VIEWS_DIR)/nlm_top_pins.rst >$(views_logs)/lef.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|views-lef)' $(views_logs)/lef.log || true; \
 	$(PYTHON_EXE) scripts/views_gds.py check $(views_top)/nlm_top.gds $(views_logs)/macros.tsv || status=1; \
+	$(PYTHON_EXE) scripts/views_clock_arcs.py --views $(VIEWS_DIR) --trees $(VIEWS_DIR)/clock || status=1; \
 	$(PYTHON_EXE) scripts/views_readback.py --views $(VIEWS_DIR) --report $(VIEWS_DIR)/readback.txt --signoff $(TOP_SIGNOFF) \
 		--threads $(VIEWS_THREADS) || status=1; \
 	$(PYTHON_EXE) scripts/views_manifest.py --views $(VIEWS_DIR) --top $(top)/6_final.odb $(TOP_SIGNOFF) \
@@ -104,11 +106,27 @@ views-bad:
 	@awk '/pin\(/ {pin = ($$0 ~ /"s_axis_tdata\[0\]"/)} pin && /setup_rising/ {left = 2} \
 		left && /values\(/ {match($$0, /-?[0-9.]+/); sub(/-?[0-9.]+/, sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 0.5)); left--} \
 		{print}' $(views_top)/nlm_top_fast.lib >$(views_bad)/nlm_top/nlm_top_fast.lib
+	@awk '/pin\(/ {pin = ($$0 ~ /"scan_in\[8\]"/)} pin && /setup_rising/ {left = 2} \
+		left && /values\(/ {match($$0, /-?[0-9.]+/); sub(/-?[0-9.]+/, sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 0.5)); left--} \
+		{print}' $(views_top)/nlm_top_shift_fast.lib >$(views_bad)/nlm_top/nlm_top_shift_fast.lib
 	@$(PYTHON_EXE) scripts/views_readback.py --views $(views_bad) --report $(views_bad)/readback.txt --corners fast \
 		--threads $(VIEWS_THREADS) >$(views_bad)/readback.log 2>&1 || true
 	@grep '^FAIL' $(views_bad)/readback.log || true
 	@grep -q '^FAIL model/nlm_top/fast/setup: ' $(views_bad)/readback.log
 	@echo "views-bad: the readback refused the model's setup 0.5 ns off"
+	@grep -q '^FAIL model/nlm_top/shift/fast/setup: ' $(views_bad)/readback.log
+	@echo "views-bad: the readback refused the shift model's setup 0.5 ns off"
+	@mkdir -p $(views_bad)/clock/nlm_top
+	@cp $(views_top)/nlm_top_*.lib $(views_bad)/clock/nlm_top/
+	@awk '/pin\(/ {pin = ($$0 ~ /"clk_pix"/)} pin && /min_clock_tree_path/ {arc = 1} arc && /cell_rise/ {left = 1} \
+		left && /values\(/ {match($$0, /-?[0-9.]+/); sub(/-?[0-9.]+/, sprintf("%.5f", substr($$0, RSTART, RLENGTH) - 0.3)); left = arc = 0} \
+		{print}' $(views_top)/nlm_top_slow.lib >$(views_bad)/clock/nlm_top/nlm_top_slow.lib
+	@$(PYTHON_EXE) scripts/views_clock_arcs.py --views $(views_bad)/clock --trees $(VIEWS_DIR)/clock --corners slow \
+		>$(views_bad)/clock/clock_arcs.log 2>&1 || true
+	@grep '^FAIL' $(views_bad)/clock/clock_arcs.log || true
+	@grep -q '^FAIL clock-arcs/func/slow/clk_pix: .*worst min rise -0.3' $(views_bad)/clock/clock_arcs.log
+	@test $$(grep -c '^FAIL' $(views_bad)/clock/clock_arcs.log) = 1
+	@echo "views-bad: the clock arc check refused the earliest clk_pix arrival 0.3 ns early"
 
 # clock arrival per slice, per SRAM and for the top's registers, both levels
 # timed flat on their sign-off runs, each mode at slow and fast and the

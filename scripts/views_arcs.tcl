@@ -3,7 +3,8 @@
 # output. VIEWS_KIND is netlist (VIEWS_NETLISTS with VIEWS_SPEF, and
 # VIEWS_INSTANCE_SPEF for the instances in VIEWS_INSTANCES) or model
 # (VIEWS_MODEL, a Liberty cell under the wrapper VIEWS_WRAPPER).
-# Also VIEWS_LIBS, VIEWS_DESIGN, VIEWS_INPUT, VIEWS_OUTPUT, VIEWS_LOAD.
+# Also VIEWS_LIBS, VIEWS_DESIGN, VIEWS_MODE, VIEWS_INPUT, VIEWS_OUTPUT,
+# VIEWS_LOAD.
 
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
@@ -56,10 +57,14 @@ if {$::env(VIEWS_KIND) eq "model"} {
   puts "views_arcs: unannotated $unannotated loaded [llength $loaded] [lindex $loaded 0]"
 }
 
-# the functional mode's clocks, nothing else
-create_clock -name clk_pix -period 8.333 [get_ports clk_pix]
+# the mode's clocks and its case analysis, nothing else
+set period [expr {$::env(VIEWS_MODE) eq "shift" ? 40.0 : 8.333}]
+create_clock -name clk_pix -period $period [get_ports clk_pix]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
 set_propagated_clock [all_clocks]
+if {$::env(VIEWS_MODE) eq "shift"} {
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
 set input [get_ports $::env(VIEWS_INPUT)]
 set output [get_ports $::env(VIEWS_OUTPUT)]
 set_input_delay 0 -clock clk_pix $input
@@ -79,7 +84,6 @@ proc worst {side args} {
 
 # setup and hold as margins after the clock edge at the port, and the
 # latest and earliest output change
-set period 8.333
 puts [format "views_arcs: setup %.4f" [expr {$period - [worst max -from $input]}]]
 puts [format "views_arcs: hold %.4f" [expr {-[worst min -from $input]}]]
 puts [format "views_arcs: late_output %.4f" [expr {$period - [worst max -to $output]}]]

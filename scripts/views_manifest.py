@@ -16,15 +16,20 @@ def entries():
     """(file, view, corner, source) of every hand-off file."""
     rows = [("nlm_top/nlm_top.gds", "layout", "-", "top's 6_final.gds, the slices' and SRAMs' layouts merged in"),
             ("nlm_top/nlm_top.lef", "abstract", "-",
-             "write_abstract_lef on the top's 6_final.odb, obstructions on Metal1 to Metal5"),
+             "write_abstract_lef on the top's 6_final.odb, obstructions on Metal1 to Metal5, antenna areas of "
+             "each signal pin's net from the same database"),
             ("nlm_top/nlm_top.v", "netlist", "-",
              "write_verilog on the top's 6_final.odb, every cell with a signal pin, the slices as instances of nlm_slice")]
     for corner, spread in SPREAD.items():
         rows.append((f"nlm_top/nlm_top_{corner}.lib", "timing model", corner,
                      f"write_timing_model on the top's 6_final.odb with nlm_top_{corner}.spef, {corner} Liberty only, "
-                     "func constraints without a driving cell on the clock ports"))
+                     "func constraints without a driving cell on the clock ports, clock tree arcs from "
+                     "report_clock_latency in the same session"))
         rows.append((f"nlm_top/nlm_top_{corner}.spef", "parasitics", corner,
                      f"top's 6_final.spef, capacitance scaled by {spread}"))
+    for corner in ("slow", "fast"):
+        rows.append((f"nlm_top/nlm_top_shift_{corner}.lib", "timing model, shift", corner,
+                     f"as nlm_top_{corner}.lib, with the shift constraints"))
     for mode in ("func", "shift"):
         rows.append((f"nlm_top/nlm_top_{mode}.sdc", "constraints", "slow, fast",
                      f"write_sdc after flow/nlm_top/{mode}.sdc on the top's 6_final.odb and its slow and fast parasitics"))
@@ -35,6 +40,10 @@ def entries():
                      f"views-slice: write_timing_model on the slice's 6_final.odb, {corner} Liberty only"))
         rows.append((f"nlm_slice/nlm_slice_{corner}.spef", "parasitics", corner,
                      f"views-slice: the slice's 6_final.spef, capacitance scaled by {spread}"))
+    for corner in ("slow", "fast"):
+        rows.append((f"nlm_slice/nlm_slice_shift_{corner}.lib", "timing model, shift", corner,
+                     f"write_timing_model on the slice's 6_final.odb with nlm_slice_{corner}.spef, {corner} Liberty "
+                     "only, the slice's shift constraints without a driving cell on the clock ports"))
     return rows
 
 

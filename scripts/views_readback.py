@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Read the hand-off timing views back in OpenSTA.
 
-Each level's timing model is compared, one input and one output port at a
-time, with the same arcs timed on its netlist and parasitics at the same
-corner: the top flat with its four slices, the slice alone, as its model was
-written. The constraints of each mode are read back on the top's netlist
-and parasitics with the slices as models.
+Each level's timing model of each mode is compared, one input and one
+output port at a time, with the same arcs timed on its netlist and
+parasitics at the same corner: the top flat with its four slices, the slice
+alone, as its model was written. The constraints of each mode are read back
+on the top's netlist and parasitics with the slices as models.
 """
 
 import argparse
@@ -24,11 +24,15 @@ CORNERS = {
     "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
-# port compared on each level, and the load at the output (the SDC's)
+# ports compared on each level in each mode, and the load at the output
+# (the SDC's). In shift mode the functional inputs reach no register.
 ARCS = {
-    "nlm_top": ("s_axis_tdata[0]", "m_axis_tdata[0]", 0.020),
-    "nlm_slice": ("col_data[0]", "part_wsum[0]", 0.010),
+    ("nlm_top", "func"): ("s_axis_tdata[0]", "m_axis_tdata[0]", 0.020),
+    ("nlm_slice", "func"): ("col_data[0]", "part_wsum[0]", 0.010),
+    ("nlm_top", "shift"): ("scan_in[8]", "scan_out[8]", 0.010),
+    ("nlm_slice", "shift"): ("scan_in[0]", "scan_out[0]", 0.010),
 }
+MODE_CORNERS = {"func": ["slow", "typ", "fast"], "shift": ["slow", "fast"]}
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 # A model against its own netlist at one corner differs only by rounding
 # and by the load table's interpolation.
@@ -88,6 +92,7 @@ def main():
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff/nlm_top"),
                         help="the top's sign-off folder, whose slack is listed beside the constraints' readback")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
+    parser.add_argument("--modes", nargs="+", default=list(MODE_CORNERS), choices=list(MODE_CORNERS))
     parser.add_argument("--threads", type=int, default=3, help="sessions at once")
     args = parser.parse_args()
     work = args.views / "readback"
@@ -107,10 +112,14 @@ def main():
         wrappers = {"nlm_top": write_wrapper(top_views / "nlm_top.v", "nlm_top", work / "nlm_top_wrapper.v"),
                     "nlm_slice": write_wrapper(slice_views / "nlm_slice.v", "nlm_slice", work / "nlm_slice_wrapper.v")}
         jobs = {}
-        for corner in args.corners:
+        models = [(mode, corner) for mode in args.modes for corner in args.corners if corner in MODE_CORNERS[mode]]
+        if not models:
+            raise flat_design.Missing(f"no model of modes {args.modes} at corners {args.corners}")
+        for mode, corner in models:
             for level, folder in (("nlm_top", top_views), ("nlm_slice", slice_views)):
-                source, sink, load = ARCS[level]
-                common = {"VIEWS_DESIGN": level, "VIEWS_INPUT": source, "VIEWS_OUTPUT": sink, "VIEWS_LOAD": load}
+                source, sink, load = ARCS[(level, mode)]
+                common = {"VIEWS_DESIGN": level, "VIEWS_MODE": mode, "VIEWS_INPUT": source, "VIEWS_OUTPUT": sink,
+                          "VIEWS_LOAD": load}
                 netlist = dict(common, VIEWS_KIND="netlist", VIEWS_LIBS=libraries(corner, level == "nlm_top"),
                                VIEWS_SPEF=flat_design.need(folder / f"{level}_{corner}.spef", "parasitics"))
                 if level == "nlm_top":
@@ -119,11 +128,12 @@ def main():
                                    VIEWS_INSTANCE_SPEF=flat_design.need(slice_views / f"nlm_slice_{corner}.spef", "parasitics"))
                 else:
                     netlist.update(VIEWS_NETLISTS=str(slice_views / "nlm_slice.v"))
+                name = f"{level}_{corner}.lib" if mode == "func" else f"{level}_{mode}_{corner}.lib"
                 model = dict(common, VIEWS_KIND="model", VIEWS_LIBS=libraries(corner, False),
-                             VIEWS_MODEL=flat_design.need(folder / f"{level}_{corner}.lib", "timing model"),
+                             VIEWS_MODEL=flat_design.need(folder / name, "timing model"),
                              VIEWS_WRAPPER=wrappers[level])
-                jobs[(level, corner, "netlist")] = netlist
-                jobs[(level, corner, "model")] = model
+                jobs[(level, mode, corner, "netlist")] = netlist
+                jobs[(level, mode, corner, "model")] = model
         sdc_jobs = {}
         for mode in ("func", "shift"):
             for corner in ("slow", "fast"):
@@ -145,26 +155,30 @@ def main():
         return 1
 
     # timing models against their netlists
-    table = [f"{'level':<10} {'corner':<6} {'arc':<34} {'model':>8} {'netlist':>8} {'diff':>7}"]
-    for (level, corner, kind), (values, annotation, log) in sorted(results.items()):
+    table = [f"{'level':<10} {'mode':<6} {'corner':<6} {'arc':<34} {'model':>8} {'netlist':>8} {'diff':>7}"]
+    for (level, mode, corner, kind), (values, annotation, log) in sorted(results.items()):
         if kind == "netlist":
             unmatched, unannotated, loaded, example = annotation
             item(unmatched == 0 and loaded == 0,
-                 f"parasitics/{level}/{corner}: {unmatched} names of the SPEF not in the netlist, {unannotated} drivers "
-                 f"without parasitics of which {loaded} drive a load" + (f" ({example[:100]})" if example else ""))
-    for level in ARCS:
-        source, sink, _ = ARCS[level]
-        for corner in args.corners:
-            model = results[(level, corner, "model")][0]
-            netlist = results[(level, corner, "netlist")][0]
+                 f"parasitics/{level}/{mode}/{corner}: {unmatched} names of the SPEF not in the netlist, {unannotated} "
+                 f"drivers without parasitics of which {loaded} drive a load" + (f" ({example[:100]})" if example else ""))
+    for level, mode in ARCS:
+        source, sink, _ = ARCS[(level, mode)]
+        for corner in [corner for model_mode, corner in models if model_mode == mode]:
+            model = results[(level, mode, corner, "model")][0]
+            netlist = results[(level, mode, corner, "netlist")][0]
+            # the functional model keeps its old names in the verdict
+            label = f"{level}/{corner}" if mode == "func" else f"{level}/{mode}/{corner}"
             for key, text in (("setup", f"setup {source}"), ("hold", f"hold {source}"),
                               ("late_output", f"clk_pix to {sink}, late")):
                 difference = model[key] - netlist[key]
-                table.append(f"{level:<10} {corner:<6} {text:<34} {model[key]:8.3f} {netlist[key]:8.3f} {difference:+7.3f}")
-                item(abs(difference) <= TOLERANCE_NS, f"model/{level}/{corner}/{key}: {model[key]:.3f} ns in the model, "
+                table.append(f"{level:<10} {mode:<6} {corner:<6} {text:<34} {model[key]:8.3f} {netlist[key]:8.3f} "
+                             f"{difference:+7.3f}")
+                item(abs(difference) <= TOLERANCE_NS, f"model/{label}/{key}: {model[key]:.3f} ns in the model, "
                                                       f"{netlist[key]:.3f} ns on the netlist (at most {TOLERANCE_NS} apart)")
-            table.append(f"{level:<10} {corner:<6} {f'clk_pix to {sink}, early':<34} {model['early_output']:8.3f} "
-                         f"{netlist['early_output']:8.3f} {model['early_output'] - netlist['early_output']:+7.3f}")
+            table.append(f"{level:<10} {mode:<6} {corner:<6} {f'clk_pix to {sink}, early':<34} "
+                         f"{model['early_output']:8.3f} {netlist['early_output']:8.3f} "
+                         f"{model['early_output'] - netlist['early_output']:+7.3f}")
 
     # constraints on the hand-off netlist
     signoff = {}
