@@ -282,7 +282,7 @@ signoff-top: final-top
 
 signoff:
 	@failed=""; \
-	for target in signoff-slice signoff-top checks views clock-handoff; do \
+	for target in signoff-slice signoff-top checks clock-handoff views; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
