@@ -30,25 +30,29 @@ checked on, next to them. It then reads every view back and writes
 source and its SHA-256 digest, the digests of both final databases, and the
 verdict of the sign-off run that judged each database.
 
-=====================================  ============  ==========  ==================================================
-File                                   View          Corners     Source
-=====================================  ============  ==========  ==================================================
-``nlm_top/nlm_top.gds``                layout        all         top's final GDS, slices and SRAMs merged in
-``nlm_top/nlm_top.lef``                abstract      all         ``write_abstract_lef`` on the final database
-``nlm_top/nlm_top.v``                  netlist       all         every cell with a signal pin, slices as instances
-``nlm_top/nlm_top_<corner>.lib``       timing model  slow, typ,  ``write_timing_model``, one corner per session,
-                                                     fast        functional mode
-``nlm_top/nlm_top_<corner>.spef``      parasitics    slow, typ,  final extraction, capacitance scaled by 1.12, 1
-                                                     fast        and 0.88
-``nlm_top/nlm_top_func.sdc``           constraints   slow, fast  functional mode as the flow reads it
-``nlm_top/nlm_top_shift.sdc``          constraints   slow, fast  scan shift as the flow reads it
-``nlm_slice/nlm_slice.lef``            abstract      all         slice's final database
-``nlm_slice/nlm_slice.v``              netlist       all         slice's final netlist
-``nlm_slice/nlm_slice_<corner>.lib``   timing model  slow, typ,  slice's final database, one corner per session
-                                                     fast
-``nlm_slice/nlm_slice_<corner>.spef``  parasitics    slow, typ,  slice's final extraction, scaled as the top's
-                                                     fast
-=====================================  ============  ==========  ==================================================
+==========================================  ============  ==========  ==================================================
+File                                        View          Corners     Source
+==========================================  ============  ==========  ==================================================
+``nlm_top/nlm_top.gds``                     layout        all         top's final GDS, slices and SRAMs merged in
+``nlm_top/nlm_top.lef``                     abstract      all         ``write_abstract_lef`` on the final database,
+                                                                      antenna areas of each signal pin's net
+``nlm_top/nlm_top.v``                       netlist       all         every cell with a signal pin, slices as instances
+``nlm_top/nlm_top_<corner>.lib``            timing model  slow, typ,  ``write_timing_model``, one corner per session,
+                                                          fast        functional mode
+``nlm_top/nlm_top_shift_<corner>.lib``      timing model  slow, fast  the same in scan shift
+``nlm_top/nlm_top_<corner>.spef``           parasitics    slow, typ,  final extraction, capacitance scaled by 1.12, 1
+                                                          fast        and 0.88
+``nlm_top/nlm_top_func.sdc``                constraints   slow, fast  functional mode as the flow reads it
+``nlm_top/nlm_top_shift.sdc``               constraints   slow, fast  scan shift as the flow reads it
+``nlm_slice/nlm_slice.lef``                 abstract      all         slice's final database
+``nlm_slice/nlm_slice.v``                   netlist       all         slice's final netlist
+``nlm_slice/nlm_slice_<corner>.lib``        timing model  slow, typ,  slice's final database, one corner per session
+                                                          fast
+``nlm_slice/nlm_slice_shift_<corner>.lib``  timing model  slow, fast  slice's final database in scan shift, written
+                                                                      by ``make views``
+``nlm_slice/nlm_slice_<corner>.spef``       parasitics    slow, typ,  slice's final extraction, scaled as the top's
+                                                          fast
+==========================================  ============  ==========  ==================================================
 
 The corners are the kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C) standard-cell corners. The SRAMs' fast view is the
@@ -85,6 +89,12 @@ slice database ``6_final.odb``         2fbabc86e330beab
 ``nlm_slice/nlm_slice_fast.spef``      a31a00c0ef5b78f2
 =====================================  ==================
 
+Since the release, ``make views`` writes antenna areas into the top's
+abstract and its own clock tree arcs into the top's timing models, and it
+writes the shift models, which the release run did not have. A run on the
+release databases therefore gives other digests for the abstract and the
+top's timing models.
+
 The GDS is the top's final GDS, the file that the top's sign-off judges. Its
 check reads it with KLayout and finds every slice and SRAM that the database
 places, in the same orientation and with its layout present. In the release
@@ -100,7 +110,16 @@ for the demosaic stage and 2.024 ns for the tone-mapping stage (see
 at the fast corner these files give the ``s_axis`` setup less slack than
 sign-off does.
 
-The timing models are for the functional mode with ``test_mode`` low. They
+The models ``nlm_top_<corner>.lib`` are for the functional mode with
+``test_mode`` low. The shift models of both levels are written from each
+level's shift constraints, with ``scan_en`` and ``test_mode`` held high and
+both clocks at 40 ns, so that chip integration can stitch and time the scan
+chains. The top's shift models time the slices with their functional models,
+as the top's flow does. The slice's shift models are written by ``make
+views`` into the hand-off folder only, because the top's flow reads the
+files of ``make views-slice``. Every model is written in a session of its
+own with only its corner's Liberty loaded, because with several corners
+loaded the fast model takes the slow delays. The models
 carry no on-chip variation derates, so the chip's own derates apply to them.
 They were written without a driving cell on the clock ports, so the chip's
 clock driver adds its own delay to every arc. Each clock-to-output arc has
@@ -109,7 +128,10 @@ earlier edge lies 0.089 ns below the late arrival at slow and 0.018 ns below
 it at fast, and the readback finds the earliest change on the netlist and
 parasitics within 0.001 ns of that edge. The readback compares one bit only,
 so hold at the receiving stage is best checked on the netlist and
-parasitics.
+parasitics. The shift models are compared in the same way on ``scan_in[8]``
+and ``scan_out[8]`` of the top (chain 8, the top's own registers) and on
+``scan_in[0]`` and ``scan_out[0]`` of the slice, with ``scan_en`` and
+``test_mode`` held high on the netlist.
 
 Pin map
 -------
@@ -320,14 +342,69 @@ top ring registers                           32            2.352  2.692  0.201
 both levels                                  1100          2.255  2.707  0.410
 ===========================================  =====  =====  =====  =====  =====
 
-The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
-model's clock pins are OpenSTA's summary of the clock network. For a rising
-``clk_pix`` at slow they give 1.226 and 3.065 ns, while the nominal
-arrivals at the registers in the clock hand-off lie between 2.914 and
-3.121 ns. The minimum lies below every register's arrival; which sink the
-model took it from was not traced (in release 1.0 it was 2.797 ns). The
-insertion delay is therefore taken from the clock report, not from these
-arcs.
+Clock tree arcs of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
+pin of the top's timing models give the earliest and latest arrival of each
+edge of that clock at a register or SRAM clock pin of both levels, from an
+ideal clock port and without derates. A chip's clock tree synthesis and
+latency reports read them as the block's insertion delay.
+
+``write_timing_model`` picks the two sinks of each arc by their latency,
+which at a slice pin includes the slice's own tree from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the slice's
+model, but it writes only the delay from the port to the sink's pin. Where a
+slice pin is the earliest or latest sink, the arc therefore lacks the
+slice's tree, 1.1 to 1.8 ns at slow. For a rising ``clk_pix`` at slow the
+earliest sink is ``u_slice1/clk_pix``, so the arc gave 1.226 ns, the delay
+to that pin, instead of 2.837 ns, and the latest falling sink is
+``u_slice3/clk_pix``, so the maximum of the fall arcs (1.324 ns) came out
+below their minimum (2.633 ns, at the clock pin of
+``u_line_memory.g_bank[2].u_sram.u_wide``). ``make views`` therefore
+measures the latencies with ``report_clock_latency
+-include_internal_latency`` in the session that writes the model, after the
+model is written and with the derates removed, and writes them into the four
+arcs of each clock. The model's log (``build/views/logs/model_<corner>.log``)
+names the sink of each arc.
+
+============  ======  ====  ==========  =====  ========  ==========  =====  ======
+Clock         Corner  Edge  Min before  Min    Earliest  Max before  Max    Latest
+============  ======  ====  ==========  =====  ========  ==========  =====  ======
+``clk_pix``   slow    rise  1.226       2.837  2.914     3.065       3.065  3.121
+``clk_pix``   slow    fall  2.633       2.633  2.677     1.324       3.106  3.175
+``clk_pix``   typ     rise  1.792       1.792  1.825     0.810       1.930  1.980
+``clk_pix``   typ     fall  1.666       1.666  1.692     0.859       2.019  2.059
+``clk_pix``   fast    rise  1.199       1.199  1.219     0.562       1.335  1.364
+``clk_pix``   fast    fall  1.111       1.111  1.127     0.588       1.381  1.405
+``clk_ring``  slow    rise  1.098       2.298  2.373     2.511       2.511  2.578
+``clk_ring``  slow    fall  2.215       2.215  2.258     1.218       2.566  2.633
+``clk_ring``  typ     rise  0.714       1.484  1.528     0.770       1.606  1.655
+``clk_ring``  typ     fall  1.428       1.428  1.454     0.803       1.679  1.719
+``clk_ring``  fast    rise  0.500       1.031  1.056     0.539       1.117  1.144
+``clk_ring``  fast    fall  0.970       0.970  0.985     0.557       1.156  1.179
+============  ======  ====  ==========  =====  ========  ==========  =====  ======
+
+Times are in nanoseconds from the working build of release 1.1's flow
+(commit ``fd3160b``), whose functional models before the change carry the
+figures quoted from the release run. The columns "before" are the arcs as
+``write_timing_model`` wrote them, "Min" and "Max" the arcs that ``make
+views`` writes, and "Earliest" and "Latest" the earliest and latest sink of
+the clock hand-off in the same mode and corner with its derates taken out
+(early arrivals divided by 0.95, late ones by 1.05). The fall edge is
+counted from the falling edge at the port. The shift models have the same
+arcs as the functional models at slow and fast. The slice's models need no
+such change, because no macro lies inside the slice.
+
+The arcs lie up to 0.077 ns below the clock hand-off at slow and 0.029 ns at
+fast, because the hand-off puts the sign-off driver (``sg13g2_buf_4``) on
+the clock port and times the slices flat, with the real slew at their clock
+pins. The view check (``scripts/views_clock_arcs.py``) holds every arc of
+the top's models to the hand-off's figure for its mode and corner, at most
+0.10 ns below it and never above it. It reads the network dumps of ``make
+clock-handoff``, which must therefore run before ``make views``, as it does
+in ``make signoff``. The insertion delay and skew against the
+specification's limits are still those of the clock report.
 
 Neighbour stages
 ~~~~~~~~~~~~~~~~
@@ -444,6 +521,21 @@ Times are in nanoseconds without derates. A negative setup means that the
 data may arrive after the clock edge at the port, because the port registers
 are clocked later, at 3.05 ns at slow.
 
+The shift models time the scan pins as follows, and the readback finds the
+same values on the netlist and parasitics within 0.001 ns. The figures are
+from the working build of release 1.1's flow (commit ``fd3160b``).
+
+===================================================  ========  ========
+Arc, from the clock edge at the port                 Slow      Fast
+===================================================  ========  ========
+``nlm_top`` ``scan_in[8]`` setup                     -1.685    -0.722
+``nlm_top`` ``scan_in[8]`` hold                      1.797     0.762
+``nlm_top`` ``clk_pix`` to ``scan_out[8]``, 10 fF    3.739     1.526
+``nlm_slice`` ``scan_in[0]`` setup                   -1.073    -0.519
+``nlm_slice`` ``scan_in[0]`` hold                    1.192     0.563
+``nlm_slice`` ``clk_pix`` to ``scan_out[0]``, 10 fF  2.709     1.120
+===================================================  ========  ========
+
 Resets
 ------
 
@@ -550,9 +642,56 @@ Metal1 carries signals only inside the cells. No signal net of the top runs
 above Metal5 (sign-off routing check). The abstract blocks Metal1 to Metal5
 over the whole outline, so the chip routes over the block only on TopMetal1
 and TopMetal2, between the block's supply stripes, and reaches the block only
-at its edge pins. The abstract carries no antenna areas, so a chip router
-sees no gate area at the block's inputs. The antenna check of the merged
-chip GDS covers those nets.
+at its edge pins.
+
+Antenna areas
+~~~~~~~~~~~~~
+
+Each signal pin of the top's abstract carries the antenna areas of its net
+inside the block, on the pin's own layer, so that a chip router can judge
+the wire that it connects to the pin. ``ANTENNAGATEAREA``, under
+``ANTENNAMODEL OXIDE1``, is the sum of the gate areas of the cell inputs on
+the net as the kit's LEF gives them (the largest where a pin gives several
+layers), and ``ANTENNADIFFAREA`` is the sum of the diffusion areas of the
+cell outputs and antenna diodes on the net. ``scripts/views_antenna.py``
+writes them from the top's final database, and the abstract check reads the
+abstract with OpenROAD's LEF reader and compares them with that database,
+pin by pin, to 0.00001 um2. The values below are from the working build of
+release 1.1's flow (commit ``fd3160b``).
+
+=======================================  ======  ======  =========  ========================
+Pins                                     Layer   Gate    Diffusion  Cells on the net
+=======================================  ======  ======  =========  ========================
+``clk_pix``, ``clk_ring``                Metal2  1.4508             ``sg13g2_buf_16``
+``scan_en``                              Metal2  0.7254             ``sg13g2_buf_8``
+``test_mode``                            Metal2  0.8138  8.0616     two muxes, four diodes,
+                                                                    the four slices
+``ring_commit``, ``ring_shift``,         Metal2  0.1807             ``sg13g2_buf_1``
+``rst_pix_n``, ``rst_ring_n``,
+``scan_in[0:3]``, ``scan_in[6:7]``,
+``scan_in[9]``
+``scan_in[4:5]``                         Metal2  0.2132             ``sg13g2_buf_2``
+``ring_din``, ``scan_in[8]``             Metal2  0.1092             ``sg13g2_dlygate4sd3_1``
+``s_axis_tdata[1:8]``,                   Metal3  0.1807             ``sg13g2_buf_1``
+``s_axis_tdata[11]``, ``s_axis_tlast``,
+``s_axis_tuser``, ``s_axis_tvalid``
+``s_axis_tdata[0]``,                     Metal3  0.1092             ``sg13g2_dlygate4sd3_1``
+``s_axis_tdata[9:10]``
+``s_axis_tdata[12:15]``                  Metal3                     none
+``m_axis_tdata[0:11]``                   Metal3          0.6772     ``sg13g2_dlygate4sd3_1``
+``m_axis_tdata[12:15]``                  Metal3          0.2992     ``sg13g2_tielo``
+``m_axis_tlast``, ``m_axis_tuser``,      Metal3          0.7086     ``sg13g2_buf_1``
+``m_axis_tvalid``
+``ring_busy``, ``ring_dout``,            Metal2          0.7086     ``sg13g2_buf_1``
+``scan_out[0:7]``, ``scan_out[9]``
+``scan_out[8]``                          Metal2          0.7068     ``sg13g2_buf_2``
+=======================================  ======  ======  =========  ========================
+
+Areas are in um2. ``s_axis_tdata[12:15]`` reach no cell, because the luma is
+12 bits wide, so they carry no antenna area. The slice's abstract carries no
+antenna areas, so the gates inside the slices that ``test_mode`` reaches
+directly are not counted on that pin. The abstract gives no partial metal
+areas, because the block's own antenna check covers its wires.
 
 Open items
 ----------
@@ -570,10 +709,9 @@ pass with little to spare, or are not covered by ``make signoff``.
 - The top's setup slack at slow is +0.122 ns, on the read path into
   ``u_line_memory.g_bank[1].u_sram.u_narrow``, and its hold slack in shift
   mode +0.029 ns at fast.
-- The minimum clock tree arc of the top's timing model (1.226 ns for a
-  rising ``clk_pix`` at slow) lies below every register's arrival, and its
-  source was not traced; the insertion delay is to be taken from the clock
-  report.
+- The clock tree arcs of the top's timing models lie up to 0.077 ns below
+  the clock hand-off's figures at slow, because the models start at an
+  ideal clock port and take the slices' trees from their models.
 - The kit's antenna deck without its diode credit is not part of the
   sign-off command or of ``make signoff``. Run by hand with KLayout on the
   top's GDS of the release run, it flagged no gate (*Strict antenna deck on
@@ -582,5 +720,6 @@ pass with little to spare, or are not covered by ``make signoff``.
   as black boxes, each slice judged by its own run. No DRC or LVS of the
   merged GDS as one layout, and no LVS of the hand-off netlists, has been
   run.
-- The timing models cover the functional mode only. Scan shift is timed with
-  the netlists, parasitics and ``nlm_top_shift.sdc``.
+- The slice's abstract carries no antenna areas, so the ``test_mode`` pin
+  of the top's abstract does not count the gates that it reaches inside the
+  slices.

@@ -15,9 +15,9 @@ MODELS = {"func": ["slow", "typ", "fast"], "shift": ["slow", "fast"]}
 DERATE = {"late": 1.05, "early": 0.95}
 # The report's clock ports have the sign-off driver (sg13g2_buf_4) and its
 # slices are timed flat, while the models start at an ideal port and take a
-# slice's own tree from its model. Both make the report later, by 0.08 ns at
-# most in the release build, so a model arc may lie that much below the
-# report's but not above it.
+# slice's own tree from its model with an ideal slew at the slice's pin.
+# Both make the report later, by up to 0.08 ns at slow, so a model arc may
+# lie that much below the report's but never above it.
 BELOW_NS = 0.10
 ABOVE_NS = 0.002
 
