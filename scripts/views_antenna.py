@@ -17,7 +17,8 @@ def pin_areas(bterm):
     """(layer, gate area, diffusion area) of a port's net, in um2."""
     layer = bterm.getBPins()[0].getBoxes()[0].getTechLayer().getName()
     gate = diffusion = 0.0
-    for iterm in bterm.getNet().getITerms():
+    net = bterm.getNet()
+    for iterm in net.getITerms() if net else []:
         mterm = iterm.getMTerm()
         if mterm.getIoType() in ("INPUT", "INOUT") and mterm.hasDefaultAntennaModel():
             gate += max(area for area, _ in mterm.getDefaultAntennaModel().getGateArea())

@@ -151,7 +151,8 @@ def layout_antenna(block):
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
-        ports[bterm.getName()] = (min(layers), *by_net.get(bterm.getNet().getName(), (0.0, 0.0)))
+        net = bterm.getNet()
+        ports[bterm.getName()] = (min(layers), *by_net.get(net.getName() if net else None, (0.0, 0.0)))
     return ports
 
 
