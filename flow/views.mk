@@ -1,6 +1,7 @@
 # Hand-off views of both levels for chip integration. The top's views come
 # from its final database. The slice's are the ones that views-slice wrote
-# and the top was built and signed off on, copied unchanged.
+# and the top was built and signed off on, copied unchanged, and its shift
+# models, which are written here so that the top's inputs stay as they are.
 
 .PHONY: views views-check views-bad clock-handoff clock-handoff-bad
 
