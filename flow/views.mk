@@ -1,6 +1,7 @@
 # Hand-off views of both levels for chip integration. The top's views come
 # from its final database. The slice's are the ones that views-slice wrote
-# and the top was built and signed off on, copied unchanged.
+# and the top was built and signed off on, copied unchanged, and its shift
+# models, which are written here so that the top's inputs stay as they are.
 
 .PHONY: views views-check views-bad clock-handoff clock-handoff-bad
 
@@ -18,6 +19,10 @@ views_tech_lef = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 views_session = $(call session,nlm_top,base,'source scripts/views_top.tcl' $(1)) >$(2) 2>&1; \
 	grep -q '^$(3)' $(2) || { tail -5 $(2); echo "views: see $(2)"; exit 1; }
 
+# the same on the slice's final database
+views_slice_session = $(call session,nlm_slice,$(slice_variant),'source scripts/views_top.tcl' $(1)) >$(2) 2>&1; \
+	grep -q '^$(3)' $(2) || { tail -5 $(2); echo "views: see $(2)"; exit 1; }
+
 views: final-top views-slice
 	@for file in $(top)/6_final.odb $(top)/6_final.spef $(top)/6_final.gds \
 		$(views)/nlm_slice.lef $(views)/nlm_slice.v $(foreach corner,slow typ fast,$(views)/nlm_slice_$(corner).lib $(views)/nlm_slice_$(corner).spef); do \
@@ -31,24 +36,34 @@ views: final-top views-slice
 		grep -q '^\*C_UNIT '$${corner#*:}' PF' $(views_top)/nlm_top_$${corner%:*}.spef; \
 	done
 	@cp $(views)/nlm_slice.lef $(views)/nlm_slice.v $(views)/nlm_slice_*.lib $(views)/nlm_slice_*.spef $(views_slice)/
-	@$(call views_session,'views_constraints flow/nlm_top/func.sdc $(views_logs)/func_views.sdc',$(views_logs)/constraints.log,views_constraints:)
+	@for mode in func shift; do \
+		$(call views_session,"views_constraints flow/nlm_top/$$mode.sdc $(views_logs)/$${mode}_views.sdc",$(views_logs)/constraints_$$mode.log,views_constraints:); \
+	done
 	@for corner in fast typ slow; do \
-		$(call views_session,"write_top_model $$corner $(views_logs)/func_views.sdc $(views_top)/nlm_top_$$corner.spef $(views_top)/nlm_top_$$corner.lib",$(views_logs)/model_$$corner.log,write_top_model: $(views_top)); \
+		$(call views_session,"write_model $$corner $(views_logs)/func_views.sdc $(views_top)/nlm_top_$$corner.spef $(views_top)/nlm_top_$$corner.lib",$(views_logs)/model_$$corner.log,write_model: $(views_top)); \
+	done
+	@for corner in fast slow; do \
+		$(call views_session,"write_model $$corner $(views_logs)/shift_views.sdc $(views_top)/nlm_top_$$corner.spef $(views_top)/nlm_top_shift_$$corner.lib",$(views_logs)/model_shift_$$corner.log,write_model: $(views_top)); \
+		$(call views_slice_session,"write_model $$corner flow/nlm_slice/shift.sdc $(views_slice)/nlm_slice_$$corner.spef $(views_slice)/nlm_slice_shift_$$corner.lib",$(views_logs)/slice_model_shift_$$corner.log,write_model: $(views_slice)); \
 	done
 	@$(call views_session,'write_top_abstract $(views_top)/nlm_top.lef $(views_top)/nlm_top.v $(views_logs)/macros.tsv',$(views_logs)/abstract.log,write_top_abstract:)
+	@openroad -python -no_splash -exit scripts/views_antenna.py $(views_top)/nlm_top.lef $(top)/6_final.odb >$(views_logs)/antenna.log 2>&1; \
+		grep -q '^views-antenna: ' $(views_logs)/antenna.log || { tail -5 $(views_logs)/antenna.log; exit 1; }
 	@for mode in func shift; do \
 		$(call views_session,"write_top_sdc flow/nlm_top/$$mode.sdc $(views_top)/nlm_top_slow.spef $(views_top)/nlm_top_fast.spef $(views_top)/nlm_top_$$mode.sdc",$(views_logs)/sdc_$$mode.log,write_top_sdc:); \
 	done
 	@ls -l $(views_top)
 	@$(MAKE) --no-print-directory views-check
 
-# each view read back once, and the manifest
+# Each view read back once, and the manifest. The clock tree arcs are held
+# to the network dumps of make clock-handoff, which must have run before.
 views-check:
 	@status=0; \
 	openroad -python -no_splash -exit scripts/views_lef.py $(views_tech_lef) --top $(views_top)/nlm_top.lef $(top)/6_final.odb \
 		--slice $(views_slice)/nlm_slice.lef $(slice)/6_final.odb --rst $(VIEWS_DIR)/nlm_top_pins.rst >$(views_logs)/lef.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|views-lef)' $(views_logs)/lef.log || true; \
 	$(PYTHON_EXE) scripts/views_gds.py check $(views_top)/nlm_top.gds $(views_logs)/macros.tsv || status=1; \
+	$(PYTHON_EXE) scripts/views_clock_arcs.py --views $(VIEWS_DIR) --trees $(VIEWS_DIR)/clock || status=1; \
 	$(PYTHON_EXE) scripts/views_readback.py --views $(VIEWS_DIR) --report $(VIEWS_DIR)/readback.txt --signoff $(TOP_SIGNOFF) \
 		--threads $(VIEWS_THREADS) || status=1; \
 	$(PYTHON_EXE) scripts/views_manifest.py --views $(VIEWS_DIR) --top $(top)/6_final.odb $(TOP_SIGNOFF) \
@@ -57,13 +72,15 @@ views-check:
 	echo "views-check: PASS ($(VIEWS_DIR))"
 
 # The checks on faulty copies: the GDS without u_slice2, the abstract with
-# s_axis_tvalid on the north edge, and the fast timing model of the top with
-# 0.5 ns added to the setup of s_axis_tdata[0]. Each must be refused.
+# s_axis_tvalid on the north edge and with the gate area of scan_en halved,
+# the fast timing models of the top with 0.5 ns added to the setup of
+# s_axis_tdata[0] and, in shift mode, of scan_in[8], and the slow one with
+# 0.3 ns taken off the earliest clk_pix arrival. Each must be refused.
 views_bad = $(VIEWS_DIR)/bad
 views-bad:
 	@test -s $(views_top)/nlm_top.gds || { echo "views-bad: run make views first"; exit 1; }
 	@rm -rf $(views_bad)
-	@mkdir -p $(views_bad)/nlm_top
+	@mkdir -p $(views_bad)/nlm_top $(views_bad)/antenna
 	$(PYTHON_EXE) scripts/views_gds.py drop $(views_top)/nlm_top.gds $(views_logs)/macros.tsv u_slice2 $(views_bad)/nlm_top.gds
 	@$(PYTHON_EXE) scripts/views_gds.py check $(views_bad)/nlm_top.gds $(views_logs)/macros.tsv >$(views_bad)/gds.log || true
 	@grep '^FAIL' $(views_bad)/gds.log || true
@@ -77,16 +94,40 @@ views-bad:
 	@grep '^FAIL' $(views_bad)/lef.log || true
 	@grep -q '^FAIL nlm_top/sides: 1 pins off their side (s_axis_tvalid on north, not west)' $(views_bad)/lef.log
 	@echo "views-bad: the abstract check refused s_axis_tvalid on the north edge"
+	@awk '/^  PIN scan_en$$/ {pin = 1} /^  END scan_en$$/ {pin = 0} \
+		pin && /ANTENNAGATEAREA/ {$$2 = sprintf("%.5f", $$2 / 2); $$0 = "      " $$0} {print}' \
+		$(views_top)/nlm_top.lef >$(views_bad)/antenna/nlm_top.lef
+	@openroad -python -no_splash -exit scripts/views_lef.py $(views_tech_lef) --top $(views_bad)/antenna/nlm_top.lef $(top)/6_final.odb \
+		--slice $(views_slice)/nlm_slice.lef $(slice)/6_final.odb >$(views_bad)/antenna/lef.log 2>&1 || true
+	@grep '^FAIL' $(views_bad)/antenna/lef.log || true
+	@grep -q '^FAIL nlm_top/antenna: .* 1 differ in the abstract (scan_en gate ' $(views_bad)/antenna/lef.log
+	@echo "views-bad: the abstract check refused the gate area of scan_en halved"
 	@cp -r $(views_slice) $(views_bad)/
 	@cp $(views_top)/nlm_top.v $(views_top)/nlm_top_*.spef $(views_top)/nlm_top_*.sdc $(views_top)/nlm_top_*.lib $(views_bad)/nlm_top/
 	@awk '/pin\(/ {pin = ($$0 ~ /"s_axis_tdata\[0\]"/)} pin && /setup_rising/ {left = 2} \
 		left && /values\(/ {match($$0, /-?[0-9.]+/); sub(/-?[0-9.]+/, sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 0.5)); left--} \
 		{print}' $(views_top)/nlm_top_fast.lib >$(views_bad)/nlm_top/nlm_top_fast.lib
+	@awk '/pin\(/ {pin = ($$0 ~ /"scan_in\[8\]"/)} pin && /setup_rising/ {left = 2} \
+		left && /values\(/ {match($$0, /-?[0-9.]+/); sub(/-?[0-9.]+/, sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 0.5)); left--} \
+		{print}' $(views_top)/nlm_top_shift_fast.lib >$(views_bad)/nlm_top/nlm_top_shift_fast.lib
 	@$(PYTHON_EXE) scripts/views_readback.py --views $(views_bad) --report $(views_bad)/readback.txt --corners fast \
 		--threads $(VIEWS_THREADS) >$(views_bad)/readback.log 2>&1 || true
 	@grep '^FAIL' $(views_bad)/readback.log || true
 	@grep -q '^FAIL model/nlm_top/fast/setup: ' $(views_bad)/readback.log
 	@echo "views-bad: the readback refused the model's setup 0.5 ns off"
+	@grep -q '^FAIL model/nlm_top/shift/fast/setup: ' $(views_bad)/readback.log
+	@echo "views-bad: the readback refused the shift model's setup 0.5 ns off"
+	@mkdir -p $(views_bad)/clock/nlm_top
+	@cp $(views_top)/nlm_top_*.lib $(views_bad)/clock/nlm_top/
+	@awk '/pin\(/ {pin = ($$0 ~ /"clk_pix"/)} pin && /min_clock_tree_path/ {arc = 1} arc && /cell_rise/ {left = 1} \
+		left && /values\(/ {match($$0, /-?[0-9.]+/); sub(/-?[0-9.]+/, sprintf("%.5f", substr($$0, RSTART, RLENGTH) - 0.3)); left = arc = 0} \
+		{print}' $(views_top)/nlm_top_slow.lib >$(views_bad)/clock/nlm_top/nlm_top_slow.lib
+	@$(PYTHON_EXE) scripts/views_clock_arcs.py --views $(views_bad)/clock --trees $(VIEWS_DIR)/clock --corners slow \
+		>$(views_bad)/clock/clock_arcs.log 2>&1 || true
+	@grep '^FAIL' $(views_bad)/clock/clock_arcs.log || true
+	@grep -q '^FAIL clock-arcs/func/slow/clk_pix: .*worst min rise -0.3' $(views_bad)/clock/clock_arcs.log
+	@test $$(grep -c '^FAIL' $(views_bad)/clock/clock_arcs.log) = 1
+	@echo "views-bad: the clock arc check refused the earliest clk_pix arrival 0.3 ns early"
 
 # clock arrival per slice, per SRAM and for the top's registers, both levels
 # timed flat on their sign-off runs, each mode at slow and fast and the
