@@ -52,7 +52,10 @@ views: final-top views-slice
 	@for mode in func shift; do \
 		$(call views_session,"write_top_sdc flow/nlm_top/$$mode.sdc $(views_top)/nlm_top_slow.spef $(views_top)/nlm_top_fast.spef $(views_top)/nlm_top_$$mode.sdc",$(views_logs)/sdc_$$mode.log,write_top_sdc:); \
 	done
-	@ls -l $(views_top)
+	@openroad -python -no_splash -exit scripts/spare_check.py --report $(VIEWS_DIR)/spares.txt \
+		nlm_slice=$(slice)/6_final.odb,$(slice_objects)/vars.sh nlm_top=$(top)/6_final.odb,$(top_objects)/vars.sh \
+		>$(views_logs)/spares.log 2>&1 || { grep -E '^(FAIL|spares)' $(views_logs)/spares.log; exit 1; }
+	@ls -l $(views_top) $(VIEWS_DIR)/spares.txt
 	@$(MAKE) --no-print-directory views-check
 
 # Each view read back once, and the manifest. The clock tree arcs are held

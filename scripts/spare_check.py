@@ -136,6 +136,7 @@ def check_level(level, database, mix, clock, limit, items, report):
     bad_inputs = []
     bad_outputs = []
     bad_clocks = []
+    unpowered = []
     ties_short = []
     flops = 0
     positions = {}
@@ -151,6 +152,9 @@ def check_level(level, database, mix, clock, limit, items, report):
         for inst in cells:
             master = inst.getMaster()
             spare_area += area(master, dbu)
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                    unpowered.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
             if master.getName() == TIE:
                 continue
             for iterm in signal_pins(inst, False):
@@ -189,6 +193,8 @@ def check_level(level, database, mix, clock, limit, items, report):
          + (f", {ties_short[0]}" if ties_short else ""))
     item(not bad_outputs, "outputs: every output open"
          + (f", {len(bad_outputs)} connected, such as {bad_outputs[0]}" if bad_outputs else ""))
+    item(not unpowered, "supplies: every supply pin on a net"
+         + (f", {len(unpowered)} not, such as {unpowered[0]}" if unpowered else ""))
     item(flops > 0 and not bad_clocks, f"clock: {flops} spare flops clocked from {clock}"
          + (f", {len(bad_clocks)} not, such as {bad_clocks[0]}" if bad_clocks else ""))
     widest = max(positions.items(), key=lambda pair: pair[1][2])

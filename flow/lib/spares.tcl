@@ -194,12 +194,12 @@ proc spare_cluster {index x y mix clock_net} {
   set ties [expr {([llength $inputs] + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
   for {set tie 0} {$tie < $ties} {incr tie} {
     set inst [odb::dbInst_create $block [$db findMaster $::spare_tie] "${name}_tie_$tie"]
-    set net [odb::dbNet_create $block "${name}_tie_$tie"]
+    # a net may not share its name with a cell in the netlist
+    set net [odb::dbNet_create $block "${name}_low_$tie"]
     [$inst findITerm L_LO] connect $net
     foreach iterm [lrange $inputs [expr {$tie * $::spare_tie_fanout}] [expr {($tie + 1) * $::spare_tie_fanout - 1}]] {
       $iterm connect $net
     }
-    $net setDoNotTouch 1
     lappend cells $inst
   }
 
@@ -215,10 +215,6 @@ proc spare_cluster {index x y mix clock_net} {
     $inst setPlacementStatus PLACED
     set cell_x [expr {$cell_x + $width}]
     set area [expr {$area + $width * [spare_um [[$inst getMaster] getHeight]]}]
-    # a flop under dont_touch stops the tree builder
-    if {![spare_is_flop [$inst getMaster]]} {
-      $inst setDoNotTouch 1
-    }
   }
   return [list [llength $cells] $area]
 }
@@ -250,6 +246,20 @@ proc spare_cells {} {
     set area [expr {$area + $cluster_area}]
     puts [format "spare_cells: %sc%02d at %.1f %.1f, %d cells, %.1f um2" $::spare_prefix $index $x $y $cells $cluster_area]
     incr index
+  }
+
+  # Supplies first: global_connect leaves dont_touch cells alone. A flop
+  # under dont_touch stops the tree builder.
+  global_connect
+  foreach inst [$block getInsts] {
+    if {[string match ${::spare_prefix}* [$inst getName]] && ![spare_is_flop [$inst getMaster]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match ${::spare_prefix}* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
   }
   puts [format "spare_cells: %d clusters, %d cells, %.0f um2, %.2f%% of the %.0f um2 of cells before them" \
     $index $count $area [expr {100.0 * $area / $logic_area}] $logic_area]
