@@ -271,13 +271,17 @@ check-floorplan-top: place-top
 # Every level from its sources to GDS, the sign-off command on each, then
 # the project's own checks. Each step runs whatever the others give. Only
 # SIGNOFF PASS counts as a pass, and the failures are listed at the end.
+# The release bars are judged with every check, so a pass here is also the
+# release's; SIGNOFF_ARGS= runs without them.
+SIGNOFF_ARGS ?= --release
+
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: views-slice
-	signoff run signoff/nlm_slice.toml -j $(NUM_CORES) --out build/signoff/nlm_slice | tee build/signoff_nlm_slice.log
+	signoff run signoff/nlm_slice.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/nlm_slice | tee build/signoff_nlm_slice.log
 	@tail -1 build/signoff_nlm_slice.log | grep -q '^SIGNOFF PASS'
 
 signoff-top: final-top
-	signoff run signoff/nlm_top.toml -j $(NUM_CORES) --out build/signoff/nlm_top | tee build/signoff_nlm_top.log
+	signoff run signoff/nlm_top.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/nlm_top | tee build/signoff_nlm_top.log
 	@tail -1 build/signoff_nlm_top.log | grep -q '^SIGNOFF PASS'
 
 signoff:

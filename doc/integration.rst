@@ -568,7 +568,8 @@ Scan
 ----
 
 Every flip-flop of both levels is a scan flop, and the SRAMs are outside the
-chains. The block has ten chains, none of which mixes the two clocks or ends
+chains. The spare flops are on no chain until a change uses them (*Spare
+cells and metal-only changes*). The block has ten chains, none of which mixes the two clocks or ends
 on a synchroniser's first stage.
 
 =======  ============  ===========  =====================================================

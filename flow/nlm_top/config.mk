@@ -51,6 +51,7 @@ export NLM_CHANNEL = 40
 export NLM_SPINE = 140
 export NLM_BAND = 70
 export NLM_GAP = 100
+export NLM_SRAM_GAP = 1.92
 export NLM_SOUTH = 40
 export NLM_HALO = 10
 export MACRO_PLACE_HALO = $(NLM_HALO) $(NLM_HALO)

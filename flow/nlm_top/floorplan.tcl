@@ -21,7 +21,7 @@ proc master_size {name} {
 lassign [master_size nlm_slice] slice_width slice_height
 lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] wide_width sram_height
 lassign [master_size RM_IHPSG13_1P_512x16_c2_bm_bist] narrow_width -
-set bank_width [expr {$wide_width + $narrow_width}]
+set bank_width [expr {$wide_width + $narrow_width + $::env(NLM_SRAM_GAP)}]
 set block_width [expr {2 * $bank_width + $::env(NLM_GAP)}]
 set block_height [expr {2 * $sram_height + $::env(NLM_BAND)}]
 
@@ -67,7 +67,10 @@ foreach name $slices {
 
 # The SRAMs face north (MX), two banks to a row with the 100 um gap for the
 # clock trunk between them: banks 0 and 1 under the spine, 2 and 3 below the
-# band. Each bank keeps its wide macro next to the gap.
+# band. Each bank keeps its wide macro next to the gap. The two macros of a
+# bank stand NLM_SRAM_GAP apart, because the kit's layouts draw Metal1 within
+# 0.06 um of their edges and Metal3 lines up to them, which abutted would
+# break M1.b and join the macros' lines.
 set upper_y [expr {$slice_y - $::env(NLM_SPINE) - $sram_height}]
 
 # The upper row's pins sit at its north edge. With that edge just above a
@@ -89,9 +92,9 @@ foreach inst [$block getInsts] {
   set east [expr {$bank % 2}]
   set wide [string match *512x64* $master]
   if {$east} {
-    set x [expr {$block_x + $bank_width + $::env(NLM_GAP) + ($wide ? 0 : $wide_width)}]
+    set x [expr {$block_x + $bank_width + $::env(NLM_GAP) + ($wide ? 0 : $wide_width + $::env(NLM_SRAM_GAP))}]
   } else {
-    set x [expr {$block_x + ($wide ? $narrow_width : 0)}]
+    set x [expr {$block_x + ($wide ? $narrow_width + $::env(NLM_SRAM_GAP) : 0)}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX -exact
 }
@@ -128,6 +131,18 @@ foreach {left right} $edges {
 create_blockage -region [list [lindex $ring_channel 1] $slice_top $width $height]
 create_blockage -region [list 0 $slice_top [lindex $ring_channel 0] $height]
 set gap_x [expr {$block_x + $bank_width}]
+
+# no signal wire between the two macros of a bank
+set tech [ord::get_db_tech]
+foreach bank_x [list $block_x [expr {$gap_x + $::env(NLM_GAP)}]] {
+  set west [expr {$bank_x + ($bank_x == $block_x ? $narrow_width : $wide_width)}]
+  foreach row_y [list $lower_y $upper_y] {
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round($west * $dbu)}] [expr {round($row_y * $dbu)}] \
+        [expr {round(($west + $::env(NLM_SRAM_GAP)) * $dbu)}] [expr {round(($row_y + $sram_height) * $dbu)}]
+    }
+  }
+}
 create_blockage -soft -region [list $gap_x $lower_y [expr {$gap_x + $::env(NLM_GAP)}] [expr {$upper_y + $sram_height}]]
 
 # scan flops go in before the power grid, where scan_replace fails on IHP
