@@ -79,8 +79,8 @@ release run, commit ``fd3160b``        0            none over 200
 =====================================  ===========  ================
 
 The rule's 5% margin picks six pins on the ``b28faa1`` top (three at 0%).
-The slice's own GDS was not run through this deck, and the deck was not run
-on the merged GDS of any other build.
+The deck was not run on the merged GDS of any other build. The slice's own
+GDS was first run through it for release 1.1 (see *Slice GDS* below).
 
 Release 1.1
 -----------
@@ -93,3 +93,60 @@ the working build's (see the record of the clean-checkout runs). Each took
 0 items. Their ECO had run the antenna rounds twice, the second time after
 the fourth round's strengthening (*Top ECO: slew and load once more* run
 record).
+
+Slice GDS
+---------
+
+In the top's GDS the slices' gates are judged with the top's wiring on
+their input nets. On the slice's own GDS every input net of the slice
+carries no diffusion at all, because its driver lies in the top, so each of
+its layers counts against the gate. The deck was run by hand on the slice's
+``6_final.gds`` of the working build of the flow of commit ``fd3160b``
+(SHA-1 ``645da3d3``), the build whose top GDS is the working build's file
+above. The run took 287 s on one thread, in the deck's default deep mode::
+
+    klayout -b -r strict.drc -rd input=nlm_slice/results/ihp-sg13g2/nlm_slice/base/6_final.gds \
+      -rd topcell=nlm_slice -rd report=slice_antenna.lyrdb -rd threads=1
+
+The report lists every category from Ant.a to Ant.i with 0 items, so no
+gate of the slice comes near the 220 that may stand, and no change to the
+slice's flow is needed. The sign-off's own antenna check of the slice
+(``check_antennas`` on its final database) also found 0 net and 0 pin
+violations.
+
+To see the margin, a copy of the deck with the Ant.b limit set to 100 and
+the Ant.d limit set to 10 was run on the same file (406 s, one thread). It
+flagged 67 gate shapes, which belong to 34 gate pins, and no via. The pins
+were found in the slice's ``6_final.odb`` by the position of the gate, and
+the figures of ``check_antennas -verbose`` on that database equal the
+deck's once the Metal1 of the pin is added, as on the top. The five
+largest, and the largest on a slice input, are:
+
+======  =======  ================  ===================================================  ========================================
+Ratio   Layer    Gate (um)         Gate pin                                             Net
+======  =======  ================  ===================================================  ========================================
+170.3   Metal3   (144.74, 761.08)  ``clkbuf_leaf_51_u_config.clk_load/A``               ``clknet_3_6__leaf_u_config.clk_load``
+165.0   Metal2   (74.53, 19.92)    ``fanout6161/A``                                     ``net6414``
+150.6   Metal3   (136.50, 395.88)  ``g_unit[4].u_unit/_3873_/B``                        ``g_unit[4].u_unit/net4285``
+149.5   Metal3   (269.89, 197.62)  ``u_window.u_middle_gate.u_cell/SCE``                ``net6144``
+146.1   Metal3   (373.19, 403.24)  ``g_unit[1].u_unit/pixel_q[12]$_DFF_PN0_/D``         ``g_unit[1].u_unit/pixel_q[0]``
+117.7   Metal4   (138.93, 38.60)   ``hold6709/A``                                       ``col_data[8]``, a slice input
+======  =======  ================  ===================================================  ========================================
+
+``check_antennas`` gives 169.71 on Metal3 for the first pin and 164.23 on
+Metal2 for the second, to which the deck adds 0.6 and 0.7 of pin Metal1.
+The largest ratio of the slice is thus 170.3, 85% of the limit of 200.
+The four slice inputs among the 34 pins (``col_data[8]``, ``[13]``,
+``[27]`` and ``[80]``, each into a hold cell) lie between 100 and 118 on
+the slice alone. In the top they are judged together with the top's wires
+by the runs above.
+
+==================================  ===========  ================  ==========
+Slice GDS, flow of ``fd3160b``      Deck items   Largest ratio     Run time
+==================================  ===========  ================  ==========
+strict deck, limit 200              0            none over 200     287 s
+same deck, Ant.b limit 100          67 gates     170.3             406 s
+==================================  ===========  ================  ==========
+
+The slice was not run through the kit's ordinary antenna deck with its
+diode credit, since the strict deck is the stronger of the two.
