@@ -577,10 +577,15 @@ pass with little to spare, or are not covered by ``make signoff``.
 - The kit's antenna deck without its diode credit is not part of the
   sign-off command or of ``make signoff``. Run by hand with KLayout on the
   top's GDS of the release run, it flagged no gate (*Strict antenna deck on
-  the top* run record). The slice's own GDS has not been run through it.
+  the top* run record). On the slice's own GDS it flagged no gate either,
+  and the largest ratio there is 170.3.
 - The sign-off DRC, LVS and IR analysis of the top treat the slices and SRAMs
-  as black boxes, each slice judged by its own run. No DRC or LVS of the
-  merged GDS as one layout, and no LVS of the hand-off netlists, has been
-  run.
+  as black boxes, each slice judged by its own run. The merged GDS was run
+  by hand through the sign-off's DRC decks (*DRC of the merged top* run
+  record). The two SRAMs of each bank abut, which gives 806 Metal1 spacing
+  items and joins their Metal3 word lines, and the fix is a gap between them
+  in the top's floorplan. The kit's SRAMs also carry 5,120 off-grid Metal1
+  pin vertices of their own. No LVS of the merged GDS, and no LVS of the
+  hand-off netlists, has been run.
 - The timing models cover the functional mode only. Scan shift is timed with
   the netlists, parasitics and ``nlm_top_shift.sdc``.

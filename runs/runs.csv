@@ -14,3 +14,5 @@ scan_en_ring_slice,nlm_slice,signed off,0.295,0.000,0.029,0,0,400142,947c995,"sc
 nlm_top_limits_round_before,nlm_top,signoff run,0.053,0.000,0.005,0,0,213220,947c995,"top on the new slice views; SIGNOFF FAIL on electrical alone: loads of 317 and 308 fF (limit 300) on two nets rerouted by the hold and antenna rounds"
 nlm_top_limits_round,nlm_top,signed off,0.122,0.000,0.008,0,0,213502,fd3160b,"ECO round 4 strengthened 14 drivers, antenna rounds after it 3 diodes; SIGNOFF PASS, recorded; make flat-timing passes in both modes"
 release_run_3,both,signoff (clean checkout),0.122,0.000,0.008,0,0,213502,fd3160b,"make signoff PASS in 6,082 s: SIGNOFF PASS nlm_slice (setup +0.295, hold +0.029) and nlm_top; every project check passes, flat timing +0.122 / +0.008 ns; release 1.1"
+antenna_strict_slice,nlm_slice,strict antenna deck (by hand),,,,,0,,fd3160b,"kit antenna deck without diode credit on the slice's own GDS: 0 items in 287 s on one thread; largest ratio 170.3 (Metal3, clkbuf_leaf_51_u_config.clk_load/A)"
+merged_drc,nlm_top,sign-off DRC decks on the merged GDS (by hand),,,,,5926,,fd3160b,"nine deck runs, 2 h 3 min on at most six threads; 806 M1.b where the two SRAMs of each bank abut (project, floorplan gap proposed), 5,120 metal1_pin_Offgrid of the kit's SRAMs; nothing in or at the slices"

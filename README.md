@@ -44,7 +44,8 @@ RTL is frozen at commit `0bcbbca`, and the outline is fixed at 2,959.68 by
 | die area, slice / top | 711,700 / 4,945,000 um2 | 711,611 / 4,944,914 um2 | sign-off goals, `runs/release_run` |
 | slice utilisation | 58% | 57.9% routed | `make floorplan-final`, `runs/release_run` |
 | DRC and LVS, both levels | clean | clean | `runs/release_run` |
-| kit antenna deck without diode credit (by hand) | ratio 220 | no item | `runs/antenna_strict` |
+| kit antenna deck without diode credit (by hand) | ratio 220 | no item on the top or the slice (slice largest 170.3) | `runs/antenna_strict` |
+| DRC of the merged top GDS, sign-off decks (by hand) | clean | 806 M1.b where the SRAMs of a bank abut, 5,120 off-grid pins of the kit's SRAMs | *DRC of the merged top* run record |
 | static IR drop, both levels | 3% per rail | 0.202% VDD, 0.188% VSS | `make ir-sum`, `runs/release_run` |
 | clk_pix insertion, both levels, slow with derates | 4.6 ns | 3.277 ns | `make clock-report`, `runs/release_run` |
 | clk_pix skew, both levels, slow with derates | 0.6 ns | 0.457 ns (0.252 at fast) | `make clock-report`, `runs/release_run` |
@@ -71,7 +72,12 @@ working build of the same flow, `runs/release_run`).
 Open: nothing is listed in `signoff/pending`. Weaknesses that pass their
 limits with little to spare are listed in the integration notes' *Open
 items*: the `m_axis` hold against the tone-mapping clock has +0.008 ns at
-fast, and the top's setup +0.122 ns.
+fast, and the top's setup +0.122 ns. The sign-off judges the top with the
+slices and SRAMs as black boxes. Run by hand on the merged GDS, its DRC
+decks find the two SRAMs of each bank abutted, with Metal1 0.12 um apart and
+their Metal3 word lines joined, so the top's floorplan needs a gap between
+them (*DRC of the merged top* run record). LVS of the merged GDS has not
+been run.
 
 ## Tools
 
