@@ -4,19 +4,19 @@ nlm_slice,bench_latency_cycles,27
 nlm_slice,bench_mpixel_per_s,120.005
 nlm_slice,bench_workload_end_ns,397792
 nlm_slice,bench_workload_start_ns,43993.3
-nlm_slice,cell_area_um2,400142
+nlm_slice,cell_area_um2,408982
 nlm_slice,core_area_um2,691413
 nlm_slice,die_area_um2,711611
 nlm_slice,excepted_endpoints,1860
 nlm_slice,exceptions,9
-nlm_slice,hold_slack_ns,0.028612
+nlm_slice,hold_slack_ns,0.05245
 nlm_slice,max_delays_ns,14.5
 nlm_slice,period_ns,8.333
-nlm_slice,power_mw,16.4865
-nlm_slice,setup_slack_ns,0.294735
+nlm_slice,power_mw,17.0562
+nlm_slice,setup_slack_ns,0.231994
 nlm_slice,synth_cells,24625
 nlm_slice,timed_endpoints,18092
-nlm_slice,wire_length_um,954837
+nlm_slice,wire_length_um,967928
 nlm_top,bench_cycles,47737
 nlm_top,bench_latency_cycles,27
 nlm_top,bench_mpixel_per_s,120.005
