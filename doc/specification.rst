@@ -218,12 +218,18 @@ Item                            Size                    Derivation
 ==============================  ======================  ============================================================
 SRAM, 512x64                    784.48 x 191.34 um      kit LEF
 SRAM, 512x16                    236.80 x 191.34 um      kit LEF
-bank (one of each, abutted)     1,021.3 x 191.3 um      sum of widths
-SRAM block                      2,142.6 x 452.7 um      two bank columns and a 100 um gap, two rows and a 70 um band
+bank (one of each)              1,023.2 x 191.3 um      sum of widths and a 1.92 um gap between the two
+SRAM block                      2,146.4 x 452.7 um      two bank columns and a 100 um gap, two rows and a 70 um band
 slice                           699.84 x 1,016.82 um    width from the row of slices, height from the synthesised area
 row of slices                   2,919.36 um             four slices and three 40 um channels
 outline                         2,959.68 x 1,670.76 um  slices, 140 um spine and SRAM block stacked, with edge margins
 ==============================  ======================  ============================================================
+
+The two SRAMs of a bank cannot abut. The kit's layouts draw Metal1 within
+0.06 um of their edges, against a spacing of 0.18 um, and run Metal3 lines
+up to them, which would join the two macros' lines. The gap of 1.92 um
+(four sites) clears the Metal1, Metal3 and NWell spacings, and Metal1 to
+Metal4 are blocked in it.
 
 The plan put the slice at about 700 by 860 um, for 17,000 cells at an assumed
 20.5 um2 each (349,000 um2) and 58% utilisation. The slice's size was set

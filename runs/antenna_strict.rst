@@ -148,5 +148,10 @@ strict deck, limit 200              0            none over 200     287 s
 same deck, Ant.b limit 100          67 gates     170.3             406 s
 ==================================  ===========  ================  ==========
 
+The slice with its spare cells (working build of commit ``00ccc8a``, the
+build that the slice's sign-off recorded) was run through the strict deck
+in the same way. Every category again had 0 items, in 335 s on one thread.
+The margin run was not repeated on it.
+
 The slice was not run through the kit's ordinary antenna deck with its
 diode credit, since the strict deck is the stronger of the two.

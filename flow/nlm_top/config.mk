@@ -96,6 +96,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(level_dir)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(level_dir)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(level_dir)/detail_route_end.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # final: hold ECO on the routed database
