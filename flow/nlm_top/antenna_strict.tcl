@@ -182,6 +182,15 @@ proc antenna_strict_pins {report listing {known {}} {margin 0.05}} {
   return $pins
 }
 
+# A diode may go on a net held for the repairs, such as a channel net, so
+# the hold is lifted for the connection only.
+proc antenna_connect_diode {cell net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$cell findITerm A] connect $net
+  $net setDoNotTouch $held
+}
+
 # A diode goes beside each pin. A macro's pin lies on its edge, so the diode
 # starts just outside that edge: the instance's origin, which the ECO's own
 # round uses, is a corner of the macro and can be 200 um from the pin.
@@ -216,7 +225,7 @@ proc antenna_strict_diodes {pins round} {
     set cell [odb::dbInst_create $block $diode eco_strict_diode_${round}_$count]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
+    antenna_connect_diode $cell $net
     puts "antenna strict: [$cell getName] beside $pin on $name"
   }
 }

@@ -557,7 +557,7 @@ proc eco_antenna_rounds {first fill_masters} {
       lassign [$inst getLocation] x y
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
+      antenna_connect_diode $cell $net
     }
     antenna_strict_diodes $strict $round
     global_connect

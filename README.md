@@ -94,11 +94,12 @@ sign-off of both levels, and the floorplan check with its failing case.
 
 | Command | Result |
 | --- | --- |
-| `make signoff` | every level to GDS, the sign-off command on each, the project's checks, the hand-off views and the clock hand-off report |
+| `make signoff` | every level to GDS, the sign-off command with its release bars on each, the project's checks, the clock hand-off report and the hand-off views |
 | `make views`, `make clock-handoff` | the hand-off views of both levels and the clock report per slice and SRAM (`doc/integration.rst`) |
 | `make views-bad`, `make clock-handoff-bad` | the view and clock checks on faulty inputs |
 | `make final-slice`, `make final-top` | each level to GDS |
 | `make checks`, `make checks-bad` | the project's own checks, and each on its faulty input |
+| `make spares`, `make spares-bad` | the spare cells of both levels: mix, ties, supplies, clock pins and distance to every register |
 | `make synth-slice DIST_BITS=6` | trial synthesis in a variant of its own |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `signoff run signoff/nlm_slice.toml` | the slice's sign-off |
