@@ -704,7 +704,15 @@ the cluster, and ``spare_c<NN>_tie_<k>`` are the tie cells that hold its
 inputs low. ``make views`` writes ``spares.txt`` beside the views, with the
 count of each cell by level, the clusters' positions and their areas.
 
-SPARE_TABLE
+=============  ========  =====  =========  ============  =================
+Level          Clusters  Cells  Area       Of cell area  Farthest register
+=============  ========  =====  =========  ============  =================
+``nlm_slice``  20        640    8,237 um2  2.01%         128.1 um
+``nlm_top``    28        420    6,046 um2  2.75%         147.7 um
+=============  ========  =====  =========  ============  =================
+
+The figures are from ``make spares`` on the release run. The limit for the
+farthest register is 150 um at both levels.
 
 A change is made on the final database of the level that it touches, as a
 script of its own, and leaves every cell where it is:

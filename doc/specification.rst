@@ -343,7 +343,7 @@ Both levels carry spare cells, so that a later functional change can be made
 on the metal layers alone. They are placed in small clusters by the flow's
 ``spares.tcl`` step, which runs after detailed placement, and are named
 ``spare_c<NN>_<cell>_<copy>`` and ``spare_c<NN>_tie_<copy>``, with ``<NN>``
-the cluster.
+the cluster, and the tie nets ``spare_c<NN>_low_<copy>``.
 
 The mix follows what a change to this design would take. Most of the logic is
 comparison and selection on small words, so a change is mostly a gate or two
@@ -380,7 +380,9 @@ the macros, the fewest that bring every register within 145 um, so they
 follow the logic. A point on a macro is replaced by the register of its grid
 cell nearest to it. Because the top's logic lies in bands far apart, reach
 and not area sets the number of clusters, and a top cluster holds one cell
-of each kind (about 216 um2).
+of each kind (about 216 um2). The top gets 28 clusters, 6,046 um2 or 2.75%
+of its cell area, more than the 2% aimed at, because fewer clusters would
+leave registers beyond the limit.
 
 The limit for a register's distance to its nearest cluster is 150 um at both
 levels. ``make spares`` measures it on the final databases, with the count of

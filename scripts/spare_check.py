@@ -43,7 +43,8 @@ def read_mix(path):
     words = settings["NLM_SPARE_MIX"].split()
     if not words or len(words) % 2:
         raise Missing(f"NLM_SPARE_MIX in {path} is not pairs of master and count: {settings['NLM_SPARE_MIX']}")
-    return {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}, settings["NLM_SPARE_CLOCK"]
+    mix = {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+    return mix, settings["NLM_SPARE_CLOCK"], settings.get("NLM_SPARE_NEAREST_CLOCK") == "1"
 
 
 def center(inst, dbu):
@@ -83,7 +84,8 @@ def driver(net):
 
 
 def clock_source(net):
-    """The port that a net is fed from through single-input cells."""
+    """The port that a net is fed from through single-input cells and the
+    clock pins of clock gates."""
     for _ in range(100):
         if net is None:
             return None
@@ -91,16 +93,19 @@ def clock_source(net):
         if bterms:
             return bterms[0].getName()
         source = driver(net)
-        if source is None:
+        if source is None or source.getInst().getName().startswith(PREFIX):
             return None
-        inputs = list(signal_pins(source.getInst(), False))
-        if len(inputs) != 1 or source.getInst().getName().startswith(PREFIX):
-            return None
-        net = inputs[0].getNet()
+        through = source.getInst().findITerm("CLK")
+        if through is None:
+            inputs = list(signal_pins(source.getInst(), False))
+            if len(inputs) != 1:
+                return None
+            through = inputs[0]
+        net = through.getNet()
     return None
 
 
-def check_level(level, database, mix, clock, limit, items, report):
+def check_level(level, database, mix, clock, nearest_clock, limit, items, report):
     def item(ok, text):
         items.append((ok, f"spares/{level}/{text}"))
 
@@ -130,6 +135,18 @@ def check_level(level, database, mix, clock, limit, items, report):
         return
     if not registers:
         raise Missing(f"no register in {database}")
+
+    roots = []
+    if nearest_clock:
+        for inst in registers:
+            pin = inst.findITerm("CLK")
+            root = clock_source(pin.getNet()) if pin is not None else None
+            if root is not None:
+                roots.append((*center(inst, dbu), root))
+
+    def nearest_root(inst):
+        x, y = center(inst, dbu)
+        return min(roots, key=lambda entry: math.hypot(entry[0] - x, entry[1] - y))[2] if roots else None
 
     # mix and ties
     wrong_mix = []
@@ -162,8 +179,9 @@ def check_level(level, database, mix, clock, limit, items, report):
                 net = iterm.getNet()
                 if is_flop(master) and iterm.getMTerm().getName() == "CLK":
                     flops += 1
-                    if clock_source(net) != clock:
-                        bad_clocks.append(pin)
+                    expected = nearest_root(inst) if nearest_clock else clock
+                    if clock_source(net) != expected:
+                        bad_clocks.append(f"{pin} on {clock_source(net)}, not {expected}")
                     continue
                 inputs += 1
                 source = driver(net) if net is not None else None
@@ -195,7 +213,8 @@ def check_level(level, database, mix, clock, limit, items, report):
          + (f", {len(bad_outputs)} connected, such as {bad_outputs[0]}" if bad_outputs else ""))
     item(not unpowered, "supplies: every supply pin on a net"
          + (f", {len(unpowered)} not, such as {unpowered[0]}" if unpowered else ""))
-    item(flops > 0 and not bad_clocks, f"clock: {flops} spare flops clocked from {clock}"
+    item(flops > 0 and not bad_clocks, f"clock: {flops} spare flops clocked from "
+         + ("the clock of the nearest register" if nearest_clock else clock)
          + (f", {len(bad_clocks)} not, such as {bad_clocks[0]}" if bad_clocks else ""))
     widest = max(positions.items(), key=lambda pair: pair[1][2])
     item(widest[1][2] <= 50.0, f"spread: every cell within {widest[1][2]:.1f} um of its cluster's centre ({widest[0]}), at most 50")
@@ -241,8 +260,8 @@ def main():
         level, _, paths = argument.partition("=")
         database, _, vars_path = paths.partition(",")
         try:
-            mix, clock = read_mix(vars_path)
-            check_level(level, database, mix, clock, args.limit, items, report)
+            mix, clock, nearest_clock = read_mix(vars_path)
+            check_level(level, database, mix, clock, nearest_clock, args.limit, items, report)
         except (Missing, OSError) as error:
             items.append((False, f"spares/{level}: {error}"))
     for ok, text in items:

@@ -75,13 +75,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2500 400}
 # spare cells
 # The top's registers lie in bands and strips between the macros, so its
 # clusters are chosen from a 50 um grid, the fewest that reach every
-# register, and hold one cell of each kind.
+# register, and hold one cell of each kind. Spare flops take the clock of
+# the register nearest to them.
 export POST_DETAIL_PLACE_TCL = $(level_dir)/spares.tcl
 export NLM_SPARE_MIX = sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
 	sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1 sg13g2_slgcp_1 1
 export NLM_SPARE_PITCH = 50 50
 export NLM_SPARE_REACH = 145
 export NLM_SPARE_CLOCK = clk_pix
+export NLM_SPARE_NEAREST_CLOCK = 1
 
 # clock tree
 # The hooks build the trunks, branches and delay lines by hand and hand the
