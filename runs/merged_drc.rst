@@ -123,6 +123,25 @@ the top's router out of it, since the halo blocks placement only. The
 and the SRAM block as 2,146.4 um.
 After the change the top must be rebuilt and this run repeated.
 
+After the fix
+-------------
+
+The gap went into the top's floorplan as ``NLM_SRAM_GAP`` (1.92 um), with
+Metal1 to Metal4 obstructed over it. The main tables (``back``) were run
+again, with the same options and two threads, on the merged GDS of the
+working build of the flow of commit ``b06d384`` (SHA-1 ``79cf0178``), in
+1,142 s:
+
+=========================  ==========  ==========
+Rule                       Before fix  After fix
+=========================  ==========  ==========
+``M1.b``                   806         0
+``metal1_pin_Offgrid``     5,120       5,120
+=========================  ==========  ==========
+
+The off-grid pins are the kit's own, as above. WELLS_LINE
+The ``front`` and ``extra`` decks, clean before the fix, were not run again.
+
 Merge
 -----
 

@@ -232,3 +232,79 @@ difference was not traced. The netlists of the two tops are equal.
 ``make checks-bad``, ``make views-bad`` and ``make clock-handoff-bad`` were
 run on the working build, not in this run; every check refused its faulty
 input with the same lines as in the first run above.
+
+Fourth run, commit b06d384 (release 1.2 candidate)
+--------------------------------------------------
+
+A clone in the project's usual place, started at commit ``02a08d5`` at
+13:35:45 UTC with an empty ``HOME`` and eight threads. The commit carries
+the spare cells of both levels (*Spare cells in both levels* run record),
+the gap between the two SRAMs of each bank (*DRC of the merged top* run
+record), the shift-mode models, the corrected clock tree arcs and the
+antenna areas of the hand-off views, and ``make signoff`` now judges the
+release bars. While the top was in detailed routing, the clone was moved to
+commit ``b06d384``, which changes only the top's final stage: its ECO had
+stopped in the working build on connecting a diode to a net held for the
+repairs. The top's final stage started after the move and used it. The run
+ended at 15:07:29 UTC, 5,504 s, with ``signoff: FAIL: signoff-top``.
+
+================================================  ===========  =========
+Step                                              Start (UTC)  Minutes
+================================================  ===========  =========
+slice, synthesis to GDS                           13:35:45     21
+slice sign-off with release bars                  13:56:20     6
+top, synthesis to GDS                             14:03:00     38
+top sign-off with release bars                    14:41:00     10
+project checks                                    14:51:00     10
+clock hand-off and views                          15:01:27     6
+================================================  ===========  =========
+
+Verdicts::
+
+    SIGNOFF PASS nlm_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    FAIL  clocks       14 of 16 items passed, 181 s
+            fail slew/func/typ_1p20V_25C: 242.22 ps (at most 150), spare_c27_sdfrbpq_1_0/CLK; 1 of 1511 pins over
+            fail slew/shift/typ_1p20V_25C: 242.22 ps (at most 150), spare_c27_sdfrbpq_1_0/CLK; 1 of 1511 pins over
+    FAIL  record       18 of 20 items passed, 0 s
+            fail cell_area_um2: 2.1947e+05, recorded as 2.135e+05 (within 4.27e+03)
+            fail power_mw: 94.097, recorded as 91.416 (within 1.83)
+    SIGNOFF FAIL nlm_top (not signed off): 29 passed; failed: clocks, record; not applicable: frozen, rebuilt, faults
+
+The slice passed with its release bars, and its figures equal those that
+the working build recorded. The top failed on the clock slew of one spare
+flop. Its cluster stands in the pocket at the north end of the channel
+between slices 1 and 2, beside the ring port's registers, the only place
+within reach of them, and the tree gave its pixel-clock pin a long wire
+from a leaf in the spine. The skew over both levels rose to 0.512 ns at
+slow for the same reason, with that flop the latest sink. The top's record
+failed because the top's figures with spares had not been recorded when the
+run started. From commit ``710c336`` on, each spare flop of the top takes
+the clock port of its nearest register, which puts that flop on
+``clk_ring``. This run was not repeated on that commit.
+
+Project checks::
+
+    clock-report: PASS    skew/slow 0.512 ns (at most 0.6), insertion/slow 3.314 ns (at most 4.6), skew/fast 0.291 ns
+    flat-timing: PASS     setup/func/slow +0.143 ns, hold/func/fast +0.006 ns, setup/shift/slow +2.400 ns, hold/shift/fast +0.035 ns
+    hold-share: PASS      slice 0.41%, top 3.82% (at most 8)
+    floorplan-final: PASS utilisation 59.2% (58 +- 2), channels 39.84 um
+    ir-sum: PASS          VDD 0.174%, VSS 0.213% (at most 3)
+    four-state: PASS
+    scan-shift: PASS      slice chains 0 to 2, top chains 0 to 9, 12,063 scan flops chained, spares left out
+    spares: PASS          slice 20 clusters, farthest register 128.1 um; top 28 clusters, 147.7 um (at most 150)
+    clock-handoff: PASS
+    views-check: PASS     abstract with antenna areas, clock tree arcs, functional and shift models read back
+
+Sign-off figures of that build:
+
+=====================  ==============  ==============
+Figure                 nlm_slice       nlm_top
+=====================  ==============  ==============
+setup slack, slow      +0.232 ns       +0.143 ns
+hold slack, fast       +0.052 ns       +0.006 ns
+cell area              408,982 um2     219,470 um2
+power on the workload  17.06 mW        94.10 mW
+=====================  ==============  ==============
+
+The top's hold slack is the ``m_axis`` output against the tone-mapping
+clock at fast, as in release 1.1 (+0.008 ns there).
