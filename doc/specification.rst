@@ -390,8 +390,11 @@ each cell in every cluster, their ties and open outputs, and fails on any
 miss.
 
 Every input of a spare is tied low through a tie cell of its own cluster, and
-every output is open, except that the flops' clock pins are on the pixel
-clock's tree. IHP's fanout limit of 8 binds the tree's leaves, so a flop added
+every output is open, except that the flops' clock pins are on a clock
+tree. The slice's spare flops are on the pixel clock. Each of the top's is
+on the clock of the register nearest to it, which puts the cluster in the
+ring port's pocket on ``clk_ring``, because the pixel clock's leaves lie
+far from there. IHP's fanout limit of 8 binds the tree's leaves, so a flop added
 later would need a leaf with room. On the tree from the start, a used spare
 flop keeps a balanced clock, and a used spare clock gate takes the clock pin
 net of a spare flop of its cluster, whose pin is freed for it. A spare flop is

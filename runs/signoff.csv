@@ -22,16 +22,16 @@ nlm_top,bench_latency_cycles,27
 nlm_top,bench_mpixel_per_s,120.005
 nlm_top,bench_workload_end_ns,397792
 nlm_top,bench_workload_start_ns,43993.3
-nlm_top,cell_area_um2,213502
+nlm_top,cell_area_um2,219693
 nlm_top,core_area_um2,4.88427e+06
 nlm_top,die_area_um2,4.94491e+06
 nlm_top,excepted_endpoints,730
 nlm_top,exceptions,15
-nlm_top,hold_slack_ns,0.007676
+nlm_top,hold_slack_ns,0.009703
 nlm_top,max_delays_ns,8
 nlm_top,period_ns,8.333
-nlm_top,power_mw,91.4163
-nlm_top,setup_slack_ns,0.121693
+nlm_top,power_mw,94.0306
+nlm_top,setup_slack_ns,0.03911
 nlm_top,synth_cells,7389
 nlm_top,timed_endpoints,9568
-nlm_top,wire_length_um,1.26849e+06
+nlm_top,wire_length_um,1.24888e+06
