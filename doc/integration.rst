@@ -20,6 +20,12 @@ views, their readback and the clock hand-off report from the final
 databases of the same build. Both levels passed sign-off in that run, and
 every project check passed.
 
+Release 1.2 adds the spare cells of both levels and a gap between the two
+SRAMs of each bank, and changes the views as described under *Views*. Its
+figures are in the README and the *Release runs* record. The tables of
+these notes that give timing, clock arrival, power and digests were not
+written again for release 1.2, except where a table names its run.
+
 Views
 -----
 
@@ -711,8 +717,9 @@ Level          Clusters  Cells  Area       Of cell area  Farthest register
 ``nlm_top``    28        420    6,046 um2  2.75%         147.7 um
 =============  ========  =====  =========  ============  =================
 
-The figures are from ``make spares`` on the release run. The limit for the
-farthest register is 150 um at both levels.
+The figures are from ``make spares`` in the fourth release run (commit
+``b06d384``) and equal those of the fifth (commit ``710c336``). The
+limit for the farthest register is 150 um at both levels.
 
 A change is made on the final database of the level that it touches, as a
 script of its own, and leaves every cell where it is:
@@ -743,35 +750,45 @@ the release ran with them in place.
 Open items
 ----------
 
-In the release run both levels passed the sign-off command (``SIGNOFF PASS
-nlm_slice``, ``SIGNOFF PASS nlm_top``), every project check passed, flat
-timing across both levels included, and ``make views`` and ``make
-clock-handoff`` both passed. ``signoff/pending`` is empty. The items below
-pass with little to spare, or are not covered by ``make signoff``.
+In the fifth release run (clean checkout of commit ``710c336``, release
+1.2) both levels passed the sign-off command with its release bars
+(``SIGNOFF PASS nlm_slice``, ``SIGNOFF PASS nlm_top``), and every project
+check passed, flat timing across both levels and the spare cells included.
+``signoff/pending`` is empty. The items below pass with little to spare, or
+are not covered by ``make signoff``.
 
-- The ``m_axis`` hold against the tone-mapping clock has +0.008 ns at fast
-  (release 1.0: +0.044 ns), on ``m_axis_tdata[0]``. It rests on the
-  assumptions of *Neighbour stages*; any later tone-mapping clock, or any
-  hold time of its capture register, needs that much delay in the channel.
-- The top's setup slack at slow is +0.122 ns, on the read path into
-  ``u_line_memory.g_bank[1].u_sram.u_narrow``, and its hold slack in shift
-  mode +0.029 ns at fast.
-- The clock tree arcs of the top's timing models lie up to 0.077 ns below
+- The ``m_axis`` hold against the tone-mapping clock has +0.010 ns at fast
+  in flat timing of the fifth release run (release 1.1: +0.008 ns), on
+  ``m_axis_tdata[1]``. It rests on the assumptions of *Neighbour stages*;
+  any later tone-mapping clock, or any hold time of its capture register,
+  needs that much delay in the channel.
+- The top's setup slack at slow is +0.039 ns in the fifth release run (release 1.1: +0.122 ns), on the path from
+  ``u_stream_in.step_column[0]`` to ``u_ring_ctrl.u_config.status_flags[2]``.
+- The top's spare cells take 2.75% of its cell area, not the 2% aimed at,
+  because fewer clusters would leave registers beyond 150 um. Its farthest
+  register lies 147.7 um from a cluster. The spare flops are clocked, which
+  added 0.57 mW to each slice and about 2.6 mW to the block.
+- The skew of ``clk_pix`` over both levels is 0.501 ns at slow against the
+  limit of 0.6 ns (release 1.1: 0.457 ns), between
+  ``u_line_memory.g_bank[0].captured[63]`` (late) and a register of
+  ``u_slice1`` (early). The rise was not traced.
+- The clock tree arcs of the top's timing models lie up to 0.083 ns below
   the clock hand-off's figures at slow, because the models start at an
   ideal clock port and take the slices' trees from their models.
 - The kit's antenna deck without its diode credit is not part of the
-  sign-off command or of ``make signoff``. Run by hand with KLayout on the
-  top's GDS of the release run, it flagged no gate (*Strict antenna deck on
-  the top* run record). On the slice's own GDS it flagged no gate either,
-  and the largest ratio there is 170.3.
+  sign-off command or of ``make signoff``. Run by hand, it flagged no gate
+  on the top's GDS of release 1.1 and none on the slice's GDS of release 1.1
+  or with spares (*Strict antenna deck on the top* run record). The top's
+  GDS of release 1.2 was not run through it.
 - The sign-off DRC, LVS and IR analysis of the top treat the slices and SRAMs
-  as black boxes, each slice judged by its own run. The merged GDS of
-  release 1.1 was run by hand through the sign-off's DRC decks (*DRC of the
-  merged top* run record). The two SRAMs of each bank abutted, which gave
-  806 Metal1 spacing items and joined their Metal3 word lines, so they now
-  stand 1.92 um apart. The kit's SRAMs also carry 5,120 off-grid Metal1 pin
-  vertices of their own. No LVS of the merged GDS, and no LVS of the
-  hand-off netlists, has been run.
+  as black boxes, each slice judged by its own run. The merged GDS was run
+  by hand through the sign-off's DRC decks (*DRC of the merged top* run
+  record). On release 1.1 the two SRAMs of each bank abutted, which gave 806
+  Metal1 spacing items and joined their Metal3 word lines. With the gap of
+  release 1.2 the main tables and the well deck find only the 5,120 off-grid
+  Metal1 pin vertices inside the kit's SRAMs. The other decks were not run
+  again on release 1.2. No LVS of the merged GDS, and no LVS of the hand-off
+  netlists, has been run.
 - The slice's abstract carries no antenna areas, so the ``test_mode`` pin
   of the top's abstract does not count the gates that it reaches inside the
   slices.

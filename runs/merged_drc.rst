@@ -139,7 +139,9 @@ Rule                       Before fix  After fix
 ``metal1_pin_Offgrid``     5,120       5,120
 =========================  ==========  ==========
 
-The off-grid pins are the kit's own, as above. WELLS_LINE
+The off-grid pins are the kit's own, as above. The ``wells`` deck, run
+again on the same file with one thread, found nothing in 399 s, so the gap
+also clears the well spacings.
 The ``front`` and ``extra`` decks, clean before the fix, were not run again.
 
 Merge

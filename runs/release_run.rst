@@ -308,3 +308,63 @@ power on the workload  17.06 mW        94.10 mW
 
 The top's hold slack is the ``m_axis`` output against the tone-mapping
 clock at fast, as in release 1.1 (+0.008 ns there).
+
+Fifth run, commit 710c336 (release 1.2)
+---------------------------------------
+
+A clone in the project's usual place, started at commit ``710c336`` at
+15:10:03 UTC with an empty ``HOME`` and eight threads. The commit gives
+each spare flop of the top the clock port of its nearest register. The
+top's figures were recorded from the working build of the same flow while
+this run was in the top's detailed routing, and the clone was moved to
+commit ``8bb7988``, which changes documents, run records, layout pictures
+and ``runs/signoff.csv`` only, before the top's sign-off started. It ended at 16:47:47 UTC, 5,864 s, with
+``signoff: PASS``.
+
+================================================  ===========  =========
+Step                                              Start (UTC)  Minutes
+================================================  ===========  =========
+slice, synthesis to GDS                           15:10:03     21
+slice sign-off with release bars                  15:30:37     6
+top, synthesis to GDS                             15:37:00     43
+top sign-off with release bars                    16:20:28     10
+project checks                                    16:30:28     11
+clock hand-off and views                          16:41:34     6
+================================================  ===========  =========
+
+Verdicts::
+
+    SIGNOFF PASS nlm_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS nlm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Project checks::
+
+    clock-report: PASS    skew/slow 0.501 ns (at most 0.6), insertion/slow 3.310 ns (at most 4.6), skew/fast 0.268 ns
+    flat-timing: PASS     setup/func/slow +0.039 ns, hold/func/fast +0.010 ns, setup/shift/slow +2.483 ns, hold/shift/fast +0.030 ns
+    hold-share: PASS      slice 0.41%, top 3.80% (at most 8)
+    floorplan-final: PASS utilisation 59.2% (58 +- 2), channels 39.84 um
+    ir-sum: PASS          VDD 0.175%, VSS 0.211% (at most 3)
+    four-state: PASS
+    scan-shift: PASS      slice chains 0 to 2, top chains 0 to 9, spares left out
+    spares: PASS          slice 20 clusters, farthest register 128.1 um; top 28 clusters, 147.7 um (at most 150)
+    clock-handoff: PASS
+    views-check: PASS     abstract with antenna areas, clock tree arcs, functional and shift models read back
+    signoff: PASS
+
+Sign-off figures of that build, which equal the recorded ones:
+
+=====================  ==============  ==============
+Figure                 nlm_slice       nlm_top
+=====================  ==============  ==============
+setup slack, slow      +0.232 ns       +0.039 ns
+hold slack, fast       +0.052 ns       +0.010 ns
+cell area              408,982 um2     219,690 um2
+power on the workload  17.06 mW        94.03 mW
+=====================  ==============  ==============
+
+The top's ECO printed the same rounds and counts as in the working build.
+The worst setup path of the top is now the one into
+``u_ring_ctrl.u_config.status_flags[2]``, at +0.143 ns in the fourth run;
+the cause of the change was not traced. ``make checks-bad``, ``make
+views-bad`` and ``make clock-handoff-bad`` ran on the build of the fourth
+run and refused every faulty input; they were not run on this one.

@@ -16,3 +16,8 @@ nlm_top_limits_round,nlm_top,signed off,0.122,0.000,0.008,0,0,213502,fd3160b,"EC
 release_run_3,both,signoff (clean checkout),0.122,0.000,0.008,0,0,213502,fd3160b,"make signoff PASS in 6,082 s: SIGNOFF PASS nlm_slice (setup +0.295, hold +0.029) and nlm_top; every project check passes, flat timing +0.122 / +0.008 ns; release 1.1"
 antenna_strict_slice,nlm_slice,strict antenna deck (by hand),,,,,0,,fd3160b,"kit antenna deck without diode credit on the slice's own GDS: 0 items in 287 s on one thread; largest ratio 170.3 (Metal3, clkbuf_leaf_51_u_config.clk_load/A)"
 merged_drc,nlm_top,sign-off DRC decks on the merged GDS (by hand),,,,,5926,,fd3160b,"nine deck runs, 2 h 3 min on at most six threads; 806 M1.b where the two SRAMs of each bank abut (project, floorplan gap proposed), 5,120 metal1_pin_Offgrid of the kit's SRAMs; nothing in or at the slices"
+spare_cells_slice,nlm_slice,signed off,0.232,0.000,0.052,0,0,408982,00ccc8a,"20 spare clusters, 8,237 um2 (2.01%), farthest register 128.1 um; earlier attempts stopped in the clock tree hook (spare gate without output net) and failed sign-off on tie net names and unconnected supplies; SIGNOFF PASS, recorded"
+merged_drc_gap,nlm_top,DRC by hand,,,,,5120,,b06d384,"sign-off main tables on the merged GDS after the SRAM gap: M1.b 806 to 0, 5,120 off-grid pins of the kit's SRAMs; wells deck 0; 1,142 s and 399 s"
+release_run_4,both,signoff (clean checkout),0.143,0.000,0.006,0,0,219470,b06d384,"make signoff FAIL in 5,504 s: SIGNOFF PASS nlm_slice with release bars; nlm_top FAIL on the clock slew of spare_c27_sdfrbpq_1_0 (242 ps at typical) and on its unrecorded figures; every project check passed"
+spare_clock_top,nlm_top,signed off,0.039,0.000,0.010,0,0,219693,710c336,"each top spare flop on the clock of its nearest register (c27 on clk_ring); SIGNOFF PASS, recorded; worst setup u_stream_in.step_column[0] to u_ring_ctrl.u_config.status_flags[2]"
+release_run_5,both,signoff (clean checkout),0.039,0.000,0.010,0,0,219690,710c336,"make signoff PASS in 5,864 s: SIGNOFF PASS nlm_slice and nlm_top with release bars; every project check passes, spares included; flat timing +0.039 / +0.010 ns; skew 0.501 ns; release 1.2"

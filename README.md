@@ -16,68 +16,79 @@ bank columns.
 
 ## Status
 
-Release 1.1 is commit `fd3160b`. Its clean-checkout run of `make signoff`
-(`runs/release_run`) gave SIGNOFF PASS for the slice and for the top, and
-every project check passed, flat timing across both levels included.
-`signoff/pending` is empty. The commits after it change documents and run
-records only.
+Release 1.2 is commit `710c336`, with the top's figures recorded from the
+working build of the same flow in commit `8bb7988`. Its clean-checkout run
+of `make signoff` (`runs/release_run`, fifth run) gave SIGNOFF PASS with the
+release bars for the slice and for the top, and every project check passed,
+flat timing across both levels included. The run started at `710c336` and
+was moved to `8bb7988`, which changes documents, run records and recorded
+figures only, before the top's sign-off. `signoff/pending` is empty. The
+commits after `8bb7988` change documents and run records only.
 
 CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
-commit `fd3160b`, 9 passed and 0 failed; the commits after it change
-documents and run records only.
+commit `710c336`, 9 passed and 0 failed; the commits after it change
+documents, run records and recorded figures only.
 
 The figures below come from the clean-checkout run of `make signoff` on
-commit `fd3160b` (`runs/release_run`), unless a row names another run. The
-RTL is frozen at commit `0bcbbca`, and the outline is fixed at 2,959.68 by
-1,670.76 um (4.945 mm2), derived in the specification's Floorplan section.
+commit `710c336` (`runs/release_run`, fifth run), unless a row names
+another run. The RTL is frozen at commit `0bcbbca`, and the outline is
+fixed at 2,959.68 by 1,670.76 um (4.945 mm2), derived in the
+specification's Floorplan section.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | throughput | 120 Mpixel/s | 120.0 | bench `workload` (RTL), `runs/release_run` |
 | latency, input (x+3, y+3) to output (x, y) | 30 cycles | 27 (24 inside the frame) | bench `workload` (RTL), `runs/release_run` |
-| slice sign-off | SIGNOFF PASS | PASS, 29 checks | `runs/release_run` |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks | `runs/release_run` |
-| slice setup / hold slack, sign-off | 0 | +0.295 / +0.029 ns | `runs/release_run` |
-| top setup / hold slack, sign-off | 0 | +0.122 / +0.008 ns | `runs/release_run` |
-| flat setup / hold slack, both levels, func | 0 | +0.122 / +0.008 ns | `make flat-timing`, `runs/release_run` |
-| flat setup / hold slack, both levels, shift | 0 | +1.775 / +0.029 ns | `make flat-timing`, `runs/release_run` |
+| slice sign-off, release bars | SIGNOFF PASS | PASS, 29 checks | `runs/release_run` |
+| top sign-off, release bars | SIGNOFF PASS | PASS, 31 checks | `runs/release_run` |
+| slice setup / hold slack, sign-off | 0 | +0.232 / +0.052 ns | `runs/release_run` |
+| top setup / hold slack, sign-off | 0 | +0.039 / +0.010 ns | `runs/release_run` |
+| flat setup / hold slack, both levels, func | 0 | +0.039 / +0.010 ns | `make flat-timing`, `runs/release_run` |
+| flat setup / hold slack, both levels, shift | 0 | +2.483 / +0.030 ns | `make flat-timing`, `runs/release_run` |
 | die area, slice / top | 711,700 / 4,945,000 um2 | 711,611 / 4,944,914 um2 | sign-off goals, `runs/release_run` |
-| slice utilisation | 58% | 57.9% routed | `make floorplan-final`, `runs/release_run` |
+| slice utilisation | 58 +- 2% | 59.2% routed, spares in | `make floorplan-final`, `runs/release_run` |
+| spare cells, slice / top | about 2% of cell area, every register within 150 um | 8,237 um2 (2.01%), farthest 128.1 um / 6,046 um2 (2.75%), farthest 147.7 um | `make spares`, `runs/release_run` |
 | DRC and LVS, both levels | clean | clean | `runs/release_run` |
-| kit antenna deck without diode credit (by hand) | ratio 220 | no item on the top or the slice (slice largest 170.3) | `runs/antenna_strict` |
-| DRC of the merged top GDS, sign-off decks (by hand) | clean | 806 M1.b where the SRAMs of a bank abut, 5,120 off-grid pins of the kit's SRAMs | *DRC of the merged top* run record |
-| static IR drop, both levels | 3% per rail | 0.202% VDD, 0.188% VSS | `make ir-sum`, `runs/release_run` |
-| clk_pix insertion, both levels, slow with derates | 4.6 ns | 3.277 ns | `make clock-report`, `runs/release_run` |
-| clk_pix skew, both levels, slow with derates | 0.6 ns | 0.457 ns (0.252 at fast) | `make clock-report`, `runs/release_run` |
-| hold buffers | 8% of cell area | slice 0.38%, top 3.86% | `make hold-share`, `runs/release_run` |
+| kit antenna deck without diode credit (by hand) | ratio 220 | no item on the top (release 1.1) or the slice (release 1.1 and with spares) | `runs/antenna_strict` |
+| DRC of the merged top GDS, sign-off decks (by hand) | clean | 5,120 off-grid pin vertices inside the kit's SRAMs; the 806 M1.b where a bank's SRAMs abutted are gone with the gap | `runs/merged_drc` |
+| static IR drop, both levels | 3% per rail | 0.175% VDD, 0.211% VSS | `make ir-sum`, `runs/release_run` |
+| clk_pix insertion, both levels, slow with derates | 4.6 ns | 3.310 ns | `make clock-report`, `runs/release_run` |
+| clk_pix skew, both levels, slow with derates | 0.6 ns | 0.501 ns (0.268 at fast) | `make clock-report`, `runs/release_run` |
+| hold buffers | 8% of cell area | slice 0.41%, top 3.80% | `make hold-share`, `runs/release_run` |
 | channels between slices | 40 um | 39.84 um each | `make floorplan-final`, `runs/release_run` |
-| power on the workload | | 91.4 mW (slices 16.49 mW each) | `runs/release_run` |
+| power on the workload | | 94.0 mW (slices 17.06 mW each) | `runs/release_run` |
 | cells | about 78,000 planned | 24,625 a slice and 7,389 at the top synthesised (105,889) | specification, Cell counts |
 | mutants caught | 85% and 70% | top 29/30 and 15/20, slice 28/30 and 16/20 | sign-off `mutants`, `runs/release_run` |
 | coverage | 90% lines and branches | top 99.4% and 99.1%, slice 100% and 100% | sign-off `coverage`, `runs/release_run` |
 
-Closed in this release: flat timing across both levels. The slice now holds
-`scan_en` into its ring flops to the crossing bound less the top's clock
-entry, so that the paths also meet the top's bound timed flat
-(`runs/scan_en_ring`), and the top's ECO judges slew and load once more on
-its final wires (`runs/nlm_top_limits_round`). Closed in release 1.0 and
-still met: the skew of `clk_pix` across both levels
-(`runs/clock_tree_closure`), the gates that the kit's antenna deck without
-diode credit flagged, the planned size in the specification, the test plan
-for every surviving mutant, the hand-off views and the integration notes
-(`doc/integration.rst`). Every project check refuses its faulty input
-(`make checks-bad`, `make views-bad`, `make clock-handoff-bad`, on the
-working build of the same flow, `runs/release_run`).
+Closed in release 1.2: spare cells for metal-only changes in both levels,
+placed by a flow step and held by `make spares` (`runs/spare_cells`); the
+two SRAMs of each bank now stand 1.92 um apart, since abutted they broke
+the Metal1 spacing in the merged layout and joined their Metal3 lines
+(`runs/merged_drc`); the kit's antenna deck without diode credit on the
+slice's own GDS, clean (`runs/antenna_strict`); and three findings on the
+hand-off views: the top's clock tree arcs now agree with the clock report,
+both levels have timing models of the shift mode, and the top's abstract
+carries the gate and diffusion areas of every signal pin (integration
+notes, *Views*). Closed in earlier releases and still met: flat timing
+across both levels, the skew of `clk_pix`, the planned size, the test plan
+for every surviving mutant and the integration notes. Every project check
+refuses its faulty input (`make checks-bad`, `make views-bad` and `make
+clock-handoff-bad`, run on the build of the fourth release run, commit
+`b06d384`).
 
 Open: nothing is listed in `signoff/pending`. Weaknesses that pass their
 limits with little to spare are listed in the integration notes' *Open
-items*: the `m_axis` hold against the tone-mapping clock has +0.008 ns at
-fast, and the top's setup +0.122 ns. The sign-off judges the top with the
-slices and SRAMs as black boxes. Run by hand on the merged GDS, its DRC
-decks find the two SRAMs of each bank abutted, with Metal1 0.12 um apart and
-their Metal3 word lines joined, so the top's floorplan needs a gap between
-them (*DRC of the merged top* run record). LVS of the merged GDS has not
-been run.
+items*: the top's setup slack (+0.039 ns, into
+`u_ring_ctrl.u_config.status_flags[2]`), the `m_axis` hold against the
+tone-mapping clock (+0.010 ns at fast), the skew of `clk_pix` (0.501 of 0.6
+ns, up from 0.457), and the top register farthest from a spare cluster
+(147.7 of 150 um). The top's spares take 2.75% of its cell area, above the
+2% aimed at. The integration notes' tables of timing, clock arrival, power
+and digests still give release 1.1's figures. LVS of the merged GDS has not
+been run, and the top's GDS of release 1.2 has not been run through the
+strict antenna deck or the merged DRC decks other than the main tables and
+the well deck.
 
 ## Tools
 
