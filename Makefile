@@ -16,8 +16,10 @@ lib_tcl := $(sort $(wildcard flow/lib/*.tcl))
 # ORFS's folder of one kind for a level and variant
 folder = build/$(1)/$(3)/ihp-sg13g2/$(1)/$(2)
 
-# ORFS for one level: $(1) level, $(2) variant
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+# ORFS for one level: $(1) level, $(2) variant. A variant with a settings
+# folder of its own (flow/LEVEL_VARIANT) reads its config.mk from there.
+orfs_config = $(if $(wildcard flow/$(1)_$(2)/config.mk),flow/$(1)_$(2)/config.mk,flow/$(1)/config.mk)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(call orfs_config,$(1),$(2)) \
 	WORK_HOME=build/$(1) FLOW_VARIANT=$(2)
 
 # An OpenROAD session on a level with the flow's variables and library:
@@ -294,3 +296,5 @@ signoff:
 
 include flow/checks.mk
 include flow/views.mk
+include flow/patch.mk
+include flow/long_flag.mk

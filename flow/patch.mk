@@ -1,0 +1,1 @@
+.PHONY: long-flag-source
