@@ -1,8 +1,10 @@
 """Spare cells of each level: the mix in every cluster, their ties, open
 outputs and clock pins, and the distance from every register to the
-nearest cluster.
+nearest cluster. A level changed on its metal layers gives the change's
+table of connections: the spares that it names are held to it, and every
+other spare to the rules above.
 
-openroad -python -exit scripts/spare_check.py [--limit UM] [--report FILE] LEVEL=DATABASE,VARS ...
+openroad -python -exit scripts/spare_check.py [--limit UM] [--report FILE] [--used LEVEL=TABLE ...] LEVEL=DATABASE,VARS ...
 """
 
 import argparse
@@ -45,6 +47,37 @@ def read_mix(path):
         raise Missing(f"NLM_SPARE_MIX in {path} is not pairs of master and count: {settings['NLM_SPARE_MIX']}")
     mix = {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
     return mix, settings["NLM_SPARE_CLOCK"], settings.get("NLM_SPARE_NEAREST_CLOCK") == "1"
+
+
+def read_table(path):
+    """(instance, pin) -> (net in the released design, net after the change,
+    line), with '-' for no net."""
+    rows = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields == ["instance", "pin", "from", "to"]:
+                continue
+            if len(fields) != 4 or not all(fields):
+                raise Missing(f"{path} line {number} is not instance, pin, from and to: {line.strip()}")
+            instance, pin, old, new = fields
+            if (instance, pin) in rows:
+                raise Missing(f"{path} line {number} names {instance}/{pin} a second time")
+            rows[(instance, pin)] = (old, new, number)
+    if not rows:
+        raise Missing(f"{path} holds no connection")
+    return rows
+
+
+def listed(names, limit=8):
+    names = list(names)
+    return ", ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
+
+
+def pin_name(iterm):
+    return iterm.getInst().getName(), iterm.getMTerm().getName()
 
 
 def center(inst, dbu):
@@ -105,7 +138,7 @@ def clock_source(net):
     return None
 
 
-def check_level(level, database, mix, clock, nearest_clock, limit, items, report):
+def check_level(level, database, mix, clock, nearest_clock, limit, items, report, table=None, table_path=None):
     def item(ok, text):
         items.append((ok, f"spares/{level}/{text}"))
 
@@ -177,6 +210,8 @@ def check_level(level, database, mix, clock, nearest_clock, limit, items, report
             for iterm in signal_pins(inst, False):
                 pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
                 net = iterm.getNet()
+                if table is not None and pin_name(iterm) in table:
+                    continue
                 if is_flop(master) and iterm.getMTerm().getName() == "CLK":
                     flops += 1
                     expected = nearest_root(inst) if nearest_clock else clock
@@ -189,11 +224,14 @@ def check_level(level, database, mix, clock, nearest_clock, limit, items, report
                     bad_inputs.append(pin)
             for iterm in signal_pins(inst, True):
                 net = iterm.getNet()
+                if table is not None and pin_name(iterm) in table:
+                    continue
                 if net is not None and (len(net.getITerms()) > 1 or len(net.getBTerms()) > 0):
                     bad_outputs.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
         for tie in ties:
             net = tie.findITerm("L_LO").getNet()
-            loads = [] if net is None else [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            loads = [] if net is None else [iterm for iterm in net.getITerms() if iterm.isInputSignal()
+                                             and (table is None or pin_name(iterm) not in table)]
             if len(loads) > TIE_FANOUT or any(iterm.getInst() not in cells for iterm in loads) or net.getBTerms():
                 bad_inputs.append(f"{tie.getName()} drives {len(loads)} pins, not all of its cluster")
         if inputs > TIE_FANOUT * len(ties):
@@ -206,16 +244,68 @@ def check_level(level, database, mix, clock, nearest_clock, limit, items, report
 
     item(not wrong_mix, f"counts: {len(clusters)} clusters of {sum(mix.values())} cells and their ties"
          + (f", {len(wrong_mix)} with another mix, such as {wrong_mix[0]}" if wrong_mix else ""))
-    item(not bad_inputs and not ties_short, f"ties: every input on a tie cell of its cluster, at most {TIE_FANOUT} a tie"
-         + (f", {len(bad_inputs)} pins not, such as {bad_inputs[0]}" if bad_inputs else "")
+    outside = " outside the change's table" if table is not None else ""
+    off_ties = sorted({pin.split("/")[0] for pin in bad_inputs if "/" in pin})
+    spares = f" ({len(off_ties)} spares: {listed(off_ties)})" if off_ties else ""
+    item(not bad_inputs and not ties_short, f"ties: every input{outside} on a tie cell of its cluster, at most {TIE_FANOUT} a tie"
+         + (f", {len(bad_inputs)} pins not, such as {bad_inputs[0]}{spares}" if bad_inputs else "")
          + (f", {ties_short[0]}" if ties_short else ""))
-    item(not bad_outputs, "outputs: every output open"
-         + (f", {len(bad_outputs)} connected, such as {bad_outputs[0]}" if bad_outputs else ""))
+    item(not bad_outputs, f"outputs: every output{outside} open"
+         + (f", {len(bad_outputs)} connected: {listed(bad_outputs)}" if bad_outputs else ""))
     item(not unpowered, "supplies: every supply pin on a net"
          + (f", {len(unpowered)} not, such as {unpowered[0]}" if unpowered else ""))
     item(flops > 0 and not bad_clocks, f"clock: {flops} spare flops clocked from "
          + ("the clock of the nearest register" if nearest_clock else clock)
          + (f", {len(bad_clocks)} not, such as {bad_clocks[0]}" if bad_clocks else ""))
+
+    # connections of the change
+    used = []
+    if table is not None:
+        used = sorted({name for name, _ in table if name.startswith(PREFIX)})
+        left = {old for old, _, _ in table.values()}
+        wrong = []
+        for (name, pin), (_, new, number) in sorted(table.items(), key=lambda pair: pair[1][2]):
+            row = f"line {number} ({name}/{pin})"
+            inst = block.findInst(name)
+            iterm = inst.findITerm(pin) if inst is not None else None
+            if iterm is None or iterm.getSigType() in ("POWER", "GROUND"):
+                wrong.append(f"{row}: no such signal pin")
+                continue
+            net = iterm.getNet()
+            actual = net.getName() if net is not None else "-"
+            if actual != new:
+                wrong.append(f"{row}: on {actual}, not {new}")
+                continue
+            if net is None:
+                continue
+            drivers = ["/".join(pin_name(other)) for other in net.getITerms() if other.isOutputSignal()]
+            drivers += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+            loads = [other for other in net.getITerms() if other.isInputSignal()]
+            loads += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+            if iterm.isOutputSignal() and drivers != ["/".join(pin_name(iterm))]:
+                wrong.append(f"{row}: {new} driven by {listed(drivers) or 'nothing'}, not by this pin alone")
+            elif iterm.isOutputSignal() and not loads:
+                wrong.append(f"{row}: {new} drives nothing")
+            elif len(drivers) != 1:
+                wrong.append(f"{row}: {new} has {len(drivers)} drivers")
+
+        # A net that a used spare drives and that no row leaves was open or
+        # new in the released design, so the table must name all its pins.
+        for name in used:
+            inst = block.findInst(name)
+            for iterm in signal_pins(inst, True) if inst is not None else []:
+                net = iterm.getNet()
+                if net is None or net.getName() in left:
+                    continue
+                extra = ["/".join(pin_name(other)) for other in net.getITerms() if pin_name(other) not in table]
+                if extra:
+                    wrong.append(f"{net.getName()} from {name}/{iterm.getMTerm().getName()} also reaches {listed(extra)}, "
+                                 "which the table does not name")
+
+        clusters_used = sorted({CLUSTER.match(name).group(1) for name in used if CLUSTER.match(name)})
+        item(not wrong, f"used: {len(used)} spares in {', '.join(clusters_used) or 'no cluster'} on the {len(table)} connections "
+             f"of {table_path}, each output the only driver of its net" + (f", {len(wrong)} not: {listed(wrong, 4)}" if wrong else ""))
+
     widest = max(positions.items(), key=lambda pair: pair[1][2])
     item(widest[1][2] <= 50.0, f"spread: every cell within {widest[1][2]:.1f} um of its cluster's centre ({widest[0]}), at most 50")
 
@@ -244,7 +334,20 @@ def check_level(level, database, mix, clock, nearest_clock, limit, items, report
     for name, (x, y, spread, count, cluster_area) in sorted(positions.items()):
         report.append(f"{name:<8} {x:>8.1f} {y:>8.1f} {count:>6} {cluster_area:>7.1f} {spread:>10.1f}")
     report.append("")
+    if table is not None:
+        masters = {inst.getName(): inst.getMaster().getName() for cells in clusters.values() for inst in cells}
+        unused = sum(1 for name, master in masters.items() if master != TIE and name not in used)
+        report.append(f"{level}: {len(used)} spares used by the change in {table_path}, {unused} still unused")
+        report.append("")
+        report.append(f"{'spare':<24} {'master':<16} pins and their nets after the change")
+        for name in used:
+            pins = [f"{pin} {new}" for (inst, pin), (_, new, _) in sorted(table.items(), key=lambda pair: pair[1][2])
+                    if inst == name]
+            report.append(f"{name:<24} {masters.get(name, '?'):<16} {', '.join(pins)}")
+        report.append("")
     print(f"spares/{level}: {len(clusters)} clusters, {spare_area:.0f} um2, {share:.2f}% of the cell area")
+    if table is not None:
+        print(f"spares/{level}: {len(used)} used by the change: {listed(used)}")
 
 
 def main():
@@ -252,16 +355,22 @@ def main():
     parser.add_argument("levels", nargs="+", help="LEVEL=DATABASE,VARS")
     parser.add_argument("--limit", type=float, default=150.0, help="farthest a register may be from a cluster, um")
     parser.add_argument("--report", help="the count by type and cluster, and the cluster positions")
+    parser.add_argument("--used", action="append", default=[], metavar="LEVEL=TABLE",
+                        help="a change's table of connections (instance, pin, from, to) on that level")
     args = parser.parse_args()
 
     items = []
     report = ["Spare cells by level, type and cluster, written by scripts/spare_check.py", ""]
+    tables = dict(argument.partition("=")[::2] for argument in args.used)
+    for level in sorted(set(tables) - {argument.partition("=")[0] for argument in args.levels}):
+        items.append((False, f"spares/{level}: a table of used spares, {tables[level]}, but no database of {level}"))
     for argument in args.levels:
         level, _, paths = argument.partition("=")
         database, _, vars_path = paths.partition(",")
         try:
             mix, clock, nearest_clock = read_mix(vars_path)
-            check_level(level, database, mix, clock, nearest_clock, args.limit, items, report)
+            table = read_table(tables[level]) if level in tables else None
+            check_level(level, database, mix, clock, nearest_clock, args.limit, items, report, table, tables.get(level))
         except (Missing, OSError) as error:
             items.append((False, f"spares/{level}: {error}"))
     for ok, text in items:
