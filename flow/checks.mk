@@ -4,6 +4,7 @@
 .PHONY: checks checks-bad checks-views clock-report clock-report-bad flat-timing flat-timing-bad
 .PHONY: hold-share hold-share-bad floorplan-final floorplan-final-bad ir-sum ir-sum-bad
 .PHONY: four-state four-state-bad scan-shift scan-shift-bad spares spares-bad
+.PHONY: checks-long-flag checks-long-flag-bad spares-long-flag-bad
 
 CHECK_THREADS ?= 4
 checks_dir := build/checks
@@ -20,17 +21,29 @@ CHECK_SLICE ?= $(SLICE_SIGNOFF)
 CHECK_TOP ?= $(TOP_SIGNOFF)
 SLICE_CHAINS ?= $(call folder,nlm_slice,base,reports)/scan_chains.rpt
 TOP_CHAINS ?= $(call folder,nlm_top,base,reports)/scan_chains.rpt
+TOP_VARS ?= $(top_objects)/vars.sh
+TOP_SPARES ?=
+
+# The release 1.3 change on the top's metal layers. It moves no cell, so
+# the scan chains stay those of release 1.2's build.
+long_flag_db := $(call folder,nlm_top,long_flag,results)/6_final.odb
+long_flag_vars := $(call folder,nlm_top,long_flag,objects)/vars.sh
+long_flag_table := flow/nlm_top_long_flag/patch.tsv
+long_flag_checks := TOP_DB=$(long_flag_db) TOP_SIGNOFF=build/signoff/nlm_top_long_flag TOP_VARS=$(long_flag_vars) \
+	TOP_SPARES=$(long_flag_table) checks_dir=build/checks_long_flag
 
 checks_python := $(PYTHON_EXE)
 checks_odb := openroad -python -no_splash -exit
 
 checks_all := clock-report flat-timing hold-share floorplan-final ir-sum four-state scan-shift spares
 
-# every check runs, whatever the others give
-checks checks-bad:
+# Every check runs, whatever the others give. The -long-flag targets run
+# the same checks on the changed top, into a folder of their own.
+checks checks-bad checks-long-flag checks-long-flag-bad:
 	@failed=""; \
-	for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(checks_all)),$(checks_all)); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in $(if $(filter %-bad,$@),$(addsuffix -bad,$(checks_all)),$(checks_all)) \
+		$(if $(filter checks-long-flag-bad,$@),spares-long-flag-bad); do \
+		$(MAKE) --no-print-directory $$check $(if $(filter checks-long-flag%,$@),$(long_flag_checks)) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
 	echo "$@: PASS"
@@ -177,10 +190,11 @@ scan-shift-bad:
 	@echo "scan-shift-bad: the check refused the cut chain"
 
 # spare cells of both levels: the mix of each cluster, ties, open outputs,
-# clock pins and the distance from every register to a cluster
+# clock pins and the distance from every register to a cluster, and the
+# connections of the spares that a change's table names (TOP_SPARES)
 spares:
-	$(checks_odb) scripts/spare_check.py --report $(checks_dir)/spares.txt \
-		nlm_slice=$(SLICE_DB),$(slice_objects)/vars.sh nlm_top=$(TOP_DB),$(top_objects)/vars.sh
+	$(checks_odb) scripts/spare_check.py --report $(checks_dir)/spares.txt $(if $(TOP_SPARES),--used nlm_top=$(TOP_SPARES)) \
+		nlm_slice=$(SLICE_DB),$(slice_objects)/vars.sh nlm_top=$(TOP_DB),$(TOP_VARS)
 
 # a copy of the slice without its cluster c05
 spares-bad:
@@ -191,3 +205,21 @@ spares-bad:
 	@cat $(bad_dir)/spares.log
 	@grep -q '^FAIL spares/nlm_slice/reach: ' $(bad_dir)/spares.log
 	@echo "spares-bad: the check refused the slice without cluster c05"
+
+# The changed top without the change's table, where the check must name a
+# used spare, and with a copy of the table in which the first spare input
+# is put on the net of another row.
+spares-long-flag-bad:
+	@mkdir -p $(bad_dir)
+	@awk -F'\t' '!/^#/ && $$1 ~ /^spare_/ {print $$1}' $(long_flag_table) | sort -u >$(bad_dir)/long_flag_spares.txt
+	@test -s $(bad_dir)/long_flag_spares.txt
+	$(checks_odb) scripts/spare_check.py nlm_top=$(long_flag_db),$(long_flag_vars) >$(bad_dir)/spares_long_flag.log || true
+	@cat $(bad_dir)/spares_long_flag.log
+	@grep -E '^FAIL spares/nlm_top/(ties|outputs): ' $(bad_dir)/spares_long_flag.log | grep -F -f $(bad_dir)/long_flag_spares.txt >/dev/null
+	@echo "spares-long-flag-bad: the check refused the used spares without the change's table"
+	$(checks_python) tests/check_faults.py wrong-net $(long_flag_table) $(bad_dir)/long_flag_wrong_net.tsv $(bad_dir)/long_flag_wrong_net.row
+	$(checks_odb) scripts/spare_check.py --used nlm_top=$(bad_dir)/long_flag_wrong_net.tsv nlm_top=$(long_flag_db),$(long_flag_vars) \
+		>$(bad_dir)/spares_wrong_net.log || true
+	@cat $(bad_dir)/spares_wrong_net.log
+	@grep '^FAIL spares/nlm_top/used: ' $(bad_dir)/spares_wrong_net.log | grep -F -f $(bad_dir)/long_flag_wrong_net.row >/dev/null
+	@echo "spares-long-flag-bad: the check refused the table's row $$(cat $(bad_dir)/long_flag_wrong_net.row)"

@@ -169,6 +169,27 @@ def drop_cluster(database, cluster, out):
     print(f"check_faults: {len(cells)} cells of spare cluster {cluster} removed")
 
 
+def wrong_net(table, out, row_out):
+    """Moves the first spare input of a change's table onto the net of the
+    next input row that names another net."""
+    lines = Path(table).read_text().splitlines(keepends=True)
+    rows = [(index, line.rstrip("\n").split("\t")) for index, line in enumerate(lines)
+            if line.strip() and not line.startswith("#") and not line.startswith("instance\t")]
+    inputs = [(index, fields) for index, fields in rows if len(fields) == 4 and fields[2] != "-"]
+    spares = [(index, fields) for index, fields in inputs if fields[0].startswith("spare_")]
+    if not spares:
+        sys.exit(f"check_faults: no spare input in {table}")
+    index, fields = spares[0]
+    others = [other for _, other in inputs if other[3] != fields[3]]
+    if not others:
+        sys.exit(f"check_faults: no other net in {table}")
+    instance, pin, old, new = fields
+    lines[index] = "\t".join([instance, pin, old, others[0][3]]) + "\n"
+    Path(out).write_text("".join(lines))
+    Path(row_out).write_text(f"({instance}/{pin}): on {new}, not {others[0][3]}\n")
+    print(f"check_faults: {instance}/{pin} put on {others[0][3]}, not {new}, in line {index + 1} of the table")
+
+
 FAULTS = {
     "cut-chain": cut_chain,
     "no-reset": no_reset,
@@ -178,6 +199,7 @@ FAULTS = {
     "delay-cells": delay_cells,
     "move-slice": move_slice,
     "drop-cluster": drop_cluster,
+    "wrong-net": wrong_net,
 }
 
 if len(sys.argv) < 2 or sys.argv[1] not in FAULTS:
