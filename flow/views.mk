@@ -4,35 +4,46 @@
 # models, which are written here so that the top's inputs stay as they are.
 
 .PHONY: views views-check views-bad clock-handoff clock-handoff-bad
+.PHONY: views-long-flag views-long-flag-check views-long-flag-bad clock-handoff-long-flag clock-handoff-long-flag-bad
 
-VIEWS_DIR ?= build/views
+# The top is release 1.2's (variant base) or a change on its metal layers
+# (VIEWS_VARIANT=long_flag), which has a sign-off run and a table of used
+# spares of its own.
+VIEWS_VARIANT ?= base
+VIEWS_DIR ?= build/views$(if $(filter-out base,$(VIEWS_VARIANT)),_$(VIEWS_VARIANT))
 VIEWS_THREADS ?= 3
 views_top = $(VIEWS_DIR)/nlm_top
 views_slice = $(VIEWS_DIR)/nlm_slice
 views_logs = $(VIEWS_DIR)/logs
 views_tech_lef = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+views_results = $(call folder,nlm_top,$(VIEWS_VARIANT),results)
+views_objects = $(call folder,nlm_top,$(VIEWS_VARIANT),objects)
+views_final = $(if $(filter base,$(VIEWS_VARIANT)),final-top,final-$(subst _,-,$(VIEWS_VARIANT)))
+views_signoff = $(if $(filter base,$(VIEWS_VARIANT)),$(TOP_SIGNOFF),build/signoff/nlm_top_$(VIEWS_VARIANT))
+views_clock_top = $(if $(filter base,$(VIEWS_VARIANT)),$(CHECK_TOP),$(views_signoff))
+views_spares = $(if $(filter base,$(VIEWS_VARIANT)),,--used nlm_top=flow/nlm_top_$(VIEWS_VARIANT)/patch.tsv)
 
 
 # One session on the top's final database. The session reads its commands
 # from a pipe and goes on after an error, so each step is judged by the
 # line that its proc prints last. $(1) commands, $(2) log, $(3) that line
-views_session = $(call session,nlm_top,base,'source scripts/views_top.tcl' $(1)) >$(2) 2>&1; \
+views_session = $(call session,nlm_top,$(VIEWS_VARIANT),'source scripts/views_top.tcl' $(1)) >$(2) 2>&1; \
 	grep -q '^$(3)' $(2) || { tail -5 $(2); echo "views: see $(2)"; exit 1; }
 
 # the same on the slice's final database
 views_slice_session = $(call session,nlm_slice,$(slice_variant),'source scripts/views_top.tcl' $(1)) >$(2) 2>&1; \
 	grep -q '^$(3)' $(2) || { tail -5 $(2); echo "views: see $(2)"; exit 1; }
 
-views: final-top views-slice
-	@for file in $(top)/6_final.odb $(top)/6_final.spef $(top)/6_final.gds \
+views: $(views_final) views-slice
+	@for file in $(views_results)/6_final.odb $(views_results)/6_final.spef $(views_results)/6_final.gds \
 		$(views)/nlm_slice.lef $(views)/nlm_slice.v $(foreach corner,slow typ fast,$(views)/nlm_slice_$(corner).lib $(views)/nlm_slice_$(corner).spef); do \
 		test -s $$file || { echo "views: $$file is missing"; exit 1; }; \
 	done
 	@rm -rf $(views_top) $(views_slice) $(views_logs) $(VIEWS_DIR)/readback $(VIEWS_DIR)/bad
 	@mkdir -p $(views_top) $(views_slice) $(views_logs)
-	@cp $(top)/6_final.gds $(views_top)/nlm_top.gds
+	@cp $(views_results)/6_final.gds $(views_top)/nlm_top.gds
 	@for corner in slow:1.12 typ:1 fast:0.88; do \
-		sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT '$${corner#*:}' PF/' $(top)/6_final.spef >$(views_top)/nlm_top_$${corner%:*}.spef; \
+		sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT '$${corner#*:}' PF/' $(views_results)/6_final.spef >$(views_top)/nlm_top_$${corner%:*}.spef; \
 		grep -q '^\*C_UNIT '$${corner#*:}' PF' $(views_top)/nlm_top_$${corner%:*}.spef; \
 	done
 	@cp $(views)/nlm_slice.lef $(views)/nlm_slice.v $(views)/nlm_slice_*.lib $(views)/nlm_slice_*.spef $(views_slice)/
@@ -47,13 +58,13 @@ views: final-top views-slice
 		$(call views_slice_session,"write_model $$corner flow/nlm_slice/shift.sdc $(views_slice)/nlm_slice_$$corner.spef $(views_slice)/nlm_slice_shift_$$corner.lib",$(views_logs)/slice_model_shift_$$corner.log,write_model: $(views_slice)); \
 	done
 	@$(call views_session,'write_top_abstract $(views_top)/nlm_top.lef $(views_top)/nlm_top.v $(views_logs)/macros.tsv',$(views_logs)/abstract.log,write_top_abstract:)
-	@openroad -python -no_splash -exit scripts/views_antenna.py $(views_top)/nlm_top.lef $(top)/6_final.odb >$(views_logs)/antenna.log 2>&1; \
+	@openroad -python -no_splash -exit scripts/views_antenna.py $(views_top)/nlm_top.lef $(views_results)/6_final.odb >$(views_logs)/antenna.log 2>&1; \
 		grep -q '^views-antenna: ' $(views_logs)/antenna.log || { tail -5 $(views_logs)/antenna.log; exit 1; }
 	@for mode in func shift; do \
 		$(call views_session,"write_top_sdc flow/nlm_top/$$mode.sdc $(views_top)/nlm_top_slow.spef $(views_top)/nlm_top_fast.spef $(views_top)/nlm_top_$$mode.sdc",$(views_logs)/sdc_$$mode.log,write_top_sdc:); \
 	done
-	@openroad -python -no_splash -exit scripts/spare_check.py --report $(VIEWS_DIR)/spares.txt \
-		nlm_slice=$(slice)/6_final.odb,$(slice_objects)/vars.sh nlm_top=$(top)/6_final.odb,$(top_objects)/vars.sh \
+	@openroad -python -no_splash -exit scripts/spare_check.py --report $(VIEWS_DIR)/spares.txt $(views_spares) \
+		nlm_slice=$(slice)/6_final.odb,$(slice_objects)/vars.sh nlm_top=$(views_results)/6_final.odb,$(views_objects)/vars.sh \
 		>$(views_logs)/spares.log 2>&1 || { grep -E '^(FAIL|spares)' $(views_logs)/spares.log; exit 1; }
 	@ls -l $(views_top) $(VIEWS_DIR)/spares.txt
 	@$(MAKE) --no-print-directory views-check
@@ -62,14 +73,14 @@ views: final-top views-slice
 # to the network dumps of make clock-handoff, which must have run before.
 views-check:
 	@status=0; \
-	openroad -python -no_splash -exit scripts/views_lef.py $(views_tech_lef) --top $(views_top)/nlm_top.lef $(top)/6_final.odb \
+	openroad -python -no_splash -exit scripts/views_lef.py $(views_tech_lef) --top $(views_top)/nlm_top.lef $(views_results)/6_final.odb \
 		--slice $(views_slice)/nlm_slice.lef $(slice)/6_final.odb --rst $(VIEWS_DIR)/nlm_top_pins.rst >$(views_logs)/lef.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|views-lef)' $(views_logs)/lef.log || true; \
 	$(PYTHON_EXE) scripts/views_gds.py check $(views_top)/nlm_top.gds $(views_logs)/macros.tsv || status=1; \
 	$(PYTHON_EXE) scripts/views_clock_arcs.py --views $(VIEWS_DIR) --trees $(VIEWS_DIR)/clock || status=1; \
-	$(PYTHON_EXE) scripts/views_readback.py --views $(VIEWS_DIR) --report $(VIEWS_DIR)/readback.txt --signoff $(TOP_SIGNOFF) \
+	$(PYTHON_EXE) scripts/views_readback.py --views $(VIEWS_DIR) --report $(VIEWS_DIR)/readback.txt --signoff $(views_signoff) \
 		--threads $(VIEWS_THREADS) || status=1; \
-	$(PYTHON_EXE) scripts/views_manifest.py --views $(VIEWS_DIR) --top $(top)/6_final.odb $(TOP_SIGNOFF) \
+	$(PYTHON_EXE) scripts/views_manifest.py --views $(VIEWS_DIR) --top $(views_results)/6_final.odb $(views_signoff) \
 		--slice $(slice)/6_final.odb $(SLICE_SIGNOFF) --out $(VIEWS_DIR)/manifest.txt || status=1; \
 	if [ $$status -ne 0 ]; then echo "views-check: FAIL"; exit 1; fi; \
 	echo "views-check: PASS ($(VIEWS_DIR))"
@@ -92,7 +103,7 @@ views-bad:
 	@echo "views-bad: the GDS check refused the layout without u_slice2"
 	@sed '/^  PIN s_axis_tvalid$$/,/^  END s_axis_tvalid$$/s/RECT .*/RECT  100 1669.76 100.2 1670.76 ;/' \
 		$(views_top)/nlm_top.lef >$(views_bad)/nlm_top.lef
-	@openroad -python -no_splash -exit scripts/views_lef.py $(views_tech_lef) --top $(views_bad)/nlm_top.lef $(top)/6_final.odb \
+	@openroad -python -no_splash -exit scripts/views_lef.py $(views_tech_lef) --top $(views_bad)/nlm_top.lef $(views_results)/6_final.odb \
 		--slice $(views_slice)/nlm_slice.lef $(slice)/6_final.odb >$(views_bad)/lef.log 2>&1 || true
 	@grep '^FAIL' $(views_bad)/lef.log || true
 	@grep -q '^FAIL nlm_top/sides: 1 pins off their side (s_axis_tvalid on north, not west)' $(views_bad)/lef.log
@@ -100,7 +111,7 @@ views-bad:
 	@awk '/^  PIN scan_en$$/ {pin = 1} /^  END scan_en$$/ {pin = 0} \
 		pin && /ANTENNAGATEAREA/ {$$2 = sprintf("%.5f", $$2 / 2); $$0 = "      " $$0} {print}' \
 		$(views_top)/nlm_top.lef >$(views_bad)/antenna/nlm_top.lef
-	@openroad -python -no_splash -exit scripts/views_lef.py $(views_tech_lef) --top $(views_bad)/antenna/nlm_top.lef $(top)/6_final.odb \
+	@openroad -python -no_splash -exit scripts/views_lef.py $(views_tech_lef) --top $(views_bad)/antenna/nlm_top.lef $(views_results)/6_final.odb \
 		--slice $(views_slice)/nlm_slice.lef $(slice)/6_final.odb >$(views_bad)/antenna/lef.log 2>&1 || true
 	@grep '^FAIL' $(views_bad)/antenna/lef.log || true
 	@grep -q '^FAIL nlm_top/antenna: .* 1 differ in the abstract (scan_en gate ' $(views_bad)/antenna/lef.log
@@ -136,7 +147,7 @@ views-bad:
 # timed flat on their sign-off runs, each mode at slow and fast and the
 # functional mode at typical too
 clock-handoff:
-	$(PYTHON_EXE) scripts/clock_handoff.py --top $(CHECK_TOP) --slice $(CHECK_SLICE) --work $(VIEWS_DIR)/clock \
+	$(PYTHON_EXE) scripts/clock_handoff.py --top $(views_clock_top) --slice $(CHECK_SLICE) --work $(VIEWS_DIR)/clock \
 		--report $(VIEWS_DIR)/clock_handoff.txt --threads $(VIEWS_THREADS)
 
 # the last run's network dumps, with the clock pin of one SRAM taken out of
@@ -148,8 +159,12 @@ clock-handoff-bad:
 	@cp $(VIEWS_DIR)/clock/*.tsv $(VIEWS_DIR)/bad_clock/
 	@grep -v '^u_line_memory\.g_bank\[1\]\.u_sram\.u_wide/A_CLK	' $(VIEWS_DIR)/clock/clk_pix_func_slow.tsv \
 		>$(VIEWS_DIR)/bad_clock/clk_pix_func_slow.tsv
-	@$(PYTHON_EXE) scripts/clock_handoff.py --top $(CHECK_TOP) --slice $(CHECK_SLICE) --work $(VIEWS_DIR)/bad_clock \
+	@$(PYTHON_EXE) scripts/clock_handoff.py --top $(views_clock_top) --slice $(CHECK_SLICE) --work $(VIEWS_DIR)/bad_clock \
 		--trees $(VIEWS_DIR)/bad_clock --report $(VIEWS_DIR)/bad_clock/clock_handoff.txt >$(VIEWS_DIR)/bad_clock/clock_handoff.log || true
 	@grep '^FAIL' $(VIEWS_DIR)/bad_clock/clock_handoff.log || true
 	@grep -q '^FAIL clk_pix/func/slow: .*nothing reaches u_line_memory.g_bank\[1\].u_sram.u_wide' $(VIEWS_DIR)/bad_clock/clock_handoff.log
 	@echo "clock-handoff-bad: the report refused the tree without the clock pin of u_line_memory.g_bank[1].u_sram.u_wide"
+
+# the same targets on the release 1.3 change's top
+views-long-flag views-long-flag-check views-long-flag-bad clock-handoff-long-flag clock-handoff-long-flag-bad:
+	@$(MAKE) --no-print-directory $(subst -long-flag,,$@) VIEWS_VARIANT=long_flag
