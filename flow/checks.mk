@@ -23,14 +23,16 @@ SLICE_CHAINS ?= $(call folder,nlm_slice,base,reports)/scan_chains.rpt
 TOP_CHAINS ?= $(call folder,nlm_top,base,reports)/scan_chains.rpt
 TOP_VARS ?= $(top_objects)/vars.sh
 TOP_SPARES ?=
+CHECK_RTL ?=
 
-# The release 1.3 change on the top's metal layers. It moves no cell, so
-# the scan chains stay those of release 1.2's build.
+# The release 1.3 change on the top's metal layers, with the RTL of its
+# patched copy. It moves no cell, so the scan chains stay those of release
+# 1.2's build.
 long_flag_db := $(call folder,nlm_top,long_flag,results)/6_final.odb
 long_flag_vars := $(call folder,nlm_top,long_flag,objects)/vars.sh
 long_flag_table := flow/nlm_top_long_flag/patch.tsv
 long_flag_checks := TOP_DB=$(long_flag_db) TOP_SIGNOFF=build/signoff/nlm_top_long_flag TOP_VARS=$(long_flag_vars) \
-	TOP_SPARES=$(long_flag_table) checks_dir=build/checks_long_flag
+	TOP_SPARES=$(long_flag_table) CHECK_RTL=build/long_flag/src/rtl checks_dir=build/checks_long_flag
 
 checks_python := $(PYTHON_EXE)
 checks_odb := openroad -python -no_splash -exit
@@ -47,6 +49,8 @@ checks checks-bad checks-long-flag checks-long-flag-bad:
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
 	echo "$@: PASS"
+
+checks-long-flag checks-long-flag-bad: long-flag-source
 
 # netlist and estimated parasitics of an earlier stage, for the flat checks
 # before sign-off has run: make checks-views SLICE_STAGE=4_cts TOP_STAGE=4_cts
@@ -148,15 +152,19 @@ ir-sum-bad:
 	@grep -q '^FAIL ir-sum/VDD: ' $(bad_dir)/ir_sum.log
 	@echo "ir-sum-bad: the check refused the drop over 3%"
 
-# no control output unknown after reset, RTL in Icarus
+# No control output unknown after reset, RTL in Icarus. The files in
+# CHECK_RTL replace the design's of the same name.
+check_rtl = $(wildcard $(CHECK_RTL)/*.sv)
 four-state:
-	scripts/four_state.sh $(checks_dir)/four_state
+	$(if $(CHECK_RTL),@test -n "$(check_rtl)" || { echo "FAIL four-state: no RTL in $(CHECK_RTL)"; exit 1; })
+	scripts/four_state.sh $(checks_dir)/four_state $(check_rtl)
 
 # an RTL copy in which m_axis_tlast has no reset value
 four-state-bad:
 	@mkdir -p $(bad_dir)/four_state
-	$(checks_python) tests/check_faults.py no-reset rtl/nlm_stream_out.sv m_axis_tlast $(bad_dir)/four_state/nlm_stream_out.sv
-	scripts/four_state.sh $(bad_dir)/four_state $(bad_dir)/four_state/nlm_stream_out.sv >$(bad_dir)/four_state.log || true
+	$(if $(CHECK_RTL),@test -n "$(check_rtl)" || { echo "FAIL four-state: no RTL in $(CHECK_RTL)"; exit 1; })
+	$(checks_python) tests/check_faults.py no-reset $(or $(CHECK_RTL),rtl)/nlm_stream_out.sv m_axis_tlast $(bad_dir)/four_state/nlm_stream_out.sv
+	scripts/four_state.sh $(bad_dir)/four_state $(check_rtl) $(bad_dir)/four_state/nlm_stream_out.sv >$(bad_dir)/four_state.log || true
 	@cat $(bad_dir)/four_state.log
 	@grep -q '^FAIL four-state m_axis_tlast: ' $(bad_dir)/four_state.log
 	@echo "four-state-bad: the check refused the unknown m_axis_tlast"
