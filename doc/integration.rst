@@ -747,6 +747,20 @@ script of its own, and leaves every cell where it is:
 The spares are in the hand-off netlists and parasitics, and every check of
 the release ran with them in place.
 
+The spare check reads a change's table of connections with ``--used``
+(``flow/nlm_top_long_flag/patch.tsv`` for release 1.3). Each row gives an
+instance, a pin, its net in the released design and its net after the
+change. Every pin of the table must be on the net that the table gives,
+and every output in the table must be the only driver of its net. A net
+that a used spare drives and that no row takes a pin from must carry only
+the table's pins. Every other spare keeps the rules above, and the cluster
+counts take the used spares as present. Without the table the check fails
+on a changed level, and its tie and output items name the connected spares.
+``make checks-long-flag`` and ``make views-long-flag`` run the project's
+checks and write the hand-off views for the changed top, into
+``build/checks_long_flag`` and ``build/views_long_flag``, and ``spares.txt``
+there lists the used spares with their nets.
+
 Open items
 ----------
 

@@ -111,6 +111,7 @@ sign-off of both levels, and the floorplan check with its failing case.
 | `make final-slice`, `make final-top` | each level to GDS |
 | `make checks`, `make checks-bad` | the project's own checks, and each on its faulty input |
 | `make spares`, `make spares-bad` | the spare cells of both levels: mix, ties, supplies, clock pins and distance to every register |
+| `make checks-long-flag`, `make checks-long-flag-bad`, `make views-long-flag` | the same checks, faulty inputs and hand-off views on the release 1.3 change's top; `spares-long-flag-bad` sees the spare check refuse the changed top without its table and with a wrong row |
 | `make synth-slice DIST_BITS=6` | trial synthesis in a variant of its own |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `signoff run signoff/nlm_slice.toml` | the slice's sign-off |
