@@ -10,6 +10,7 @@ import hashlib
 import json
 import os
 import subprocess
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -61,6 +62,11 @@ class Level:
             if report.get("top") != level:
                 raise Missing(f"{source} holds a sign-off run of {report.get('top')}, not {level}")
             databases = [path for path in report.get("inputs", {}) if path.endswith(".odb")]
+            if len(databases) > 1:
+                # a change on the metal layers also reads the released database for its frozen check
+                config = need(ROOT / "signoff" / f"{report.get('name')}.toml", f"{level} sign-off configuration")
+                layout = tomllib.loads(config.read_text()).get("files", {}).get("odb")
+                databases = [path for path in databases if path == layout]
             if len(databases) != 1:
                 raise Missing(f"{source}/report.json names {len(databases)} databases")
             database = databases[0]
