@@ -1,1 +1,66 @@
-.PHONY: synth-long-flag eco-long-flag final-long-flag signoff-long-flag
+# Release 1.3: release 1.2's top with the long flag's change, made on the
+# metal layers of release 1.2's final database (FLOW_VARIANT long_flag, with
+# its settings in flow/nlm_top_long_flag).
+
+.PHONY: synth-long-flag eco-long-flag eco-long-flag-bad final-long-flag corners-long-flag signoff-long-flag
+
+long_flag := $(call folder,nlm_top,long_flag,results)
+long_flag_objects := $(call folder,nlm_top,long_flag,objects)
+long_flag_reports := $(call folder,nlm_top,long_flag,reports)
+
+# The patched copy's netlist, which the change's equivalence checks compare
+# the changed layout with. The variant falls back on the frozen RTL without
+# the copy's design description, so that is checked first.
+synth-long-flag: long-flag-source
+	@test -s build/long_flag/design.json
+	$(call stage,nlm_top,long_flag,synth,,synth,$(call orfs,nlm_top,long_flag) do-yosys-canonicalize do-yosys,1_2_yosys.v)
+	@grep -q '^export VERILOG_FILES="build/long_flag/src/rtl/' $(long_flag_objects)/vars.sh || \
+		{ echo "synth-long-flag: the variant did not read the patched copy"; exit 1; }
+
+# The session goes on after an error, so the stage is judged by the line
+# that the procedure prints last. $(1) edits to source after the table's
+# connections, $(2) database written, $(3) log
+long_flag_eco = rm -f $(2); \
+	$(call session,nlm_top,long_flag,'metal_eco $$::env(NLM_ECO_START) $$::env(NLM_ECO_TABLE) $(2) $(1)') >$(3) 2>&1; \
+	grep '^metal_eco: [0-9]' $(3); \
+	grep -q '^metal_eco: $(2) written' $(3) || { grep -m3 'ERROR' $(3); echo "eco-long-flag: see $(3)"; exit 1; }
+
+eco-long-flag: final-top
+	$(call stage,nlm_top,long_flag,eco,../base/6_final.odb,final,\
+		$(call long_flag_eco,$$::env(NLM_ECO_EDITS),$(long_flag)/6_1_fill.odb,$(long_flag_objects)/metal_eco.log),6_1_fill.odb)
+
+# The stage on edits that resize one cell and move another, beside the
+# table's connections. It passes only if the stage refuses to write its
+# database and names both cells.
+eco-long-flag-bad: eco-long-flag
+	@mkdir -p $(long_flag_objects)/bad
+	@( $(call long_flag_eco,tests/cases/checks/metal_eco_resize.tcl,$(long_flag_objects)/bad/6_1_fill.odb,$(long_flag_objects)/bad/metal_eco.log) ) \
+		&& { echo "eco-long-flag-bad: the stage wrote the database"; exit 1; } || true
+	@test ! -e $(long_flag_objects)/bad/6_1_fill.odb
+	@grep '^metal_eco: 1 cells resized: spare_c17_buf_1_0$$' $(long_flag_objects)/bad/metal_eco.log
+	@grep '^metal_eco: 1 cells moved: spare_c17_nor2_1_0$$' $(long_flag_objects)/bad/metal_eco.log
+	@grep 'FLW-0959' $(long_flag_objects)/bad/metal_eco.log
+	@echo "eco-long-flag-bad: the stage refused the resized and the moved cell"
+
+# Release 1.2's final stage (its ECO rounds) is left out: the report and
+# the GDS only, on the changed database.
+final-long-flag: eco-long-flag
+	$(call stage,nlm_top,long_flag,final,6_1_fill.odb,final,\
+		cp $(top)/6_final.sdc $(long_flag)/6_1_fill.sdc && cp $(top)/6_final.sdc $(long_flag)/6_final.sdc && \
+		$(call orfs,nlm_top,long_flag) do-6_report do-gds,6_final.gds)
+	@$(MAKE) --no-print-directory corners-long-flag
+
+# setup, hold and the clock report of the changed top, a session per corner
+corners-long-flag:
+	@for corner in slow fast; do \
+		rm -f $(long_flag_reports)/6_final_$$corner.rpt; \
+		$(call session,nlm_top,long_flag,'source flow/nlm_top/clock_report.tcl' \
+			"corner_report 6_final.odb $$corner $(long_flag)/6_final.spef $(long_flag_reports)/6_final_$$corner.rpt") \
+			>$(long_flag_objects)/6_final_$$corner.log; \
+		cat $(long_flag_reports)/6_final_$$corner.rpt; \
+	done
+
+signoff-long-flag: final-long-flag synth-long-flag signoff-slice
+	signoff run signoff/nlm_top_long_flag.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/nlm_top_long_flag \
+		| tee build/signoff_nlm_top_long_flag.log
+	@tail -1 build/signoff_nlm_top_long_flag.log | grep -q '^SIGNOFF PASS'
