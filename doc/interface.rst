@@ -196,14 +196,19 @@ Flag       Condition
 =========  =================================================================================
 ``gap``    ``tvalid`` is low in a cycle inside a line, after its first beat and before ``tlast``
 ``width``  the first line ends (``tlast``) with fewer than 4 beats; or a later line ends
-           before W beats; or beat W - 1 of a later line comes without ``tlast``
-``long``   beat 1,919 of the first line comes without ``tlast``
+           before W beats
+``long``   beat 1,919 of the first line comes without ``tlast``; or beat W - 1 of a later
+           line comes without ``tlast``
 ``user``   a beat inside a line, other than its first beat, carries ``tuser``
 ``height`` a beat with ``tuser`` starts a line before line H; or any beat arrives after
            the ``tlast`` of line H - 1 and before the frame has ended
 ``blank``  a beat other than one carrying ``tuser`` starts a line fewer than 9 cycles after
            the previous ``tlast`` beat
 =========  =================================================================================
+
+The rule for beat W - 1 of a later line holds from release 1.3. Up to
+release 1.2 that beat set ``width``. The outcome of the error is the same in
+both releases.
 
 A beat that starts a line fewer than 9 cycles after ``tlast`` and carries
 ``tuser`` sets both ``blank`` and ``height``. Every other error sets exactly one
@@ -221,14 +226,13 @@ progress, if any, and sends nothing more until a new frame starts:
 * Error inside input line r (``gap``, ``width``, ``long``, ``user``). Let m be
   the first column of line r that the error leaves missing: the column of the
   missing or offending beat for ``gap`` and ``user``, the column after the
-  ``tlast`` beat for a short line, and none for a missing ``tlast`` or for
-  ``long``. Columns m to W - 1 of line r receive virtual beats that continue
-  the line at one per cycle, v(x, r) = v(m - 1, r) + x - (m - 1), with the
-  pixel value p(x, r - 2). If r >= 3,
-  output line r - 3 is then sent whole, with the usual timing, and ends with
-  ``tlast``. If r < 3 no output line is in progress and nothing is sent.
-  Output line r - 4, if its last beats are still in the pipeline, leaves as
-  usual before it.
+  ``tlast`` beat for a short line, and none for ``long``. Columns m to W - 1
+  of line r receive virtual beats that continue the line at one per cycle,
+  v(x, r) = v(m - 1, r) + x - (m - 1), with the pixel value p(x, r - 2). If
+  r >= 3, output line r - 3 is then sent whole, with the usual timing, and
+  ends with ``tlast``. If r < 3 no output line is in progress and nothing is
+  sent. Output line r - 4, if its last beats are still in the pipeline,
+  leaves as usual before it.
 * Error between two lines (``blank`` or ``height`` before line r starts, with
   r <= H - 1). Line r is not started. Output line r - 4, if r >= 4, was
   already complete in the pipeline and leaves as usual.
@@ -238,8 +242,8 @@ progress, if any, and sends nothing more until a new frame starts:
   ends normally.
 
 Pixels of the beats accepted before the error are used. The beat at n_e is
-used only when it ends a short line, or for a missing ``tlast`` and ``long``,
-where it is the last pixel of the line.
+used only when it ends a short line, or for ``long``, where it is the last
+pixel of the line.
 
 After an error the input is ignored, ``tuser`` included, until the cycle after
 the last output beat still due at n_e has been taken (the completed line, or

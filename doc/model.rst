@@ -37,6 +37,13 @@ boundary and copies and clears the status flags.
 so the first bit shifted in ends in R[1081], and ``unpack_ring`` reverses it.
 The same order is read back on ``ring_dout``.
 
+The model in ``model/`` is that of release 1.2, whose RTL is frozen. Release
+1.3 sets ``long`` in place of ``width`` for beat W - 1 of a later line without
+``tlast`` (interface specification, *Stream errors*). Its patch
+``eco/long_flag.patch`` brings the model, the model's tests and the
+testbench to that rule in the copy of the sources that ``make
+long-flag-source`` writes to ``build/long_flag/src``.
+
 Running
 -------
 
@@ -49,6 +56,10 @@ run under either runner from the repository root::
 
     python3 -m pytest tests -q
     python3 -m unittest discover -s tests
+
+The tests of release 1.3's model run in the patched copy::
+
+    python3 -m unittest discover -s build/long_flag/src/tests
 
 ``tests/make_cases.py`` writes the vector files ``tests/cases/<name>.hex``
 from the model, and a test fails when a committed file differs from what the
