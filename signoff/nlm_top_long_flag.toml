@@ -1,6 +1,10 @@
 include = ["signoff/nlm_top.limits.toml", "signoff/nlm_top.common.toml"]
-design = "build/long_flag/design.json"
+design = "build/long_flag/$description.json"
 patience = 4
+
+# -D description=design_frozen_rtl runs the patched bench on release 1.2's RTL
+[vars]
+description = "design"
 
 # release 1.3: release 1.2's top with the long flag's change on the metal layers
 [files]

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Write the design description of the long flag's patched copy of the sources.
+
+The description is the frozen design.json with its RTL, bench, bench data and
+model taken from the copy, and the flow settings of the change. With
+--frozen-rtl the RTL and the model stay the frozen ones, so that the patched
+bench and tests can be run against release 1.2.
+"""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+CONFIG = "flow/nlm_top_long_flag/config.mk"
+
+
+def in_copy(copy, path):
+    return f"{copy}/{path}"
+
+
+def describe(design, copy, frozen_rtl):
+    design = json.loads(json.dumps(design))
+    if not frozen_rtl:
+        design["files"] = [in_copy(copy, path) for path in design["files"]]
+        design["inc"] = [in_copy(copy, path) for path in design["inc"]]
+        design["model"] = in_copy(copy, design["model"])
+
+    bench = design["bench"]
+    data = bench["data"]
+    bench["files"] = [in_copy(copy, path) for path in bench["files"]]
+    bench["inc"] = [in_copy(copy, path) for path in bench["inc"]]
+    bench["data"] = [in_copy(copy, path) for path in data]
+
+    # the vector run reads its files from the folder that +cases names
+    if data != ["tests/cases"]:
+        raise ValueError(f"bench data {data}: the vector run knows only tests/cases")
+    bench["plusargs"] = [
+        f"{args} +cases={copy}/tests/cases" if "+test=vectors" in args.split() else args
+        for args in bench["plusargs"]
+    ]
+
+    design["flow"]["config"] = CONFIG
+    return design
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json", help="the frozen design description")
+    parser.add_argument("--copy", required=True, help="folder of the patched sources, from the repository root")
+    parser.add_argument("--frozen-rtl", action="store_true", help="keep the frozen RTL and model")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    copy = args.copy.rstrip("/")
+    design = json.loads(Path(args.design).read_text())
+    described = describe(design, copy, args.frozen_rtl)
+
+    missing = [path for path in described["files"] + described["bench"]["files"] + [described["model"]]
+               if not Path(path).is_file()]
+    if missing:
+        print(f"long_flag_design: FAIL missing {' '.join(missing)}", file=sys.stderr)
+        return 1
+
+    Path(args.out).write_text(json.dumps(described, indent=2) + "\n")
+    print(f"long_flag_design: wrote {args.out}{' (frozen RTL and model)' if args.frozen_rtl else ''}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
