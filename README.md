@@ -99,7 +99,8 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Use
 
 The test command is `bash .ci/run`. It runs the model's unit tests, the
-lock, design, bench and mutant checks of both levels, the slice's flow
+lock, design, bench and mutant checks of both levels, the same tests and
+checks on release 1.3's patched copy of the sources, the slice's flow
 through global placement with its constraint and supply checks, the early
 sign-off of both levels, and the floorplan check with its failing case.
 
@@ -110,6 +111,7 @@ sign-off of both levels, and the floorplan check with its failing case.
 | `make views-bad`, `make clock-handoff-bad` | the view and clock checks on faulty inputs |
 | `make final-slice`, `make final-top` | each level to GDS |
 | `make checks`, `make checks-bad` | the project's own checks, and each on its faulty input |
+| `make long-flag-source`, `make long-flag-source-bad` | release 1.3's patched copy of the sources in `build/long_flag/src` and its design description, and the patch refused on a shifted copy |
 | `make spares`, `make spares-bad` | the spare cells of both levels: mix, ties, supplies, clock pins and distance to every register |
 | `make synth-slice DIST_BITS=6` | trial synthesis in a variant of its own |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
