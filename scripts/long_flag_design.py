@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
-"""Write the design description of the long flag's patched copy of the sources.
-
-The description is the frozen design.json with its RTL, bench, bench data and
-model taken from the copy, and the flow settings of the change. With
---frozen-rtl the RTL and the model stay the frozen ones, so that the patched
-bench and tests can be run against release 1.2.
-"""
+"""Writes the design description of the long flag's patched copy of the
+sources: the frozen design.json with its paths in the copy and the change's
+flow settings."""
 
 import argparse
 import json
@@ -48,7 +44,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json", help="the frozen design description")
     parser.add_argument("--copy", required=True, help="folder of the patched sources, from the repository root")
-    parser.add_argument("--frozen-rtl", action="store_true", help="keep the frozen RTL and model")
+    parser.add_argument("--frozen-rtl", action="store_true",
+                        help="keep the frozen RTL and model, to run the patched bench on release 1.2")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
