@@ -173,3 +173,68 @@ Second reading
      - Bypass is a 2-cycle pass-through that uses no height and makes no
        stream check; every active setting has a stated reset value.
      - bench runs ``bypass`` and ``reset_pix``
+
+Release 1.3 change
+------------------
+
+The plan of the long flag's change on the metal layers of release 1.2
+(specification, *Release 1.3*) was read in the same way before the patch
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C3-1
+     - The changed database goes through release 1.2's final stage, whose ECO
+       takes fillers out, builds the ``scan_en`` line, repairs timing and adds
+       diodes, so cells are added, moved and resized.
+     - high
+     - The change's settings leave ``PRE_FINAL_REPORT_TCL`` empty, so only the
+       report and the GDS are written from the changed database. The stage
+       writes nothing if a cell was added, removed, resized or moved.
+     - ``make eco-long-flag-bad`` (a resized and a moved cell, refused);
+       sign-off of the change: ``frozen`` and its goals, 0 cells added,
+       removed, resized or moved
+   * - C3-2
+     - The change's sign-off reads release 1.2's RTL and bench, so its
+       equivalence, RTL, bench, coverage and mutant checks pass on the
+       frozen design and judge nothing of the patch.
+     - high
+     - make applies the patch to a copy and writes its design description;
+       the change's configuration reads that description and the netlist
+       synthesised from the copy.
+     - ``runs/long_flag_bench`` (the patched bench fails on release 1.2's
+       RTL and passes on the copy); sign-off of the change: ``equiv`` and
+       ``rtl`` against the copy
+   * - C3-3
+     - The patch is judged at global route, which reads about 0.6 ns
+       pessimistic, against a margin of 0.039 ns, so a patch that meets
+       timing is taken for one that misses.
+     - medium
+     - The stage routes the patch's nets in detail; timing is read with
+       parasitics extracted from the routed change.
+     - sign-off of the change (``slack``), ``runs/long_flag_eco``
+   * - C3-4
+     - The spare check holds every spare to its tie and its open output, so
+       it fails on the changed top, or passes on it only if its rules are
+       loosened for all spares.
+     - medium
+     - The spare check takes the change's table: used spares are held to
+       their new connections, every other spare to the old rules.
+     - ``make spares-long-flag-bad`` (the changed top without the table, and
+       with a wrong row, refused)
+   * - C3-5
+     - A commit whose load falls on the error's own edge copies the status
+       flags without the error, or with the old flag, so the host reads a
+       status that lacks the new ``long``.
+     - medium
+     - The copy takes the flags and the error pulse together
+       (``status_flags | error_set``), and the patch changes both at the
+       nets that feed the flags and the copy.
+     - bench run ``errors_line`` (a commit pending when the error comes)

@@ -4,7 +4,7 @@
 
 .PHONY: synth-long-flag eco-long-flag eco-long-flag-bad final-long-flag corners-long-flag signoff-long-flag
 
-long_flag := $(call folder,nlm_top,long_flag,results)
+long_flag_results := $(call folder,nlm_top,long_flag,results)
 long_flag_objects := $(call folder,nlm_top,long_flag,objects)
 long_flag_reports := $(call folder,nlm_top,long_flag,reports)
 
@@ -27,7 +27,7 @@ long_flag_eco = rm -f $(2); \
 
 eco-long-flag: final-top
 	$(call stage,nlm_top,long_flag,eco,../base/6_final.odb,final,\
-		$(call long_flag_eco,$$::env(NLM_ECO_EDITS),$(long_flag)/6_1_fill.odb,$(long_flag_objects)/metal_eco.log),6_1_fill.odb)
+		$(call long_flag_eco,$$::env(NLM_ECO_EDITS),$(long_flag_results)/6_1_fill.odb,$(long_flag_objects)/metal_eco.log),6_1_fill.odb)
 
 # The stage on edits that resize one cell and move another, beside the
 # table's connections. It passes only if the stage refuses to write its
@@ -46,7 +46,7 @@ eco-long-flag-bad: eco-long-flag
 # the GDS only, on the changed database.
 final-long-flag: eco-long-flag
 	$(call stage,nlm_top,long_flag,final,6_1_fill.odb,final,\
-		cp $(top)/6_final.sdc $(long_flag)/6_1_fill.sdc && cp $(top)/6_final.sdc $(long_flag)/6_final.sdc && \
+		cp $(top)/6_final.sdc $(long_flag_results)/6_1_fill.sdc && cp $(top)/6_final.sdc $(long_flag_results)/6_final.sdc && \
 		$(call orfs,nlm_top,long_flag) do-6_report do-gds,6_final.gds)
 	@$(MAKE) --no-print-directory corners-long-flag
 
@@ -55,7 +55,7 @@ corners-long-flag:
 	@for corner in slow fast; do \
 		rm -f $(long_flag_reports)/6_final_$$corner.rpt; \
 		$(call session,nlm_top,long_flag,'source flow/nlm_top/clock_report.tcl' \
-			"corner_report 6_final.odb $$corner $(long_flag)/6_final.spef $(long_flag_reports)/6_final_$$corner.rpt") \
+			"corner_report 6_final.odb $$corner $(long_flag_results)/6_final.spef $(long_flag_reports)/6_final_$$corner.rpt") \
 			>$(long_flag_objects)/6_final_$$corner.log; \
 		cat $(long_flag_reports)/6_final_$$corner.rpt; \
 	done
