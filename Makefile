@@ -268,7 +268,8 @@ image-top:
 	klayout -b -r scripts/layout_image.py -rd boxes=$(top_objects)/$(image_stage).boxes -rd out=build/nlm_top/top_$(image_stage).png -rd width=900
 
 check-floorplan-top: place-top
-	openroad -python -no_splash -exit scripts/check_floorplan.py nlm_top $(top)/3_place.odb $(top_objects)/vars.sh
+	openroad -python -no_splash -exit scripts/check_floorplan.py nlm_top $(top)/3_place.odb $(top_objects)/vars.sh \
+		--slice $(slice)/6_final.odb
 
 # Every level from its sources to GDS, the sign-off command on each, then
 # the project's own checks. Each step runs whatever the others give. Only

@@ -3,7 +3,7 @@
 
 .PHONY: checks checks-bad checks-views clock-report clock-report-bad flat-timing flat-timing-bad
 .PHONY: hold-share hold-share-bad floorplan-final floorplan-final-bad ir-sum ir-sum-bad
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad spares spares-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad spares spares-bad floorplan-targets floorplan-targets-bad
 
 CHECK_THREADS ?= 4
 checks_dir := build/checks
@@ -24,7 +24,7 @@ TOP_CHAINS ?= $(call folder,nlm_top,base,reports)/scan_chains.rpt
 checks_python := $(PYTHON_EXE)
 checks_odb := openroad -python -no_splash -exit
 
-checks_all := clock-report flat-timing hold-share floorplan-final ir-sum four-state scan-shift spares
+checks_all := clock-report flat-timing hold-share floorplan-final floorplan-targets ir-sum four-state scan-shift spares
 
 # every check runs, whatever the others give
 checks checks-bad:
@@ -121,6 +121,27 @@ floorplan-final-bad:
 	@cat $(bad_dir)/floorplan_final.log
 	@grep -q '^FAIL channel/u_slice0-u_slice1: ' $(bad_dir)/floorplan_final.log
 	@echo "floorplan-final-bad: the check refused the wide channel"
+
+# The top's outline, pins, layers, macros, keep-outs and chains, as
+# check-floorplan-top holds them at placement. The chains that pass through
+# the slices are traced in the slice's own database.
+floorplan-targets:
+	$(checks_odb) scripts/check_floorplan.py nlm_top $(TOP_DB) $(top_objects)/vars.sh --slice $(SLICE_DB)
+
+# copies of the top with chain 9 open at u_slice3's ring scan output, and
+# with the die one row taller than the frozen outline
+floorplan-targets-bad:
+	@mkdir -p $(bad_dir)
+	$(checks_odb) tests/check_faults.py open-pin $(TOP_DB) u_slice3 'scan_out[2]' $(bad_dir)/top_chain_open.odb
+	$(checks_odb) tests/check_faults.py taller-die $(TOP_DB) 1 $(bad_dir)/top_taller.odb
+	@for fault in chain_open taller; do \
+		$(checks_odb) scripts/check_floorplan.py nlm_top $(bad_dir)/top_$$fault.odb $(top_objects)/vars.sh --slice $(SLICE_DB) \
+			>$(bad_dir)/floorplan_targets_$$fault.log 2>&1 || true; \
+		grep '^FAIL' $(bad_dir)/floorplan_targets_$$fault.log || true; \
+	done
+	@grep -q '^FAIL chain scan_in\[9\]: .*, open at u_slice3/scan_out\[2\]' $(bad_dir)/floorplan_targets_chain_open.log
+	@grep -q '^FAIL outline 2959.68 x 1674.54 um, frozen at 2959.68 x 1670.76' $(bad_dir)/floorplan_targets_taller.log
+	@echo "floorplan-targets-bad: the check refused chain 9 open behind u_slice3 and the taller die"
 
 # static IR drop of both levels added per rail
 ir-sum:

@@ -1,15 +1,21 @@
 """Hold a placed level and its flow settings to the floorplan and scan targets.
 
 Run with OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE VARS
-where VARS is the vars.sh that ORFS wrote for the level.
+where VARS is the vars.sh that ORFS wrote for the level. The top's chains
+run through the slices, so the top needs --slice with the slice's database.
 """
 
 import argparse
+import math
 import re
 import shlex
 import sys
+import tomllib
+from pathlib import Path
 
 import odb
+
+ROOT = Path(__file__).resolve().parent.parent
 
 # the specification's targets
 TARGETS = {
@@ -21,7 +27,7 @@ TARGETS = {
         "chains": {"clk_pix": 2, "clk_ring": 1},
     },
     "nlm_top": {
-        "outline_um": ((2960.0, 1460.0), 0.03),
+        "outline_um": (2959.68, 1670.76),
         "max_routing_layer": "Metal5",
         "supply_pin_layers": {"TopMetal1", "TopMetal2"},
         "pin_sides": [
@@ -34,7 +40,7 @@ TARGETS = {
         "sram_orient": "MX",
         "slices": ["u_slice0", "u_slice1", "u_slice2", "u_slice3"],
         "channel_um": 40.0,
-        "chains": {"clk_pix": 1, "clk_ring": 1},
+        "chains": {"clk_pix": 9, "clk_ring": 1},
     },
 }
 
@@ -87,8 +93,9 @@ def loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
 
 
+# hold repair puts delay cells on the scan paths of a routed level
 def is_buffer(inst):
-    return inst.getMaster().getName().startswith("sg13g2_buf_")
+    return inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate"))
 
 
 def is_scan_flop(inst):
@@ -138,7 +145,7 @@ def follow(net):
             name = iterm.getMTerm().getName()
             if inst.getMaster().isBlock():
                 if name.startswith("scan_in"):
-                    reached.append(("macro", f"{inst.getName()}/{name}"))
+                    reached.append(("macro", iterm))
             elif is_buffer(inst):
                 out = inst.findITerm("X").getNet()
                 if out is not None:
@@ -161,7 +168,70 @@ def first_stage(flop, clock):
     return is_flop(inst) and clock_root(inst.findITerm("CLK")) != clock
 
 
-def check_scan(block, targets):
+def pin_name(iterm):
+    return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+def trace(bterm, visited, passed, slice_chains):
+    """One chain from its scan_in port. A chain that enters a slice goes on
+    from the scan output that the slice's own chain ends at."""
+    members = []
+    through = []
+    clocks = set()
+    last = None
+    ends = follow(bterm.getNet())
+    while len(ends) == 1:
+        kind, item = ends[0]
+        if kind == "flop":
+            if item.getName() in visited:
+                break
+            visited.add(item.getName())
+            members.append(item)
+            last = item
+            clocks.add(clock_root(item.findITerm("CLK")))
+            ends = follow(item.findITerm("Q").getNet())
+        elif kind == "macro" and slice_chains is not None:
+            own = slice_chains.get(item.getMTerm().getName())
+            if own is None or pin_name(item) in passed:
+                break
+            passed.add(pin_name(item))
+            through.append((item, own))
+            last = None
+            clocks.add(clock_root(item.getInst().findITerm(own["clock"])))
+            out = item.getInst().findITerm(own["end"])
+            if out is None or out.getNet() is None:
+                return members, through, clocks, last, [("open", f"{item.getInst().getName()}/{own['end']}")]
+            ends = follow(out.getNet())
+        else:
+            break
+    return members, through, clocks, last, ends
+
+
+def slice_chains_of(path):
+    """{scan_in pin: its chain's end, clock and flops} in the slice's own database."""
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    chains = {}
+    for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):
+        if not re.fullmatch(r"scan_in(\[\d+\])?", bterm.getName()):
+            continue
+        members, _, clocks, last, ends = trace(bterm, set(), set(), None)
+        name = bterm.getName()
+        end = ends[0][1] if len(ends) == 1 and ends[0][0] == "port" else None
+        ok = bool(members) and end == name.replace("scan_in", "scan_out") and len(clocks) == 1 and None not in clocks
+        text = f"slice chain {name}: {len(members)} flops on {', '.join(sorted(c or '?' for c in clocks)) or 'no clock'}, "
+        text += f"ends at {end or f'{len(ends)} ends'}"
+        if ok and first_stage(last, next(iter(clocks))):
+            ok = False
+            text += f", last flop {last.getName()} is a synchroniser's first stage"
+        check(ok, text)
+        if ok:
+            chains[name] = {"end": end, "clock": next(iter(clocks)), "flops": len(members)}
+    return chains
+
+
+def check_scan(block, targets, slice_chains=None):
     insts = block.getInsts()
     flops = [inst for inst in insts if is_flop(inst)]
     plain = [inst.getName() for inst in flops if not is_scan_flop(inst)]
@@ -183,36 +253,81 @@ def check_scan(block, targets):
     check(enable is not None and not missing, f"scan: every scan enable on scan_en ({len(missing)} not)")
 
     visited = set()
+    passed = set()
     per_clock = {}
     for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):
         if not re.fullmatch(r"scan_in(\[\d+\])?", bterm.getName()):
             continue
         name = bterm.getName()
-        members = []
-        clocks = set()
-        ends = follow(bterm.getNet())
-        while len(ends) == 1 and ends[0][0] == "flop":
-            flop = ends[0][1]
-            if flop.getName() in visited:
-                break
-            visited.add(flop.getName())
-            members.append(flop)
-            clocks.add(clock_root(flop.findITerm("CLK")))
-            ends = follow(flop.findITerm("Q").getNet())
+        members, through, clocks, last, ends = trace(bterm, visited, passed, slice_chains)
         end = ends[0] if len(ends) == 1 else None
         ok = end is not None and end[0] in ("port", "macro") and len(clocks) <= 1
-        text = f"chain {name}: {len(members)} flops on {', '.join(sorted(c or '?' for c in clocks)) or 'no clock'}"
-        text += f", ends at {end[1]}" if end is not None and end[0] != "flop" else f", {len(ends)} ends"
-        if members and first_stage(members[-1], next(iter(clocks))):
+        if slice_chains is not None:
+            # at the top every chain leaves by the scan output of its own number
+            ok = ok and end[0] == "port" and end[1] == name.replace("scan_in", "scan_out") and None not in clocks
+        count = len(members) + sum(own["flops"] for _, own in through)
+        text = f"chain {name}: {count} flops on {', '.join(sorted(c or '?' for c in clocks)) or 'no clock'}"
+        if through:
+            parts = [f"{len(members)} at the top"] if members else []
+            parts += [f"{own['flops']} in {iterm.getInst().getName()} from {iterm.getMTerm().getName()}" for iterm, own in through]
+            text += f" ({', '.join(parts)})"
+        if end is None:
+            text += f", {len(ends)} ends"
+        elif end[0] == "open":
+            text += f", open at {end[1]}"
+        elif end[0] == "macro":
+            text += f", ends at {pin_name(end[1])}"
+        elif end[0] == "port":
+            text += f", ends at {end[1]}"
+        else:
+            text += ", 1 ends"
+        if last is not None and first_stage(last, next(iter(clocks))):
             ok = False
-            text += f", last flop {members[-1].getName()} is a synchroniser's first stage"
+            text += f", last flop {last.getName()} is a synchroniser's first stage"
         check(ok, text)
         for clock in clocks:
             per_clock[clock] = per_clock.get(clock, 0) + 1
     scan_flops = [inst for inst in flops if is_scan_flop(inst)]
     check(len(visited) == len(scan_flops), f"scan: {len(visited)} of {len(scan_flops)} scan flops on a chain")
+    if slice_chains is not None:
+        slices = [inst for inst in insts if inst.getMaster().getName() == "nlm_slice"]
+        wanted = len(slices) * len(slice_chains)
+        check(slices and len(passed) == wanted, f"scan: {len(passed)} of {wanted} slice chains on a chain of the top")
     for clock, count in targets["chains"].items():
         check(per_clock.get(clock, 0) == count, f"scan: {per_clock.get(clock, 0)} chains with flops on {clock}, target {count}")
+
+
+def die_area_limit(level):
+    path = ROOT / "signoff" / f"{level}.limits.toml"
+    if not path.exists():
+        return None
+    goals = tomllib.loads(path.read_text()).get("goal", [])
+    return next((goal.get("max") for goal in goals if goal.get("figure") == "die_area_um2"), None)
+
+
+def outline_from_settings(db, block, settings):
+    """The outline that the floorplan step sizes from the macros' LEF and the
+    flow's margins, on the site grid: the row of slices sets the width, and
+    the slices, spine, SRAM block and margins stacked set the height."""
+    names = ("NLM_EDGE", "NLM_CHANNEL", "NLM_SPINE", "NLM_BAND", "NLM_SOUTH")
+    missing = [name for name in names if name not in settings]
+    if missing:
+        return None, f"the flow's settings lack {', '.join(missing)}"
+    edge, channel, spine, band, south = (float(settings[name]) for name in names)
+    dbu = block.getDefUnits()
+    rows = block.getRows()
+    slice_master = db.findMaster("nlm_slice")
+    sram = db.findMaster("RM_IHPSG13_1P_512x64_c2_bm_bist")
+    if not rows or slice_master is None or sram is None:
+        return None, "no rows, slice or SRAM master in the database"
+    site = rows[0].getSite()
+    site_width, site_height = site.getWidth() / dbu, site.getHeight() / dbu
+    slice_width, slice_height = slice_master.getWidth() / dbu, slice_master.getHeight() / dbu
+    sram_height = sram.getHeight() / dbu
+    width = math.ceil((4 * slice_width + 3 * channel + 2 * edge) / site_width - 1e-9) * site_width
+    height = math.ceil((edge + slice_height + spine + 2 * sram_height + band + south) / site_height - 1e-9) * site_height
+    return (width, height), (f"slices {slice_width:.2f} x {slice_height:.2f}, channels {channel:g}, edges {edge:g}, "
+                             f"spine {spine:g}, SRAMs {sram_height:.2f} high, band {band:g}, south margin {south:g}")
 
 
 def main():
@@ -220,6 +335,7 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("database")
     parser.add_argument("vars", help="the flow's variables, as ORFS writes them")
+    parser.add_argument("--slice", help="the slice's database, whose chains the top's run through")
     args = parser.parse_args()
     targets = TARGETS[args.level]
 
@@ -236,9 +352,17 @@ def main():
     # outline and utilisation
     width, height = um(block, die.dx()), um(block, die.dy())
     if "outline_um" in targets:
-        (want_w, want_h), tolerance = targets["outline_um"]
-        check(abs(width - want_w) <= tolerance * want_w and abs(height - want_h) <= tolerance * want_h,
-              f"outline {width:.1f} x {height:.1f} um, target {want_w:.0f} x {want_h:.0f} within {tolerance:.0%}")
+        want_w, want_h = targets["outline_um"]
+        dbu = block.getDefUnits()
+        check(die.dx() == round(want_w * dbu) and die.dy() == round(want_h * dbu),
+              f"outline {width:.2f} x {height:.2f} um, frozen at {want_w:.2f} x {want_h:.2f}")
+        limit = die_area_limit(args.level)
+        check(limit is not None and width * height <= limit,
+              f"die area {width * height:.0f} um2, limit {limit if limit is not None else 'not found'}")
+        derived, basis = outline_from_settings(db, block, settings)
+        same = derived is not None and all(round(a * dbu) == round(b * dbu) for a, b in zip(derived, (want_w, want_h)))
+        check(same, (f"flow sizes the outline to {derived[0]:.2f} x {derived[1]:.2f} um ({basis})" if derived
+                     else f"flow's outline cannot be derived: {basis}"))
     if "utilisation_pct" in targets:
         # The target holds for the routed level. At placement the clock tree
         # and the later repairs are still to come, so the cells without
@@ -322,7 +446,15 @@ def main():
             check(not open_channels, "channels between the slices kept free of cells" +
                   (f" (open: {', '.join(open_channels)})" if open_channels else ""))
 
-    check_scan(block, targets)
+    slice_chains = None
+    if args.level == "nlm_top":
+        if args.slice:
+            print(f"nlm_slice: {args.slice}")
+            slice_chains = slice_chains_of(args.slice)
+        else:
+            check(False, "scan: the top's chains run through the slices, and no slice database was given")
+            slice_chains = {}
+    check_scan(block, targets, slice_chains)
 
     print(f"check_floorplan {args.level}: " + ("FAIL" if failures else "pass"))
     sys.exit(1 if failures else 0)

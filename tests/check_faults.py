@@ -169,6 +169,37 @@ def drop_cluster(database, cluster, out):
     print(f"check_faults: {len(cells)} cells of spare cluster {cluster} removed")
 
 
+def open_pin(database, instance, pin, out):
+    """Disconnects one pin of an instance from its net."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    inst = block.findInst(instance)
+    iterm = inst.findITerm(pin) if inst is not None else None
+    if iterm is None or iterm.getNet() is None:
+        sys.exit(f"check_faults: {instance}/{pin} is not connected in {database}")
+    net = iterm.getNet().getName()
+    iterm.disconnect()
+    odb.write_db(db, out)
+    print(f"check_faults: {instance}/{pin} disconnected from {net}")
+
+
+def taller_die(database, rows, out):
+    """Raises the north edge of the die by whole rows."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    die = block.getDieArea()
+    step = int(rows) * block.getRows()[0].getSite().getHeight()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() + step))
+    odb.write_db(db, out)
+    print(f"check_faults: die {step / block.getDefUnits():.2f} um taller")
+
+
 FAULTS = {
     "cut-chain": cut_chain,
     "no-reset": no_reset,
@@ -178,6 +209,8 @@ FAULTS = {
     "delay-cells": delay_cells,
     "move-slice": move_slice,
     "drop-cluster": drop_cluster,
+    "open-pin": open_pin,
+    "taller-die": taller_die,
 }
 
 if len(sys.argv) < 2 or sys.argv[1] not in FAULTS:

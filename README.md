@@ -113,6 +113,7 @@ sign-off of both levels, and the floorplan check with its failing case.
 | `make spares`, `make spares-bad` | the spare cells of both levels: mix, ties, supplies, clock pins and distance to every register |
 | `make synth-slice DIST_BITS=6` | trial synthesis in a variant of its own |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
+| `make check-floorplan-top`, `make floorplan-targets` | hold the placed top, and the final top in `make checks`, to the frozen outline, the pin sides, macros and keep-outs, and the ten chains traced through the slices |
 | `signoff run signoff/nlm_slice.toml` | the slice's sign-off |
 | `signoff run signoff/nlm_top.toml` | the top's sign-off |
 
