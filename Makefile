@@ -235,9 +235,18 @@ route-top: grt-top
 	$(call stage,nlm_top,base,route,5_1_grt.odb 5_1_grt.sdc,route,$(call orfs,nlm_top,base) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
+# The merge adds a cell that two stream files share to the copy already
+# read, so the shared cells of the kit's SRAMs, the standard cells and vias
+# in the slice's GDS hold two definitions. This step writes the final GDS
+# from the merged one with each cell once, and refuses if the flattened
+# layout changes: $(1) level, $(2) variant.
+gds_once = $(PYTHON_EXE) scripts/gds_once.py $(call folder,$(1),$(2),objects)/vars.sh \
+	--stamp build/$(1)/stamps/$(2)/gds_once --threads $(NUM_CORES)
+
 final-top: route-top
 	$(call stage,nlm_top,base,final,5_route.odb 5_route.sdc,final,$(call orfs,nlm_top,base) \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
+	@$(call gds_once,nlm_top,base)
 	@$(MAKE) --no-print-directory corners-top top_stage=6_final top_parasitics=$(top)/6_final.spef
 	@$(call orfs,nlm_top,base) elapsed
 

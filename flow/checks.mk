@@ -4,6 +4,7 @@
 .PHONY: checks checks-bad checks-views clock-report clock-report-bad flat-timing flat-timing-bad
 .PHONY: hold-share hold-share-bad floorplan-final floorplan-final-bad ir-sum ir-sum-bad
 .PHONY: four-state four-state-bad scan-shift scan-shift-bad spares spares-bad floorplan-targets floorplan-targets-bad
+.PHONY: gds-once-bad
 
 CHECK_THREADS ?= 4
 checks_dir := build/checks
@@ -29,7 +30,7 @@ checks_all := clock-report flat-timing hold-share floorplan-final floorplan-targ
 # every check runs, whatever the others give
 checks checks-bad:
 	@failed=""; \
-	for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(checks_all)),$(checks_all)); do \
+	for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(checks_all)) gds-once-bad,$(checks_all)); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
@@ -212,3 +213,18 @@ spares-bad:
 	@cat $(bad_dir)/spares.log
 	@grep -q '^FAIL spares/nlm_slice/reach: ' $(bad_dir)/spares.log
 	@echo "spares-bad: the check refused the slice without cluster c05"
+
+# The final GDS step of the top on a copy of its merged GDS in which one
+# copy of RM_IHPSG13_1P_CTRL, a cell that both SRAM layouts hold, carries a
+# Metal1 square more than the kit's definition. The step must refuse to
+# write, because dropping that copy would change the layout.
+gds-once-bad:
+	@mkdir -p $(bad_dir)
+	@rm -f $(bad_dir)/final_extra.gds
+	$(checks_python) tests/check_faults.py extra-shape $(top)/6_1_merged.gds RM_IHPSG13_1P_CTRL 8/0 $(bad_dir)/merged_extra.gds
+	$(checks_python) scripts/gds_once.py $(top_objects)/vars.sh --merged $(bad_dir)/merged_extra.gds \
+		--out $(bad_dir)/final_extra.gds --threads $(CHECK_THREADS) >$(bad_dir)/gds_once.log 2>&1 || true
+	@grep 'FAIL' $(bad_dir)/gds_once.log || true
+	@grep -q '^gds_once: FAIL RM_IHPSG13_1P_CTRL: its other copies add geometry on 1 layers' $(bad_dir)/gds_once.log
+	@test ! -e $(bad_dir)/final_extra.gds
+	@echo "gds-once-bad: the step refused the copy of RM_IHPSG13_1P_CTRL with the extra square"

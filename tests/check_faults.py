@@ -200,6 +200,23 @@ def taller_die(database, rows, out):
     print(f"check_faults: die {step / block.getDefUnits():.2f} um taller")
 
 
+def extra_shape(gds, cell, layer, out):
+    """Adds a 1 um square beside one cell's layout on one layer (LAYER/DATATYPE)."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(gds)
+    if not layout.has_cell(cell):
+        sys.exit(f"check_faults: no cell {cell} in {gds}")
+    target = layout.cell(cell)
+    number, datatype = (int(value) for value in layer.split("/"))
+    box = target.bbox()
+    size = int(round(1.0 / layout.dbu))
+    target.shapes(layout.layer(number, datatype)).insert(db.Box(box.right + size, box.bottom, box.right + 2 * size, box.bottom + size))
+    layout.write(out)
+    print(f"check_faults: {cell} holds a square on {layer} beside its layout in {out}")
+
+
 FAULTS = {
     "cut-chain": cut_chain,
     "no-reset": no_reset,
@@ -211,6 +228,7 @@ FAULTS = {
     "drop-cluster": drop_cluster,
     "open-pin": open_pin,
     "taller-die": taller_die,
+    "extra-shape": extra_shape,
 }
 
 if len(sys.argv) < 2 or sys.argv[1] not in FAULTS:
