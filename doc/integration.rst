@@ -107,6 +107,16 @@ places, in the same orientation and with its layout present. In the release
 run it found all 12 (the slices in R0, the SRAMs in MX), and none of the 273
 cells of the file was without layout.
 
+Every library cell is defined once in the GDS. The flow's merge adds a cell
+that two stream files define to the copy already read, so a step after the
+merge gives each such cell the definition of the first file that holds it.
+The cells that both SRAM layouts share take the 512x64 layout's, the
+standard cells that the slice's GDS repeats take the kit's, and the four
+vias that the top's DEF and the slice's GDS both draw keep one copy. The
+step refuses to write if the flattened layout changes on any layer (*GDS
+merge of the top* run record). Release 1.2's GDS was written before this
+step and holds 125 cells with two definitions.
+
 The constraint files are written by ``write_sdc`` after the project's
 constraints have measured the clock tree, so they name the register clock
 pin that each port budget refers to and need no script of the project. They
