@@ -276,6 +276,7 @@ image-top:
 		'write_layout_boxes $(top_objects)/$(image_stage).boxes TopMetal2') >/dev/null
 	klayout -b -r scripts/layout_image.py -rd boxes=$(top_objects)/$(image_stage).boxes -rd out=build/nlm_top/top_$(image_stage).png -rd width=900
 
+# the placed top, with its chains traced through the slice's final database
 check-floorplan-top: place-top
 	openroad -python -no_splash -exit scripts/check_floorplan.py nlm_top $(top)/3_place.odb $(top_objects)/vars.sh \
 		--slice $(slice)/6_final.odb

@@ -27,9 +27,9 @@ vias of the top's DEF and the slice's GDS  4      24 / 12                  0 / 0
 
 Of the 81 SRAM cells, 9 are the empty frame cells that the platform allows
 and 72 have content. The two SRAM files draw 68 of the 81 in different
-forms: text labels with and without justification, the same vias under
-other cell names (``VIA_M4_M3_db_*`` against ``viagen34_CDNS_*``), and other
-instance arrays. Their labels have the same strings, places and
+forms: text labels with and without justification, vias under other cell
+names (``VIA_M4_M3_db_*`` against ``viagen34_CDNS_*``), and subcells placed
+in other ways. Their labels have the same strings, places and
 orientations in both files. The merged cells therefore held the union of
 both forms, not an exact double.
 
@@ -90,11 +90,25 @@ layouts hold. The step refused it and wrote no GDS::
 
     gds_once: FAIL RM_IHPSG13_1P_CTRL: its other copies add geometry on 1 layers to RM_IHPSG13_1P_512x64_c2_bm_bist.gds's
 
+Sign-off
+--------
+
+The sign-off command's DRC check ran on the new GDS with the release
+run's top database and slice report (``signoff run signoff/nlm_top.toml
+--only drc -j 4``). It held the GDS to the database and passed, in 891 s::
+
+    PASS  drc          3 of 3 items passed, 891 s
+    gds/wires  0 shapes of the database are missing from the GDS
+    gds/cells  0 cells differ between the GDS and the database
+    deck       ran 862 KLayout rules
+
+The check treats the slices and the SRAMs as black boxes, so the cells that
+the step rewrote inside the SRAMs are judged by the XOR alone.
+
 Not run
 -------
 
-The step was not run inside a full ``make final-top``. The sign-off
-command's LVS was not run on the new GDS, and its DRC was run as recorded
-below. An existing build whose final stage is up to date gets the step on
-its next ``make final-top``, because the step stands on a line of its own
-after the stage.
+The step was not run inside a full ``make final-top``, and no other check
+of the sign-off command ran on the new GDS. An existing build whose final
+stage is up to date gets the step on its next ``make final-top``, because
+the step stands on a line of its own after the stage.
