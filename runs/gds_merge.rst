@@ -102,13 +102,19 @@ run's top database and slice report (``signoff run signoff/nlm_top.toml
     gds/cells  0 cells differ between the GDS and the database
     deck       ran 862 KLayout rules
 
-The check treats the slices and the SRAMs as black boxes, so the cells that
-the step rewrote inside the SRAMs are judged by the XOR alone.
+Its LVS check (``--only lvs``) passed on the same files, in 247 s::
+
+    PASS  lvs          12 of 12 items passed, 247 s
+    gds/macros  0 macros differ from their own GDS files
+    top/nlm_top  compared 70656 instances, 12898 nets and 71 ports
+
+Both checks treat the slices and the SRAMs as black boxes, so the cells
+that the step rewrote inside the SRAMs are judged by the XOR alone.
 
 Not run
 -------
 
-The step was not run inside a full ``make final-top``, and no other check
-of the sign-off command ran on the new GDS. An existing build whose final
+The step was not run inside a full ``make final-top``, and no check of the
+sign-off command other than DRC and LVS ran on the new GDS. An existing build whose final
 stage is up to date gets the step on its next ``make final-top``, because
 the step stands on a line of its own after the stage.
