@@ -1,14 +1,11 @@
 #!/usr/bin/env python3
-"""Writes the merged GDS of a level with each library cell defined once.
+"""Writes a level's final GDS from its merged GDS with each cell defined once.
 
 The flow's merge reads the stream files one after the other into one layout,
 and KLayout adds a cell that a later file defines again to the cell already
-there. A cell that two files share (the kit's SRAMs share their bit cells,
-decoders and vias; the slice's GDS carries the standard cells and the vias
-that the level's own DEF also makes) then holds both definitions. Each such
-cell gets back the definition of the first file that holds it, after a
-check that the other copies add no geometry, and the step refuses to write
-if the flattened design changes on any layer.
+there, so that cell holds both definitions. Each such cell gets back the
+definition of the first file that holds it, once the other copies are shown
+to add no geometry.
 
 Run with the Python that has the klayout module:
 scripts/gds_once.py VARS [--merged GDS] [--out GDS] [--stamp FILE] [--threads N]
