@@ -3,7 +3,8 @@
 
 .PHONY: checks checks-bad checks-views clock-report clock-report-bad flat-timing flat-timing-bad
 .PHONY: hold-share hold-share-bad floorplan-final floorplan-final-bad ir-sum ir-sum-bad
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad spares spares-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad spares spares-bad floorplan-targets floorplan-targets-bad
+.PHONY: gds-once-bad
 
 CHECK_THREADS ?= 4
 checks_dir := build/checks
@@ -24,12 +25,12 @@ TOP_CHAINS ?= $(call folder,nlm_top,base,reports)/scan_chains.rpt
 checks_python := $(PYTHON_EXE)
 checks_odb := openroad -python -no_splash -exit
 
-checks_all := clock-report flat-timing hold-share floorplan-final ir-sum four-state scan-shift spares
+checks_all := clock-report flat-timing hold-share floorplan-final floorplan-targets ir-sum four-state scan-shift spares
 
 # every check runs, whatever the others give
 checks checks-bad:
 	@failed=""; \
-	for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(checks_all)),$(checks_all)); do \
+	for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(checks_all)) gds-once-bad,$(checks_all)); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
@@ -122,6 +123,27 @@ floorplan-final-bad:
 	@grep -q '^FAIL channel/u_slice0-u_slice1: ' $(bad_dir)/floorplan_final.log
 	@echo "floorplan-final-bad: the check refused the wide channel"
 
+# The top's outline, pins, layers, macros, keep-outs and chains, as
+# check-floorplan-top holds them at placement. The chains that pass through
+# the slices are traced in the slice's own database.
+floorplan-targets:
+	$(checks_odb) scripts/check_floorplan.py nlm_top $(TOP_DB) $(top_objects)/vars.sh --slice $(SLICE_DB)
+
+# copies of the top with chain 9 open at u_slice3's ring scan output, and
+# with the die one row taller than the frozen outline
+floorplan-targets-bad:
+	@mkdir -p $(bad_dir)
+	$(checks_odb) tests/check_faults.py open-pin $(TOP_DB) u_slice3 'scan_out[2]' $(bad_dir)/top_chain_open.odb
+	$(checks_odb) tests/check_faults.py taller-die $(TOP_DB) 1 $(bad_dir)/top_taller.odb
+	@for fault in chain_open taller; do \
+		$(checks_odb) scripts/check_floorplan.py nlm_top $(bad_dir)/top_$$fault.odb $(top_objects)/vars.sh --slice $(SLICE_DB) \
+			>$(bad_dir)/floorplan_targets_$$fault.log 2>&1 || true; \
+		grep '^FAIL' $(bad_dir)/floorplan_targets_$$fault.log || true; \
+	done
+	@grep -q '^FAIL chain scan_in\[9\]: .*, open at u_slice3/scan_out\[2\]' $(bad_dir)/floorplan_targets_chain_open.log
+	@grep -q '^FAIL outline 2959.68 x 1674.54 um, frozen at 2959.68 x 1670.76' $(bad_dir)/floorplan_targets_taller.log
+	@echo "floorplan-targets-bad: the check refused chain 9 open behind u_slice3 and the taller die"
+
 # static IR drop of both levels added per rail
 ir-sum:
 	$(checks_python) scripts/ir_sum.py --slice $(SLICE_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json
@@ -191,3 +213,18 @@ spares-bad:
 	@cat $(bad_dir)/spares.log
 	@grep -q '^FAIL spares/nlm_slice/reach: ' $(bad_dir)/spares.log
 	@echo "spares-bad: the check refused the slice without cluster c05"
+
+# The final GDS step of the top on a copy of its merged GDS in which one
+# copy of RM_IHPSG13_1P_CTRL, a cell that both SRAM layouts hold, carries a
+# Metal1 square more than the kit's definition. The step must refuse to
+# write, because dropping that copy would change the layout.
+gds-once-bad:
+	@mkdir -p $(bad_dir)
+	@rm -f $(bad_dir)/final_extra.gds
+	$(checks_python) tests/check_faults.py extra-shape $(top)/6_1_merged.gds RM_IHPSG13_1P_CTRL 8/0 $(bad_dir)/merged_extra.gds
+	$(checks_python) scripts/gds_once.py $(top_objects)/vars.sh --merged $(bad_dir)/merged_extra.gds \
+		--out $(bad_dir)/final_extra.gds --threads $(CHECK_THREADS) >$(bad_dir)/gds_once.log 2>&1 || true
+	@grep 'FAIL' $(bad_dir)/gds_once.log || true
+	@grep -q '^gds_once: FAIL RM_IHPSG13_1P_CTRL: its other copies add geometry on 1 layers' $(bad_dir)/gds_once.log
+	@test ! -e $(bad_dir)/final_extra.gds
+	@echo "gds-once-bad: the step refused the copy of RM_IHPSG13_1P_CTRL with the extra square"

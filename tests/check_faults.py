@@ -169,6 +169,54 @@ def drop_cluster(database, cluster, out):
     print(f"check_faults: {len(cells)} cells of spare cluster {cluster} removed")
 
 
+def open_pin(database, instance, pin, out):
+    """Disconnects one pin of an instance from its net."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    inst = block.findInst(instance)
+    iterm = inst.findITerm(pin) if inst is not None else None
+    if iterm is None or iterm.getNet() is None:
+        sys.exit(f"check_faults: {instance}/{pin} is not connected in {database}")
+    net = iterm.getNet().getName()
+    iterm.disconnect()
+    odb.write_db(db, out)
+    print(f"check_faults: {instance}/{pin} disconnected from {net}")
+
+
+def taller_die(database, rows, out):
+    """Raises the north edge of the die by whole rows."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    die = block.getDieArea()
+    step = int(rows) * block.getRows()[0].getSite().getHeight()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() + step))
+    odb.write_db(db, out)
+    print(f"check_faults: die {step / block.getDefUnits():.2f} um taller")
+
+
+def extra_shape(gds, cell, layer, out):
+    """Adds a 1 um square beside one cell's layout on one layer (LAYER/DATATYPE)."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(gds)
+    if not layout.has_cell(cell):
+        sys.exit(f"check_faults: no cell {cell} in {gds}")
+    target = layout.cell(cell)
+    number, datatype = (int(value) for value in layer.split("/"))
+    box = target.bbox()
+    size = int(round(1.0 / layout.dbu))
+    target.shapes(layout.layer(number, datatype)).insert(db.Box(box.right + size, box.bottom, box.right + 2 * size, box.bottom + size))
+    layout.write(out)
+    print(f"check_faults: {cell} holds a square on {layer} beside its layout in {out}")
+
+
 FAULTS = {
     "cut-chain": cut_chain,
     "no-reset": no_reset,
@@ -178,6 +226,9 @@ FAULTS = {
     "delay-cells": delay_cells,
     "move-slice": move_slice,
     "drop-cluster": drop_cluster,
+    "open-pin": open_pin,
+    "taller-die": taller_die,
+    "extra-shape": extra_shape,
 }
 
 if len(sys.argv) < 2 or sys.argv[1] not in FAULTS:
