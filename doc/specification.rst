@@ -408,6 +408,73 @@ A used flop joins a chain by a metal change as well: its ``SCD`` takes the
 neighbour. The chain report and the scan shift test then count one flop more.
 Its ``RESET_B`` moves to the reset net of the registers that it joins.
 
+Release 1.3 change
+------------------
+
+Release 1.3 is release 1.2 with one change of function, made on the metal
+layers alone. Beat W - 1 of a later line that comes without ``tlast`` sets
+``long`` in place of ``width`` (interface, *Stream errors*). Every cell of
+release 1.2 stays where it is, of the same master, and the base layers and
+the fill cells are unchanged. The RTL, the model and the bench of release
+1.2 stay as they are. The change to them is the patch ``eco/long_flag.patch``,
+which ``make long-flag-source`` applies to a copy under ``build/long_flag``,
+with a design description of its own.
+
+In the netlist the error flags reach two places: the next state of the
+sticky flags, ``(status_flags | error_set) & ~load``, and the status copy,
+``status_flags | error_set``, on the gated configuration clock. Synthesis
+merged ``error_set`` into the logic of both, so the change is made at the
+nets that carry ``status_flags[k] | error_set[k]`` for ``width`` (k = 1) and
+``long`` (k = 2), which feed both endpoints of each flag. In release 1.2,
+``width`` of a later line is ``in_last != at_width``, and only its
+``at_width & !in_last`` term sets it without ``in_last``. So:
+
+- ``width``: the new value is ``in_last ? (flag | old width) : flag``, one
+  ``sg13g2_mux2_1``;
+- ``long``: the new value is ``(flag | old long) | (term & !in_last)``, where
+  ``term`` is the product of two nets of the old ``width`` logic
+  (``_05195_ & _00319_``); one ``sg13g2_nand2_1``, one ``sg13g2_inv_1`` and
+  one ``sg13g2_o21ai_1``.
+
+These four cells come from cluster c17, which stands 15 to 60 um from the
+status registers. ``in_last`` comes from a flop south of the spine, 260 um
+away, which cannot drive that wire within its load limit (359 fF against
+300 fF in a trial), so it reaches c17 through the ``sg13g2_buf_4`` of
+cluster c04, 60 um from the flop. The patch's logic joins the flags on the
+pins that had over 0.9 ns to spare in release 1.2, not on the commit's load,
+which carries the worst path.
+
+That worst path (setup, slow corner) starts at ``step_column[0]``, crosses
+the column comparator ``step_column == width`` and the stream sequencer to
+the commit's load and ends on every flag. Bit 0 of the comparator, an
+``sg13g2_xor2_1``, drives a 450 um wire to its ``nor3`` alone, with 1.39 ns of
+slew. The change gives that wire to the ``sg13g2_buf_4`` of cluster c05,
+beside the ``xor2``. The table ``flow/nlm_top_long_flag/patch.tsv`` lists
+every pin that moves, from which net to which.
+
+The stage ``metal_eco`` (``flow/lib/metal_eco.tcl``) makes the change on
+release 1.2's final database and writes it as the variant ``long_flag``:
+
+1. Every pin of the table is checked to be on its old net, and moved to its
+   new one. The wires of every net that gains or loses a pin are removed, and
+   those nets are routed again (incremental global route, then detailed
+   route).
+2. The detailed router also reroutes nets that the change does not touch.
+   In release 1.2's wiring it reads the double spacing of the clock tree's
+   non-default rule as broken on some clock nets, whatever changed, and it
+   moves a few neighbours aside. Each such net gets its release 1.2 wire
+   back, unless that wire comes within 1 um of a wire routed anew.
+3. The stage writes the database only if no cell was added, removed,
+   resized or moved. The final report and the GDS are then written from it,
+   without release 1.2's final-stage ECO, which would remove fillers, add
+   diodes and repair timing.
+
+The change is signed off by ``signoff/nlm_top_long_flag.toml``. It has the
+top's locked limits, reads the copy's design description and the netlist
+synthesised from the copy, and its ``[frozen]`` table keeps the base layers,
+ports, pins, pin order and outline of release 1.2's database. Its goals
+allow no cell added, removed, resized or moved.
+
 Power
 -----
 

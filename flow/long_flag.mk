@@ -48,6 +48,7 @@ final-long-flag: eco-long-flag
 	$(call stage,nlm_top,long_flag,final,6_1_fill.odb,final,\
 		cp $(top)/6_final.sdc $(long_flag_results)/6_1_fill.sdc && cp $(top)/6_final.sdc $(long_flag_results)/6_final.sdc && \
 		$(call orfs,nlm_top,long_flag) do-6_report do-gds,6_final.gds)
+	@$(call gds_once,nlm_top,long_flag)
 	@$(MAKE) --no-print-directory corners-long-flag
 
 # setup, hold and the clock report of the changed top, a session per corner
