@@ -2,7 +2,7 @@
 # metal layers of release 1.2's final database (FLOW_VARIANT long_flag, with
 # its settings in flow/nlm_top_long_flag).
 
-.PHONY: synth-long-flag eco-long-flag eco-long-flag-bad final-long-flag corners-long-flag signoff-long-flag
+.PHONY: synth-long-flag eco-long-flag eco-long-flag-bad final-long-flag corners-long-flag signoff-long-flag endpoints-long-flag
 
 long_flag_results := $(call folder,nlm_top,long_flag,results)
 long_flag_objects := $(call folder,nlm_top,long_flag,objects)
@@ -65,3 +65,17 @@ signoff-long-flag: final-long-flag synth-long-flag signoff-slice
 	signoff run signoff/nlm_top_long_flag.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/nlm_top_long_flag \
 		| tee build/signoff_nlm_top_long_flag.log
 	@tail -1 build/signoff_nlm_top_long_flag.log | grep -q '^SIGNOFF PASS'
+
+# slack of the four endpoints that the change feeds, in release 1.2's and
+# the change's sign-off runs, at slow (setup) and fast (hold)
+long_flag_endpoints = {u_ring_ctrl.u_config.status_flags\[1\]$$_DFF_PN0_/D} {u_ring_ctrl.u_config.status_flags\[2\]$$_DFF_PN0_/D} \
+	{u_ring_ctrl.u_config.status_hold\[1\]$$_DFF_PN0_/D} {u_ring_ctrl.u_config.status_hold\[2\]$$_DFF_PN0_/D}
+
+endpoints-long-flag:
+	@for run in build/signoff/nlm_top build/signoff/nlm_top_long_flag; do \
+		for corner in slow fast; do \
+			CHECK_SIGNOFF=$$run CHECK_CORNER=$$corner CHECK_PINS='$(long_flag_endpoints)' \
+				openroad -no_init -no_splash -exit -threads 2 scripts/endpoint_slack.tcl >$(long_flag_objects)/endpoints.log 2>&1; \
+			grep '^endpoint' $(long_flag_objects)/endpoints.log || { tail -3 $(long_flag_objects)/endpoints.log; exit 1; }; \
+		done; \
+	done

@@ -35,3 +35,21 @@ nlm_top,setup_slack_ns,0.03911
 nlm_top,synth_cells,7389
 nlm_top,timed_endpoints,9568
 nlm_top,wire_length_um,1.24888e+06
+nlm_top_long_flag,bench_cycles,47737
+nlm_top_long_flag,bench_latency_cycles,27
+nlm_top_long_flag,bench_mpixel_per_s,120.005
+nlm_top_long_flag,bench_workload_end_ns,397792
+nlm_top_long_flag,bench_workload_start_ns,43993.3
+nlm_top_long_flag,cell_area_um2,219693
+nlm_top_long_flag,core_area_um2,4.88427e+06
+nlm_top_long_flag,die_area_um2,4.94491e+06
+nlm_top_long_flag,excepted_endpoints,730
+nlm_top_long_flag,exceptions,15
+nlm_top_long_flag,hold_slack_ns,0.009712
+nlm_top_long_flag,max_delays_ns,8
+nlm_top_long_flag,period_ns,8.333
+nlm_top_long_flag,power_mw,94.0387
+nlm_top_long_flag,setup_slack_ns,0.262709
+nlm_top_long_flag,synth_cells,7413
+nlm_top_long_flag,timed_endpoints,9568
+nlm_top_long_flag,wire_length_um,1.25102e+06

@@ -32,3 +32,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the 17 nets of the patch's table, and 5 clock and signal nets beside them
+# that the router moved aside (runs/long_flag_eco)
+[[goal]]
+figure = "nets_rerouted"
+max = 22
