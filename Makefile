@@ -235,9 +235,18 @@ route-top: grt-top
 	$(call stage,nlm_top,base,route,5_1_grt.odb 5_1_grt.sdc,route,$(call orfs,nlm_top,base) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
+# The merge adds a cell that two stream files share to the copy already
+# read, so the shared cells of the kit's SRAMs, the standard cells and vias
+# in the slice's GDS hold two definitions. This step writes the final GDS
+# from the merged one with each cell once, and refuses if the flattened
+# layout changes: $(1) level, $(2) variant.
+gds_once = $(PYTHON_EXE) scripts/gds_once.py $(call folder,$(1),$(2),objects)/vars.sh \
+	--stamp build/$(1)/stamps/$(2)/gds_once --threads $(NUM_CORES)
+
 final-top: route-top
 	$(call stage,nlm_top,base,final,5_route.odb 5_route.sdc,final,$(call orfs,nlm_top,base) \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
+	@$(call gds_once,nlm_top,base)
 	@$(MAKE) --no-print-directory corners-top top_stage=6_final top_parasitics=$(top)/6_final.spef
 	@$(call orfs,nlm_top,base) elapsed
 
@@ -267,8 +276,10 @@ image-top:
 		'write_layout_boxes $(top_objects)/$(image_stage).boxes TopMetal2') >/dev/null
 	klayout -b -r scripts/layout_image.py -rd boxes=$(top_objects)/$(image_stage).boxes -rd out=build/nlm_top/top_$(image_stage).png -rd width=900
 
+# the placed top, with its chains traced through the slice's final database
 check-floorplan-top: place-top
-	openroad -python -no_splash -exit scripts/check_floorplan.py nlm_top $(top)/3_place.odb $(top_objects)/vars.sh
+	openroad -python -no_splash -exit scripts/check_floorplan.py nlm_top $(top)/3_place.odb $(top_objects)/vars.sh \
+		--slice $(slice)/6_final.odb
 
 # Every level from its sources to GDS, the sign-off command on each, then
 # the project's own checks. Each step runs whatever the others give. Only
