@@ -757,6 +757,67 @@ script of its own, and leaves every cell where it is:
 The spares are in the hand-off netlists and parasitics, and every check of
 the release ran with them in place.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one change of function made on the metal
+layers: beat W - 1 of a later line without ``tlast`` sets ``long`` and no
+longer ``width`` (interface, *Stream errors*). The block's ports, pins,
+outline, base layers and every cell stand as in release 1.2, so a chip that
+holds release 1.2's base layers takes release 1.3 with new metal masks only.
+The slice does not change.
+
+=========================================  ==================  ==================
+Database (first 16 digits of SHA-256)      Release 1.2         Release 1.3
+=========================================  ==================  ==================
+top ``6_final.odb``                        a81e703a491d8cff    09c99c1578a14b08
+slice ``6_final.odb``                      6804cf8ff13f00f4    6804cf8ff13f00f4
+slice ``6_final.gds``                      e80b51f2884196d5    e80b51f2884196d5
+=========================================  ==================  ==================
+
+The top's GDS of release 1.3 is written with each cell once (see *Views*),
+so its digest cannot be compared with release 1.2's file, whose shared
+cells held two definitions.
+
+The change takes six spare cells of release 1.2 and moves 22 pins:
+
+========================  =======  ==========================================================
+Cell                      Cluster  Function
+========================  =======  ==========================================================
+``sg13g2_mux2_1``         c17      ``width``: ``in_last ? (flag | old width) : flag``
+``sg13g2_nand2_1``        c17      the term of the old ``width`` that needs no ``tlast``
+``sg13g2_inv_1``          c17      ``flag | old long``, inverted
+``sg13g2_o21ai_1``        c17      ``long``: ``(flag | old long) | (term & !in_last)``
+``sg13g2_buf_4``          c04      ``in_last`` from its flop to c17, 260 um north
+``sg13g2_buf_4``          c05      bit 0 of the column comparator, on the worst setup path
+========================  =======  ==========================================================
+
+Cluster c17 stands 15 to 60 um from the status registers, and the two
+buffers beside the drivers whose wires they take. The table of every pin,
+with its net before and after, is ``flow/nlm_top_long_flag/patch.tsv``. The
+spare check holds these six cells to that table and every other spare to
+the rules of release 1.2.
+
+The wires of 22 nets changed: the 17 nets that gain or lose a pin, of which
+six are new, and five nets beside them that the router moved aside (four of
+``clk_pix``'s tree and one signal net). Every other net keeps its release
+1.2 wire, and no diode or filler was added. The four endpoints that the
+change feeds, in the sign-off runs of release 1.2 and of the change on the
+working build (*Release 1.3 change on the metal layers* run record):
+
+======================  ==================  ==================  ==================  ==================
+Endpoint                Setup, 1.2          Setup, 1.3          Hold, 1.2           Hold, 1.3
+======================  ==================  ==================  ==================  ==================
+``status_flags[1]``     +0.064 ns           +0.294 ns           +0.389 ns           +0.373 ns
+``status_flags[2]``     +0.039 ns           +0.263 ns           +0.298 ns           +0.410 ns
+``status_hold[1]``      +1.471 ns           +1.225 ns           +0.281 ns           +0.287 ns
+``status_hold[2]``      +1.522 ns           +1.083 ns           +0.199 ns           +0.295 ns
+======================  ==================  ==================  ==================  ==================
+
+The top's worst setup slack rises from +0.039 to +0.263 ns, because the
+buffer of c05 takes bit 0 of the comparator off the long wire that its
+``xor2_1`` drove alone. Its worst hold slack stays +0.010 ns, on ``m_axis``.
+
 Open items
 ----------
 

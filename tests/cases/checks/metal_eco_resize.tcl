@@ -1,7 +1,9 @@
 # deliberate fault for eco-long-flag-bad: a resized and a moved cell, which
 # a change on the metal layers must refuse
 set block [ord::get_db_block]
-[$block findInst spare_c17_buf_1_0] swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+set resized [$block findInst spare_c17_buf_1_0]
+$resized setDoNotTouch 0
+$resized swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
 set moved [$block findInst spare_c17_nor2_1_0]
 lassign [$moved getLocation] x y
 $moved setLocation [expr {$x + 480}] $y
