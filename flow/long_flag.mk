@@ -2,7 +2,7 @@
 # metal layers of release 1.2's final database (FLOW_VARIANT long_flag, with
 # its settings in flow/nlm_top_long_flag).
 
-.PHONY: synth-long-flag eco-long-flag eco-long-flag-bad final-long-flag corners-long-flag signoff-long-flag endpoints-long-flag
+.PHONY: synth-long-flag eco-long-flag eco-long-flag-bad final-long-flag corners-long-flag signoff-long-flag endpoints-long-flag ci-early-long-flag
 
 long_flag_results := $(call folder,nlm_top,long_flag,results)
 long_flag_objects := $(call folder,nlm_top,long_flag,objects)
@@ -79,3 +79,7 @@ endpoints-long-flag:
 			grep '^endpoint' $(long_flag_objects)/endpoints.log || { tail -3 $(long_flag_objects)/endpoints.log; exit 1; }; \
 		done; \
 	done
+
+# CI's early sign-off of the change, on the patched copy's synthesised netlist
+ci-early-long-flag: synth-long-flag
+	signoff run signoff/nlm_top_long_flag.toml -j $(NUM_CORES) --early $(long_flag_results)/1_2_yosys.v --out build/ci/early_long_flag
