@@ -61,7 +61,7 @@ corners-long-flag:
 		cat $(long_flag_reports)/6_final_$$corner.rpt; \
 	done
 
-signoff-long-flag: final-long-flag synth-long-flag signoff-slice
+signoff-long-flag: final-long-flag synth-long-flag
 	signoff run signoff/nlm_top_long_flag.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/nlm_top_long_flag \
 		| tee build/signoff_nlm_top_long_flag.log
 	@tail -1 build/signoff_nlm_top_long_flag.log | grep -q '^SIGNOFF PASS'
