@@ -21,5 +21,5 @@ merged_drc_gap,nlm_top,DRC by hand,,,,,5120,,b06d384,"sign-off main tables on th
 release_run_4,both,signoff (clean checkout),0.143,0.000,0.006,0,0,219470,b06d384,"make signoff FAIL in 5,504 s: SIGNOFF PASS nlm_slice with release bars; nlm_top FAIL on the clock slew of spare_c27_sdfrbpq_1_0 (242 ps at typical) and on its unrecorded figures; every project check passed"
 spare_clock_top,nlm_top,signed off,0.039,0.000,0.010,0,0,219693,710c336,"each top spare flop on the clock of its nearest register (c27 on clk_ring); SIGNOFF PASS, recorded; worst setup u_stream_in.step_column[0] to u_ring_ctrl.u_config.status_flags[2]"
 release_run_5,both,signoff (clean checkout),0.039,0.000,0.010,0,0,219690,710c336,"make signoff PASS in 5,864 s: SIGNOFF PASS nlm_slice and nlm_top with release bars; every project check passes, spares included; flat timing +0.039 / +0.010 ns; skew 0.501 ns; release 1.2"
-long_flag_trial_1,nlm_top_long_flag,metal-only change (trial),0.024,0.000,,0,,219693,98babde,"four spares of c17, in_last direct: its flop drives 359 fF (limit 300); extracted parasitics of the routed trial, slow"
+long_flag_trial_1,nlm_top_long_flag,metal-only change (trial),0.024,0.000,,0,,219693,eef085a,"four spares of c17, in_last direct: its flop drives 359 fF (limit 300); extracted parasitics of the routed trial, slow"
 long_flag_eco,nlm_top_long_flag,signed off,0.263,0.000,0.010,0,0,219693,9788f12,"release 1.3 change on release 1.2's database: six spares (c04, c05, c17), 22 pins moved, 22 nets rerouted, no cell added, removed, resized or moved; SIGNOFF PASS, recorded (runs/long_flag_eco)"
