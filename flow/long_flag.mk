@@ -2,7 +2,7 @@
 # metal layers of release 1.2's final database (FLOW_VARIANT long_flag, with
 # its settings in flow/nlm_top_long_flag).
 
-.PHONY: synth-long-flag eco-long-flag eco-long-flag-bad final-long-flag corners-long-flag signoff-long-flag endpoints-long-flag ci-early-long-flag
+.PHONY: synth-long-flag eco-long-flag eco-long-flag-bad final-long-flag corners-long-flag signoff-long-flag endpoints-long-flag ci-early-long-flag image-long-flag
 
 long_flag_results := $(call folder,nlm_top,long_flag,results)
 long_flag_objects := $(call folder,nlm_top,long_flag,objects)
@@ -83,3 +83,12 @@ endpoints-long-flag:
 # CI's early sign-off of the change, on the patched copy's synthesised netlist
 ci-early-long-flag: synth-long-flag
 	signoff run signoff/nlm_top_long_flag.toml -j $(NUM_CORES) --early $(long_flag_results)/1_2_yosys.v --out build/ci/early_long_flag
+
+# picture of the change: the cells of its part of the top in grey, the
+# spares that it uses in black and the wires of its nets by layer
+long_flag_window ?= 860 220 1820 600
+image-long-flag:
+	@$(call session,nlm_top,long_flag,'source scripts/change_boxes.tcl' 'read_db $(long_flag_results)/6_final.odb' \
+		'write_change_boxes $(long_flag_objects)/change.boxes flow/nlm_top_long_flag/patch.tsv {$(long_flag_window)}') >$(long_flag_objects)/change_boxes.log 2>&1
+	@grep -q '^write_change_boxes: ' $(long_flag_objects)/change_boxes.log || { tail -5 $(long_flag_objects)/change_boxes.log; exit 1; }
+	klayout -b -r scripts/layout_image.py -rd boxes=$(long_flag_objects)/change.boxes -rd out=build/nlm_top/top_long_flag.png -rd width=960
