@@ -96,7 +96,7 @@ layer jump was needed.
 .. image:: nlm_top_long_flag.png
 
 The change's part of the top (``make image-long-flag``, x 860 to 1,820 um,
-y 220 to 600 um): cells in grey with the SRAMs of banks 0 and 1 between the
+y 220 to 600 um): cells in grey, with two SRAMs between the
 band and the spine, and the wires of the table's nets by layer (Metal2 red,
 Metal3 green, Metal4 purple, Metal5 orange). ``in_last`` leaves its flop in
 the band (bottom), reaches the buf_4 of c04 and climbs the clock gap to
