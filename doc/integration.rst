@@ -12,19 +12,21 @@ merged into its GDS. The behaviour at the ports is given in the
 *Tongatapu-NLM interface* document and the architecture in the
 *Tongatapu-NLM specification*.
 
-Every measured figure in these notes comes from the release run (clean
-checkout of commit ``fd3160b``, ``make signoff``, release 1.1), unless the
-text names another source. That run built both levels to GDS, ran the
-sign-off command on each, ran the project's checks, and wrote the hand-off
-views, their readback and the clock hand-off report from the final
-databases of the same build. Both levels passed sign-off in that run, and
-every project check passed.
+Release 1.3 is release 1.2 with one change of function made on the metal
+layers (see *Release 1.3*). Release 1.2 added the spare cells of both
+levels and a gap between the two SRAMs of each bank, and changed the views
+as described under *Views*. The slice is the same in both releases.
 
-Release 1.2 adds the spare cells of both levels and a gap between the two
-SRAMs of each bank, and changes the views as described under *Views*. Its
-figures are in the README and the *Release runs* record. The tables of
-these notes that give timing, clock arrival, power and digests were not
-written again for release 1.2, except where a table names its run.
+The figures of timing, clock arrival, IR drop and power in these notes, and
+the digests, are release 1.3's unless the text names another release or
+run. They come from the sign-off and project checks of the release 1.3
+flow on its working build (the release 1.3 run): the sign-off runs of the
+slice and of the changed top, the project checks on the changed top
+(``make checks-long-flag``), and the clock hand-off report, hand-off views
+and readback that ``make clock-handoff-long-flag`` and ``make
+views-long-flag`` wrote from the final databases of the same build. Every
+one of them passed. Release 1.2's digests are given beside release 1.3's,
+as the base of the change.
 
 Views
 -----
@@ -65,47 +67,57 @@ fast (1.32 V, -40 C) standard-cell corners. The SRAMs' fast view is the
 kit's -55 C one. The capacitance scaling of the parasitics is the spread that
 sign-off applies to the kit's extraction rules.
 
-The manifest of the release run gives the digests below, as the first 16
-hexadecimal digits of SHA-256. It records both databases with the verdict
-PASS of their sign-off runs.
+The manifests of the hand-off views give the digests below, as the first
+16 hexadecimal digits of SHA-256. The release 1.3 column is the manifest of
+``make views-long-flag`` in the release 1.3 run, and the release 1.2 column
+that of ``make views`` on release 1.2's top in the same build. Each manifest
+records both databases with the verdict PASS of their sign-off runs.
 
-=====================================  ==================
-File                                   SHA-256 (first 16)
-=====================================  ==================
-top database ``6_final.odb``           0932ffdef96f5f38
-slice database ``6_final.odb``         2fbabc86e330beab
-``nlm_top/nlm_top.gds``                6f29938de32e8e8b
-``nlm_top/nlm_top.lef``                b2b7a81a68a83740
-``nlm_top/nlm_top.v``                  e064d8208d459cc5
-``nlm_top/nlm_top_slow.lib``           a0a262be914da969
-``nlm_top/nlm_top_typ.lib``            a150394c23b46379
-``nlm_top/nlm_top_fast.lib``           c70936b210973dfb
-``nlm_top/nlm_top_slow.spef``          c7c630c8f28a56e9
-``nlm_top/nlm_top_typ.spef``           3d6d1ebcddc335d3
-``nlm_top/nlm_top_fast.spef``          d8081550dcbaec62
-``nlm_top/nlm_top_func.sdc``           dbf303dfd7545fce
-``nlm_top/nlm_top_shift.sdc``          07227516fbb67024
-``nlm_slice/nlm_slice.lef``            a1fee178726ba2d7
-``nlm_slice/nlm_slice.v``              616b56815b02a327
-``nlm_slice/nlm_slice_slow.lib``       b28cb1d42ece9831
-``nlm_slice/nlm_slice_typ.lib``        4b0aa520decdb044
-``nlm_slice/nlm_slice_fast.lib``       cedfb867eb0eb733
-``nlm_slice/nlm_slice_slow.spef``      e1404b80470d1626
-``nlm_slice/nlm_slice_typ.spef``       078f64ff5a317498
-``nlm_slice/nlm_slice_fast.spef``      a31a00c0ef5b78f2
-=====================================  ==================
+========================================  ================  ================
+File                                      Release 1.2       Release 1.3
+========================================  ================  ================
+top database ``6_final.odb``              a81e703a491d8cff  09c99c1578a14b08
+slice database ``6_final.odb``            6804cf8ff13f00f4  6804cf8ff13f00f4
+``nlm_top/nlm_top.gds``                   99bf3ca0c3c5d777  49b747a4d32317dc
+``nlm_top/nlm_top.lef``                   89ca6d92477cd79d  89ca6d92477cd79d
+``nlm_top/nlm_top.v``                     b95152e6d25e3238  326a6c44ebf2174c
+``nlm_top/nlm_top_slow.lib``              8b70db5f29a1a6f4  62ba33e5bf8c1a10
+``nlm_top/nlm_top_typ.lib``               58a364c8d54750a5  6059fd024f0b69b6
+``nlm_top/nlm_top_fast.lib``              79b92e38fb45dec1  ffd5f25f00bbf8bf
+``nlm_top/nlm_top_shift_slow.lib``        d016896db1f4a1d2  34eea1197cd001a2
+``nlm_top/nlm_top_shift_fast.lib``        3da91b5ecf948d83  8c7f9925a87d9ebc
+``nlm_top/nlm_top_slow.spef``             fdf49884392f41cc  671b39ceba2bd198
+``nlm_top/nlm_top_typ.spef``              6fbfd1c9cef86f9d  78b689b7e2b8043d
+``nlm_top/nlm_top_fast.spef``             cfda86e3a2485ad2  2fdda02bdd0d19c2
+``nlm_top/nlm_top_func.sdc``              66e1d58ca6487417  66e1d58ca6487417
+``nlm_top/nlm_top_shift.sdc``             88106e94e8afc843  88106e94e8afc843
+``nlm_slice/nlm_slice.lef``               04196ab8040274f3  04196ab8040274f3
+``nlm_slice/nlm_slice.v``                 6d74376908ecba9c  6d74376908ecba9c
+``nlm_slice/nlm_slice_slow.lib``          ee408ac9137bf7ee  ee408ac9137bf7ee
+``nlm_slice/nlm_slice_typ.lib``           193f4db299ddcc4d  193f4db299ddcc4d
+``nlm_slice/nlm_slice_fast.lib``          9f55f4203f6e9d28  9f55f4203f6e9d28
+``nlm_slice/nlm_slice_shift_slow.lib``    45bbdee873e81c54  45bbdee873e81c54
+``nlm_slice/nlm_slice_shift_fast.lib``    0bb67f34b3d997d8  0bb67f34b3d997d8
+``nlm_slice/nlm_slice_slow.spef``         ab7a968b2e6d66ed  ab7a968b2e6d66ed
+``nlm_slice/nlm_slice_typ.spef``          3355ccb579bea324  3355ccb579bea324
+``nlm_slice/nlm_slice_fast.spef``         db7ba1492b6ad0de  db7ba1492b6ad0de
+========================================  ================  ================
 
-Since the release, ``make views`` writes antenna areas into the top's
-abstract and its own clock tree arcs into the top's timing models, and it
-writes the shift models, which the release run did not have. A run on the
-release databases therefore gives other digests for the abstract and the
-top's timing models.
+Every file of the slice is the same in both releases, and so are the top's
+abstract and constraint files, because the change keeps every pin, port
+register and cell in place. The top's netlist, parasitics and timing models
+differ by the change's cells and nets. The top's GDS differs also because
+release 1.3 writes each cell once (see below). Release 1.2's GDS in the
+table is the file that its sign-off judged, with the cells that two stream
+files share defined twice. The current flow writes release 1.2's GDS once
+as well, which gives ``62cf430955b477c6`` (*GDS merge of the top* run
+record).
 
 The GDS is the top's final GDS, the file that the top's sign-off judges. Its
 check reads it with KLayout and finds every slice and SRAM that the database
 places, in the same orientation and with its layout present. In the release
-run it found all 12 (the slices in R0, the SRAMs in MX), and none of the 273
-cells of the file was without layout.
+1.3 run it found all 12 (the slices in R0, the SRAMs in MX), and none of the
+237 cells of the file was without layout.
 
 Every library cell is defined once in the GDS. The flow's merge adds a cell
 that two stream files define to the copy already read, so a step after the
@@ -140,7 +152,7 @@ carry no on-chip variation derates, so the chip's own derates apply to them.
 They were written without a driving cell on the clock ports, so the chip's
 clock driver adds its own delay to every arc. Each clock-to-output arc has
 one table per edge and no separate early table. On ``m_axis_tdata[0]`` the
-earlier edge lies 0.089 ns below the late arrival at slow and 0.018 ns below
+earlier edge lies 0.127 ns below the late arrival at slow and 0.024 ns below
 it at fast, and the readback finds the earliest change on the netlist and
 parasitics within 0.001 ns of that edge. The readback compares one bit only,
 so hold at the receiving stage is best checked on the netlist and
@@ -156,10 +168,12 @@ Every signal pin is a rectangle of 0.2 by 1.0 um at the edge of the outline,
 on Metal2 on the north and south edges and on Metal3 on the east and west
 edges. The tables give the centre of each pin in the block's coordinates, with
 the origin at the south-west corner. They are generated by
-``scripts/views_lef.py --rst`` from the abstract that ``make views`` wrote
-from the top's final database in the release run, and ``make views`` writes
-them again as ``build/views/nlm_top_pins.rst``. The readback holds the
-abstract to that database and to the pin sides of the specification.
+``scripts/views_lef.py --rst`` from the abstract that ``make
+views-long-flag`` wrote from the top's final database in the release 1.3
+run, and the views write them again as ``nlm_top_pins.rst``. The files of
+release 1.2 and release 1.3 are the same, because the change keeps every
+pin. The readback holds the abstract to that database and to the pin sides
+of the specification.
 
 North edge
 ~~~~~~~~~~
@@ -212,24 +226,24 @@ Pin              Dir  Layer   x (um)   y (um)
 ``scan_in[0]``   in   Metal2  39.84    0.50
 ``scan_in[1]``   in   Metal2  76.32    0.50
 ``scan_in[2]``   in   Metal2  112.80   0.50
-``scan_in[3]``   in   Metal2  149.28   0.50
-``scan_in[8]``   in   Metal2  185.76   0.50
-``scan_in[9]``   in   Metal2  222.72   0.50
-``scan_out[0]``  out  Metal2  259.20   0.50
-``scan_out[1]``  out  Metal2  295.68   0.50
-``scan_out[2]``  out  Metal2  332.16   0.50
-``scan_out[3]``  out  Metal2  368.64   0.50
+``scan_in[3]``   in   Metal2  148.80   0.50
+``scan_in[8]``   in   Metal2  185.28   0.50
+``scan_in[9]``   in   Metal2  221.28   0.50
+``scan_out[0]``  out  Metal2  257.76   0.50
+``scan_out[1]``  out  Metal2  293.76   0.50
+``scan_out[2]``  out  Metal2  330.24   0.50
+``scan_out[3]``  out  Metal2  366.72   0.50
 ``rst_pix_n``    in   Metal2  1450.08  0.50
 ``scan_en``      in   Metal2  1459.68  0.50
 ``test_mode``    in   Metal2  1469.76  0.50
 ``clk_pix``      in   Metal2  1479.84  0.50
-``scan_in[4]``   in   Metal2  2591.04  0.50
-``scan_in[5]``   in   Metal2  2627.52  0.50
-``scan_in[6]``   in   Metal2  2664.00  0.50
-``scan_in[7]``   in   Metal2  2700.48  0.50
-``scan_out[4]``  out  Metal2  2736.96  0.50
-``scan_out[5]``  out  Metal2  2773.44  0.50
-``scan_out[6]``  out  Metal2  2809.92  0.50
+``scan_in[4]``   in   Metal2  2592.96  0.50
+``scan_in[5]``   in   Metal2  2629.44  0.50
+``scan_in[6]``   in   Metal2  2665.44  0.50
+``scan_in[7]``   in   Metal2  2701.92  0.50
+``scan_out[4]``  out  Metal2  2738.40  0.50
+``scan_out[5]``  out  Metal2  2774.40  0.50
+``scan_out[6]``  out  Metal2  2810.88  0.50
 ``scan_out[7]``  out  Metal2  2846.88  0.50
 ``scan_out[8]``  out  Metal2  2883.36  0.50
 ``scan_out[9]``  out  Metal2  2919.84  0.50
@@ -295,67 +309,74 @@ levels.
 ============  ======  ====================  =============  ===========  ========
 Clock         Corner  Mean, top registers   Earliest sink  Latest sink  Skew
 ============  ======  ====================  =============  ===========  ========
-``clk_pix``   slow    3.052                 2.768          3.277        0.457
-``clk_pix``   typ     1.905                 1.734          2.079        0.313
-``clk_pix``   fast    1.271                 1.158          1.432        0.252
-``clk_ring``  slow    2.513                 2.255          2.707        0.410
-``clk_ring``  typ     1.592                 1.451          1.738        0.257
-``clk_ring``  fast    1.081                 1.004          1.201        0.178
+``clk_pix``   slow    3.047                 2.758          3.310        0.501
+``clk_pix``   typ     1.904                 1.734          2.108        0.342
+``clk_pix``   fast    1.275                 1.161          1.451        0.268
+``clk_ring``  slow    2.444                 2.228          2.666        0.388
+``clk_ring``  typ     1.542                 1.423          1.727        0.269
+``clk_ring``  fast    1.046                 0.983          1.200        0.201
 ============  ======  ====================  =============  ===========  ========
 
-Times are in nanoseconds, from the release run. The means are the mean of
-the top's registers (late and early averaged) in the flat timing of ``make
-clock-handoff``; for ``clk_pix`` at slow the top's sign-off gives the same
-3.052 ns. The other columns
-come from ``make clock-handoff`` on the sign-off outputs of both levels,
-which times ``clk_pix`` and ``clk_ring`` flat in both modes and writes the
-full report per slice, per SRAM clock pin and for the top's registers to
-``build/views/clock_handoff.txt``. Skew is the largest late arrival at one
-sink less the early arrival at another, less the derates on the part of the
-tree common to both. The shift mode gives the same figures, and the clock
-report of ``make checks`` (``build/checks/clock_report.txt``) gives the same
-insertion delay and skew of ``clk_pix`` at slow and fast.
+Times are in nanoseconds, from the release 1.3 run. The means are the top's
+clock arrival in its sign-off run, the mean over the top's registers of
+their late and early arrivals, and the network dumps of ``make
+clock-handoff-long-flag`` give the same means to 0.001 ns. The other
+columns come from ``make clock-handoff-long-flag`` on the sign-off outputs
+of both levels, which times ``clk_pix`` and ``clk_ring`` flat in both modes
+and writes the full report per slice, per SRAM clock pin and for the top's
+registers to ``build/views_long_flag/clock_handoff.txt``. Skew is the
+largest late arrival at one sink less the early arrival at another, less
+the derates on the part of the tree common to both. The shift mode gives
+the same figures, and the clock report of ``make checks-long-flag``
+(``build/checks_long_flag/clock_report.txt``) gives the same insertion delay
+and skew of ``clk_pix`` at slow and fast. Release 1.2's top gives every
+figure of the table within 0.001 ns of these, because the change keeps the
+tree's cells and reroutes only four of its nets.
 
-The skew of ``clk_pix`` at slow is 0.457 ns, within the specification's
-0.6 ns. The worst pair is one of the top's registers
-(``u_merge.centre_delay[7][8]``, late) and a register of ``u_slice1``
-(``g_unit[5].u_unit/history_q[22]``, early). Release 1.0 had 0.448 ns, and
-before the *Clock tree closure* work the skew was 0.637 ns; that run
-record gives the changes to both trees.
+The skew of ``clk_pix`` at slow is 0.501 ns, within the specification's
+0.6 ns. The worst pair is a register of the line memory
+(``u_line_memory.g_bank[0].captured[63]``, late) and a register of
+``u_slice1`` (``g_unit[1].u_unit/box_q[9]``, early). Release 1.1 had
+0.457 ns, and the *Skew of clk_pix over both levels, release 1.1 to release
+1.2* run record traces the rise. Release 1.0 had 0.448 ns, and before the
+*Clock tree closure* work the skew was 0.637 ns. That run record gives the
+changes to both trees.
 
-At the slow corner the tree reaches the groups of sinks as follows. The
-entry is the late arrival at the first cell inside a slice, and the skew of
-an SRAM is taken against every other sink. The figures are from the release
-run.
+At the slow corner the tree reaches the groups of sinks as follows, in the
+clock hand-off of the release 1.3 run. The entry is the late arrival at the
+first cell inside a slice, and the skew of an SRAM is taken against every
+other sink. The sinks include the spare flops, which are clocked: 27 of the
+top's and 40 in each slice on ``clk_pix``, and one of the top's on
+``clk_ring``.
 
 ===========================================  =====  =====  =====  =====  =====
 ``clk_pix``, slow                            Sinks  Entry  Early  Late   Skew
 ===========================================  =====  =====  =====  =====  =====
-top registers                                1451          2.789  3.277  0.382
-``u_slice0``                                 2378   1.353  2.782  3.183  0.256
-``u_slice1``                                 2378   1.347  2.768  3.167  0.255
-``u_slice2``                                 2378   1.348  2.779  3.179  0.256
-``u_slice3``                                 2378   1.393  2.818  3.223  0.256
-``u_line_memory.g_bank[0].u_sram.u_narrow``  1             2.844  3.144  0.327
-``u_line_memory.g_bank[0].u_sram.u_wide``    1             2.863  3.164  0.344
-``u_line_memory.g_bank[1].u_sram.u_narrow``  1             2.867  3.169  0.349
-``u_line_memory.g_bank[1].u_sram.u_wide``    1             2.854  3.154  0.334
-``u_line_memory.g_bank[2].u_sram.u_narrow``  1             2.821  3.118  0.350
-``u_line_memory.g_bank[2].u_sram.u_wide``    1             2.835  3.134  0.336
-``u_line_memory.g_bank[3].u_sram.u_narrow``  1             2.852  3.153  0.333
-``u_line_memory.g_bank[3].u_sram.u_wide``    1             2.835  3.134  0.336
-both levels                                  10971         2.768  3.277  0.457
+top registers                                1478          2.800  3.310  0.422
+``u_slice0``                                 2418   1.350  2.797  3.214  0.248
+``u_slice1``                                 2418   1.307  2.758  3.171  0.248
+``u_slice2``                                 2418   1.320  2.770  3.184  0.248
+``u_slice3``                                 2418   1.398  2.841  3.263  0.248
+``u_line_memory.g_bank[0].u_sram.u_narrow``  1             2.818  3.115  0.405
+``u_line_memory.g_bank[0].u_sram.u_wide``    1             2.830  3.128  0.392
+``u_line_memory.g_bank[1].u_sram.u_narrow``  1             2.821  3.118  0.402
+``u_line_memory.g_bank[1].u_sram.u_wide``    1             2.825  3.123  0.397
+``u_line_memory.g_bank[2].u_sram.u_narrow``  1             2.781  3.074  0.442
+``u_line_memory.g_bank[2].u_sram.u_wide``    1             2.798  3.093  0.424
+``u_line_memory.g_bank[3].u_sram.u_narrow``  1             2.810  3.106  0.412
+``u_line_memory.g_bank[3].u_sram.u_wide``    1             2.800  3.095  0.422
+both levels                                  11158         2.758  3.310  0.501
 ===========================================  =====  =====  =====  =====  =====
 
 ===========================================  =====  =====  =====  =====  =====
 ``clk_ring``, slow                           Sinks  Entry  Early  Late   Skew
 ===========================================  =====  =====  =====  =====  =====
-top ring registers                           32            2.352  2.692  0.201
-``u_slice0``                                 267    1.246  2.295  2.653  0.214
-``u_slice1``                                 267    1.211  2.255  2.609  0.213
-``u_slice2``                                 267    1.253  2.302  2.661  0.214
-``u_slice3``                                 267    1.301  2.344  2.707  0.213
-both levels                                  1100          2.255  2.707  0.410
+top ring registers                           33            2.283  2.611  0.159
+``u_slice0``                                 267    1.199  2.273  2.666  0.280
+``u_slice1``                                 267    1.158  2.228  2.617  0.279
+``u_slice2``                                 267    1.184  2.259  2.651  0.280
+``u_slice3``                                 267    1.186  2.261  2.653  0.279
+both levels                                  1101          2.228  2.666  0.388
 ===========================================  =====  =====  =====  =====  =====
 
 Clock tree arcs of the timing models
@@ -372,38 +393,37 @@ which at a slice pin includes the slice's own tree from the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the slice's
 model, but it writes only the delay from the port to the sink's pin. Where a
 slice pin is the earliest or latest sink, the arc therefore lacks the
-slice's tree, 1.1 to 1.8 ns at slow. For a rising ``clk_pix`` at slow the
-earliest sink is ``u_slice1/clk_pix``, so the arc gave 1.226 ns, the delay
-to that pin, instead of 2.837 ns, and the latest falling sink is
-``u_slice3/clk_pix``, so the maximum of the fall arcs (1.324 ns) came out
-below their minimum (2.633 ns, at the clock pin of
+slice's tree, 1.2 to 1.8 ns at slow. For a rising ``clk_pix`` at slow the
+earliest sink is ``u_slice1/clk_pix``, so the arc gave 1.187 ns, the delay
+to that pin, instead of 2.817 ns, and the latest falling sink is
+``u_slice3/clk_pix``, so the maximum of the fall arcs (1.328 ns) came out
+below their minimum (2.603 ns, at the clock pin of
 ``u_line_memory.g_bank[2].u_sram.u_wide``). ``make views`` therefore
 measures the latencies with ``report_clock_latency
 -include_internal_latency`` in the session that writes the model, after the
 model is written and with the derates removed, and writes them into the four
-arcs of each clock. The model's log (``build/views/logs/model_<corner>.log``)
-names the sink of each arc.
+arcs of each clock. The model's log (``logs/model_<corner>.log`` in the
+views folder) names the sink of each arc.
 
 ============  ======  ====  ==========  =====  ========  ==========  =====  ======
 Clock         Corner  Edge  Min before  Min    Earliest  Max before  Max    Latest
 ============  ======  ====  ==========  =====  ========  ==========  =====  ======
-``clk_pix``   slow    rise  1.226       2.837  2.914     3.065       3.065  3.121
-``clk_pix``   slow    fall  2.633       2.633  2.677     1.324       3.106  3.175
-``clk_pix``   typ     rise  1.792       1.792  1.825     0.810       1.930  1.980
-``clk_pix``   typ     fall  1.666       1.666  1.692     0.859       2.019  2.059
-``clk_pix``   fast    rise  1.199       1.199  1.219     0.562       1.335  1.364
-``clk_pix``   fast    fall  1.111       1.111  1.127     0.588       1.381  1.405
-``clk_ring``  slow    rise  1.098       2.298  2.373     2.511       2.511  2.578
-``clk_ring``  slow    fall  2.215       2.215  2.258     1.218       2.566  2.633
-``clk_ring``  typ     rise  0.714       1.484  1.528     0.770       1.606  1.655
-``clk_ring``  typ     fall  1.428       1.428  1.454     0.803       1.679  1.719
-``clk_ring``  fast    rise  0.500       1.031  1.056     0.539       1.117  1.144
-``clk_ring``  fast    fall  0.970       0.970  0.985     0.557       1.156  1.179
+``clk_pix``   slow    rise  1.187       2.817  2.903     3.096       3.096  3.152
+``clk_pix``   slow    fall  2.603       2.603  2.648     1.328       3.153  3.223
+``clk_pix``   typ     rise  1.792       1.792  1.826     0.810       1.958  2.008
+``clk_pix``   typ     fall  1.649       1.649  1.676     0.857       2.049  2.089
+``clk_pix``   fast    rise  1.202       1.202  1.222     0.559       1.354  1.382
+``clk_pix``   fast    fall  1.099       1.099  1.115     0.584       1.404  1.427
+``clk_ring``  slow    rise  1.047       2.270  2.345     1.086       2.456  2.539
+``clk_ring``  slow    fall  2.172       2.172  2.215     1.126       2.469  2.536
+``clk_ring``  typ     rise  0.672       1.454  1.498     0.705       1.596  1.645
+``clk_ring``  typ     fall  1.390       1.390  1.416     0.741       1.615  1.655
+``clk_ring``  fast    rise  1.015       1.015  1.035     0.494       1.115  1.143
+``clk_ring``  fast    fall  0.936       0.936  0.952     0.514       1.119  1.142
 ============  ======  ====  ==========  =====  ========  ==========  =====  ======
 
-Times are in nanoseconds from the working build of release 1.1's flow
-(commit ``fd3160b``), whose functional models before the change carry the
-figures quoted from the release run. The columns "before" are the arcs as
+Times are in nanoseconds, from the model logs and the view check of ``make
+views-long-flag`` in the release 1.3 run. The columns "before" are the arcs as
 ``write_timing_model`` wrote them, "Min" and "Max" the arcs that ``make
 views`` writes, and "Earliest" and "Latest" the earliest and latest sink of
 the clock hand-off in the same mode and corner with its derates taken out
@@ -412,14 +432,14 @@ counted from the falling edge at the port. The shift models have the same
 arcs as the functional models at slow and fast. The slice's models need no
 such change, because no macro lies inside the slice.
 
-The arcs lie up to 0.077 ns below the clock hand-off at slow and 0.029 ns at
+The arcs lie up to 0.086 ns below the clock hand-off at slow and 0.028 ns at
 fast, because the hand-off puts the sign-off driver (``sg13g2_buf_4``) on
 the clock port and times the slices flat, with the real slew at their clock
 pins. The view check (``scripts/views_clock_arcs.py``) holds every arc of
 the top's models to the hand-off's figure for its mode and corner, at most
 0.10 ns below it and never above it. It reads the network dumps of ``make
-clock-handoff``, which must therefore run before ``make views``, as it does
-in ``make signoff``. The insertion delay and skew against the
+clock-handoff`` (``make clock-handoff-long-flag`` for release 1.3), which
+must therefore run before ``make views``, as it does in ``make signoff``. The insertion delay and skew against the
 specification's limits are still those of the clock report.
 
 Neighbour stages
@@ -434,9 +454,9 @@ a chain of the kit's buffers scales: 4.6 ns at slow, 2.99 ns at typical and
 ======  ================  ==========================  ================
 Corner  Neighbours' tree  Block's registers (mean)    Block ahead by
 ======  ================  ==========================  ================
-slow    4.600 ns          3.052 ns                    1.548 ns
-typ     2.990 ns          1.905 ns                    1.085 ns
-fast    2.024 ns          1.271 ns                    0.753 ns
+slow    4.600 ns          3.047 ns                    1.553 ns
+typ     2.990 ns          1.904 ns                    1.086 ns
+fast    2.024 ns          1.275 ns                    0.749 ns
 ======  ================  ==========================  ================
 
 An ``m_axis`` register therefore launches before the tone-mapping register
@@ -449,11 +469,11 @@ edge at fast (4.6 ns at slow). Its capture register needs no hold time
 beyond the 0.05 ns hold uncertainty, because the output budget's minimum
 delay is 0. The channel between the two blocks is given no delay, so any
 delay it has adds margin. With these assumptions the ``m_axis`` hold slack
-is +0.008 ns at fast, +0.061 ns at typical and +0.326 ns at slow (top's
-sign-off in the release run; release 1.0 had +0.044 ns at fast). A
-tone-mapping tree that arrives more than 0.008 ns later at fast, or a
-capture register with more hold time, needs that much delay in the
-channel.
+is +0.010 ns at fast, +0.051 ns at typical and +0.302 ns at slow (top's
+sign-off in the release 1.3 run, on ``m_axis_tdata[1]``). Release 1.1 had
++0.008 ns at fast and release 1.0 +0.044 ns. A tone-mapping tree that
+arrives more than 0.010 ns later at fast, or a capture register with more
+hold time, needs that much delay in the channel.
 
 On the input side the demosaic stage's data are taken to leave 3.3 ns after
 its own clock, which arrives at 4.6 ns at slow, and the block's ``s_axis``
@@ -492,44 +512,45 @@ registers are bounded to 8 ns and have no hold check.
 
 The worst slack of each interface, read back with the hand-off constraints on
 the top's netlist and parasitics with the slices as their timing models, is
-written to ``build/views/readback.txt``. The figures below are that readback
-in the release run.
+written to ``readback.txt`` in the views folder. The figures below are that
+readback in the release 1.3 run.
 
 ==========  ===========  ===========  ===========  ===========
 Interface   ``func``     ``func``     ``shift``    ``shift``
             setup, slow  hold, fast   setup, slow  hold, fast
 ==========  ===========  ===========  ===========  ===========
-pixel in    +1.654       +0.054       +34.714      +0.054
-pixel out   +0.671       +0.008       +32.338      +0.826
-ring in     +21.874      +0.224       +21.874      +0.224
-ring out    +22.120      +0.284       +22.120      +0.284
-scan in     +3.927       +0.114       +22.094      +0.114
-scan out    +2.752       +0.201       +20.919      +0.201
-test        +0.323       +0.373       held high    held high
-resets      +7.035       no check     +1.775       no check
+pixel in    +1.686       +0.029       +34.750      +0.029
+pixel out   +0.711       +0.010       +32.378      +0.825
+ring in     +21.873      +0.208       +21.873      +0.208
+ring out    +21.939      +0.370       +21.939      +0.370
+scan in     +2.138       +0.137       +20.305      +0.137
+scan out    +2.970       +0.253       +21.137      +0.253
+test        +0.388       +0.280       held high    held high
+resets      +7.278       no check     +3.596       no check
 ==========  ===========  ===========  ===========  ===========
 
 Slacks are in nanoseconds. The ``m_axis`` figures in ``func`` agree within
-0.001 ns with the top's sign-off figures for output setup and output hold.
-The scan and test paths end inside the slices, which the readback times as
-models. Timed flat through the slices (``make flat-timing``), every path
-meets its constraint; the ``scan_en`` paths into the slices' ring
-registers, which missed their bound by up to 0.113 ns in release 1.0, now
-have +0.74 ns or more, and the worst under that bound are the top's own
-ring-port registers at +0.384 ns.
+0.002 ns with the top's sign-off figures for output setup (+0.709 ns) and
+output hold (+0.010 ns). The scan and test paths end inside the slices,
+which the readback times as models. Timed flat through the slices (``make
+flat-timing`` in ``make checks-long-flag``), every path meets its
+constraint. The ``scan_en`` paths into the slices' ring registers, which
+missed their bound by up to 0.113 ns in release 1.0, have +0.87 ns or more
+at slow, and the worst path under that bound ends at the top's own
+``ring_dout`` register, with +0.439 ns.
 
 Seen from the block's pins, one bit of each interface times as follows in
-the timing models of the release run, and the readback finds the same values
-on the netlist and parasitics within 0.001 ns.
+the timing models of the release 1.3 run, and the readback finds the same
+values on the netlist and parasitics within 0.001 ns.
 
 =====================================  ========  ========  ========
 Arc, from the clock edge at the port   Slow      Typical   Fast
 =====================================  ========  ========  ========
-``s_axis_tdata[0]`` setup              -1.656    -1.037    -0.712
-``s_axis_tdata[0]`` hold               1.767     1.107     0.748
-``clk_pix`` to ``m_axis_tdata[0]``     5.271     3.277     2.189
+``s_axis_tdata[0]`` setup              -2.233    -1.418    -0.967
+``s_axis_tdata[0]`` hold               2.360     1.484     1.012
+``clk_pix`` to ``m_axis_tdata[0]``     5.851     3.643     2.442
 late, 20 fF
-``clk_pix`` to ``m_axis_tdata[0]``     5.182     3.231     2.171
+``clk_pix`` to ``m_axis_tdata[0]``     5.724     3.578     2.418
 early, 20 fF (netlist)
 =====================================  ========  ========  ========
 
@@ -539,17 +560,17 @@ are clocked later, at 3.05 ns at slow.
 
 The shift models time the scan pins as follows, and the readback finds the
 same values on the netlist and parasitics within 0.001 ns. The figures are
-from the working build of release 1.1's flow (commit ``fd3160b``).
+from the release 1.3 run.
 
 ===================================================  ========  ========
 Arc, from the clock edge at the port                 Slow      Fast
 ===================================================  ========  ========
-``nlm_top`` ``scan_in[8]`` setup                     -1.685    -0.722
-``nlm_top`` ``scan_in[8]`` hold                      1.797     0.762
-``nlm_top`` ``clk_pix`` to ``scan_out[8]``, 10 fF    3.739     1.526
-``nlm_slice`` ``scan_in[0]`` setup                   -1.073    -0.519
-``nlm_slice`` ``scan_in[0]`` hold                    1.192     0.563
-``nlm_slice`` ``clk_pix`` to ``scan_out[0]``, 10 fF  2.709     1.120
+``nlm_top`` ``scan_in[8]`` setup                     -1.710    -0.739
+``nlm_top`` ``scan_in[8]`` hold                      1.825     0.778
+``nlm_top`` ``clk_pix`` to ``scan_out[8]``, 10 fF    3.916     1.594
+``nlm_slice`` ``scan_in[0]`` setup                   -0.539    -0.301
+``nlm_slice`` ``scan_in[0]`` hold                    0.649     0.340
+``nlm_slice`` ``clk_pix`` to ``scan_out[0]``, 10 fF  2.626     1.106
 ===================================================  ========  ========
 
 Resets
@@ -599,18 +620,20 @@ Chain    Clock         Flops        Path
                                     top's 32 ring registers
 =======  ============  ===========  =====================================================
 
-The counts come from the flow's scan reports of both levels in the release
-run and match the clock report's sinks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+The counts are those that the floorplan check and ``make scan-shift``
+found in the release 1.3 run, and they equal the clock report's sinks less
+the spare flops. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 
 In shift mode ``scan_en`` and ``test_mode`` are held high, both clocks run at
 40 ns and every clock gate is open, because ``scan_en`` is the gates' test
 enable. Chains 0 to 8 shift on ``clk_pix`` and chain 9 on ``clk_ring``, so the
 tester drives both clocks. The shift-mode budgets of the scan pins are 16 ns
-against the 40 ns period. Setup slack in shift mode is +1.775 ns at slow and
-hold slack +0.029 ns at fast (top's sign-off in the release run). In
-functional operation ``scan_en`` and ``test_mode`` must be low. ``make
-scan-shift`` shifts a pattern through every chain of both final netlists,
-and every chain passed in the release run.
+against the 40 ns period. Setup slack in shift mode is +3.596 ns at slow and
+hold slack +0.030 ns at fast in the top's sign-off, and +2.483 and
++0.030 ns timed flat through the slices (``make flat-timing``), both in the
+release 1.3 run. In functional operation ``scan_en`` and ``test_mode`` must
+be low. ``make scan-shift`` shifts a pattern through every chain of both
+final netlists, and every chain passed in the release 1.3 run.
 
 Power
 -----
@@ -633,15 +656,17 @@ its 22 TopMetal2 stripes of each net and the slice at its Metal5 straps.
 =====  ======================  ======================  ==========
 Rail   Top (limit 1.5%)        Slice (limit 1.5%)      Sum (limit 3%)
 =====  ======================  ======================  ==========
-VDD    0.091%, 1.09 mV         0.110%, 1.32 mV         0.202%
-VSS    0.099%, 1.19 mV         0.089%, 1.07 mV         0.188%
+VDD    0.101%, 1.21 mV         0.074%, 0.89 mV         0.175%
+VSS    0.127%, 1.52 mV         0.084%, 1.01 mV         0.211%
 =====  ======================  ======================  ==========
 
-The figures of each level come from its sign-off run in the release run, and
-the sums from ``make ir-sum`` in the same run. The drop of the chip's grid
-down to the block's TopMetal2 stripes is not in these figures. The block
-takes 91.4 mW at the typical corner on the testbench's sustained workload,
-each slice counted with the 16.49 mW of its own run (release run).
+The figures of each level come from its sign-off run in the release 1.3
+run, and the sums from ``make ir-sum`` in the same run. Release 1.2's top
+gives the same drops. The drop of the chip's grid down to the block's
+TopMetal2 stripes is not in these figures. The block takes 94.04 mW at the
+typical corner on the testbench's sustained workload, each slice counted
+with the 17.06 mW of its own run (top's sign-off in the release 1.3 run).
+Release 1.2 takes 94.03 mW and release 1.1 took 91.4 mW.
 
 Routing layers and keep-outs
 ----------------------------
@@ -839,27 +864,34 @@ In the fifth release run (clean checkout of commit ``710c336``, release
 1.2) both levels passed the sign-off command with its release bars
 (``SIGNOFF PASS nlm_slice``, ``SIGNOFF PASS nlm_top``), and every project
 check passed, flat timing across both levels and the spare cells included.
-``signoff/pending`` is empty. The items below pass with little to spare, or
-are not covered by ``make signoff``.
+In the release 1.3 run the change passed its own sign-off, and every
+project check passed on the changed top. ``signoff/pending`` is empty. The
+items below pass with little to spare, or are not covered by ``make
+signoff``.
 
 - The ``m_axis`` hold against the tone-mapping clock has +0.010 ns at fast
-  in flat timing of the fifth release run (release 1.1: +0.008 ns), on
-  ``m_axis_tdata[1]``. It rests on the assumptions of *Neighbour stages*;
-  any later tone-mapping clock, or any hold time of its capture register,
-  needs that much delay in the channel.
-- The top's setup slack at slow is +0.039 ns in the fifth release run (release 1.1: +0.122 ns), on the path from
-  ``u_stream_in.step_column[0]`` to ``u_ring_ctrl.u_config.status_flags[2]``.
+  in flat timing of the release 1.3 run, as in release 1.2 (release 1.1:
+  +0.008 ns), on ``m_axis_tdata[1]``. It rests on the assumptions of
+  *Neighbour stages*; any later tone-mapping clock, or any hold time of its
+  capture register, needs that much delay in the channel.
+- The top's setup slack at slow is +0.263 ns in the release 1.3 run
+  (release 1.2: +0.039 ns, release 1.1: +0.122 ns), on the path from
+  ``u_stream_in.step_column[4]`` to ``u_ring_ctrl.u_config.status_flags[2]``
+  (see *Release 1.3*).
 - The top's spare cells take 2.75% of its cell area, not the 2% aimed at,
   because fewer clusters would leave registers beyond 150 um. Its farthest
   register lies 147.7 um from a cluster. The spare flops are clocked, which
   added 0.57 mW to each slice and about 2.6 mW to the block.
 - The skew of ``clk_pix`` over both levels is 0.501 ns at slow against the
-  limit of 0.6 ns (release 1.1: 0.457 ns), between
+  limit of 0.6 ns in releases 1.2 and 1.3 (release 1.1: 0.457 ns), between
   ``u_line_memory.g_bank[0].captured[63]`` (late) and a register of
-  ``u_slice1`` (early). The rise was not traced.
-- The clock tree arcs of the top's timing models lie up to 0.083 ns below
-  the clock hand-off's figures at slow, because the models start at an
-  ideal clock port and take the slices' trees from their models.
+  ``u_slice1`` (early). The *Skew of clk_pix over both levels, release 1.1
+  to release 1.2* run record traces the rise. Its fix needs the tree's
+  cells, so it is listed for the next base-layer release.
+- The clock tree arcs of the top's timing models lie up to 0.086 ns below
+  the clock hand-off's figures at slow, against the view check's 0.10 ns,
+  because the models start at an ideal clock port and take the slices'
+  trees from their models.
 - The kit's antenna deck without its diode credit is not part of the
   sign-off command or of ``make signoff``. Run by hand, it flagged no gate
   on the top's GDS of release 1.1 and none on the slice's GDS of release 1.1
