@@ -811,8 +811,12 @@ Database (first 16 digits of SHA-256)      Release 1.2         Release 1.3
 =========================================  ==================  ==================
 top ``6_final.odb``                        a81e703a491d8cff    09c99c1578a14b08
 slice ``6_final.odb``                      6804cf8ff13f00f4    6804cf8ff13f00f4
-slice ``6_final.gds``                      e80b51f2884196d5    e80b51f2884196d5
+slice ``6_final.gds``, dates set to zero   9468a43574c72031    9468a43574c72031
 =========================================  ==================  ==================
+
+The slice's GDS records the date of each write, so its digest is taken with
+the dates of its library and structures set to zero
+(``scripts/gds_digest.py``).
 
 The top's GDS of release 1.3 is written with each cell once (see *Views*),
 so its digest cannot be compared with release 1.2's file, whose shared
