@@ -25,7 +25,10 @@ long_flag_eco = rm -f $(2); \
 	grep '^metal_eco: [0-9]' $(3); \
 	grep -q '^metal_eco: $(2) written' $(3) || { grep -m3 'ERROR' $(3); echo "eco-long-flag: see $(3)"; exit 1; }
 
+# The stage's input lies in release 1.2's folder, named from the variant's,
+# which must exist for the name to resolve.
 eco-long-flag: final-top
+	@mkdir -p $(long_flag_results) $(long_flag_reports) $(call folder,nlm_top,long_flag,logs)
 	$(call stage,nlm_top,long_flag,eco,../base/6_final.odb,final,\
 		$(call long_flag_eco,$$::env(NLM_ECO_EDITS),$(long_flag_results)/6_1_fill.odb,$(long_flag_objects)/metal_eco.log),6_1_fill.odb)
 
