@@ -298,3 +298,4 @@ include flow/checks.mk
 include flow/views.mk
 include flow/patch.mk
 include flow/long_flag.mk
+include flow/decks.mk
