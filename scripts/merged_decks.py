@@ -236,6 +236,12 @@ def read_items(path):
     return rules, items
 
 
+def ratio_key(values):
+    """An antenna item inside an SRAM is the kit's only if its ratios there
+    equal those on the macro alone, since the top's wiring adds to them."""
+    return tuple(sorted((name, round(value, 2)) for name, value in values.items()))
+
+
 def inside(box, outline):
     left, bottom, right, top = outline
     return box.left >= left and box.bottom >= bottom and box.right <= right and box.top <= top
@@ -249,6 +255,10 @@ METAL_RATIO = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3
                "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
 VIA_RATIO = {"Via1": "sum_v1", "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4",
              "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2"}
+
+
+def larger(first, second):
+    return second if first is None else first if second is None else max(first, second)
 
 
 def gate_ratios(values):
@@ -353,29 +363,32 @@ def table(out, decks, budget):
             for macro in srams:
                 if macro["cell"] == cell:
                     trans = kdb.DCplxTrans.from_s(macro["trans"])
-                    kits.update(key(rule, trans * box) for rule, box, _ in own)
+                    kits.update((key(rule, trans * box), ratio_key(values)) for rule, box, values in own)
 
         counts = {}
         gates = {}
         for rule, box, values in items:
-            where = "kit" if key(rule, box) in kits else \
+            where = "kit" if (key(rule, box), ratio_key(values)) in kits else \
+                "sram" if any(inside(box, m["box"]) for m in srams) else \
                 "block" if any(inside(box, m["box"]) for m in blocks) else "top"
-            entry = counts.setdefault(rule, {"kit": 0, "block": 0, "top": 0, "first": None})
+            entry = counts.setdefault(rule, {"kit": 0, "sram": 0, "block": 0, "top": 0, "first": None})
             entry[where] += 1
             if where != "kit":
                 entry["first"] = entry["first"] or box.center()
                 if rule.startswith(("Ant.b_", "Ant.d_")):
-                    gates[key("", box)] = gate_ratios(values) + (box.center(), where)
+                    metal, via = gate_ratios(values)
+                    known = gates.get(key("", box), (None, None, box.center(), where))
+                    gates[key("", box)] = (larger(known[0], metal), larger(known[1], via), box.center(), where)
 
         judged = name != "antenna_margin"
         if not counts:
-            rows.append((name, f"each of {len(rules)} rules", 0, 0, 0, 0))
+            rows.append((name, f"each of {len(rules)} rules", 0, 0, 0, 0, 0))
         for rule in rules:
             entry = counts.get(rule)
             if entry is None:
                 continue
-            project = entry["block"] + entry["top"]
-            rows.append((name, rule, entry["kit"] + project, entry["kit"], entry["block"], entry["top"]))
+            project = entry["sram"] + entry["block"] + entry["top"]
+            rows.append((name, rule, entry["kit"] + project, entry["kit"], entry["sram"], entry["block"], entry["top"]))
             if not project or not judged:
                 continue
             if name == "antenna_strict" and rule.startswith(("Ant.b_", "Ant.d_")):
@@ -384,37 +397,41 @@ def table(out, decks, budget):
             failures.append(f"{name} {rule}: {project} item{'s' if project > 1 else ''} outside the kit's SRAMs, "
                             f"first at ({first.x:.2f}, {first.y:.2f})")
 
-        if name in ("antenna_strict", "antenna_margin") and gates:
+        if name in ("antenna_strict", "antenna_margin"):
             notes += antenna_notes(name, gates, failures if name == "antenna_strict" else None)
 
     write_table(out, facts, rows, runs, notes, failures, budget)
     for line in failures:
         print(f"FAIL {line}")
     verdict = "FAIL" if failures else "PASS"
-    print(f"merged decks: {verdict} ({len(runs)} of {len(names)} decks ran, table in {out / 'table.rst'})")
+    ran = sum(1 for run in runs if run["deck"] in names)
+    print(f"merged decks: {verdict} ({ran} of {len(names)} decks ran, table in {out / 'table.rst'})")
     return 1 if failures else 0
 
 
 def antenna_notes(name, gates, failures):
-    """Gates over the limit and over what may stand, and the largest ratios.
-    Of the strict deck a ratio up to 10% over its limit may stand."""
+    """Gate shapes at the deck's limits, those over the kit's limits and over
+    what may stand, and the largest ratios. Of the strict deck a ratio up to
+    10% over the kit's limit may stand."""
     notes = []
+    listed = {"antenna_margin": (MARGIN_METAL, MARGIN_VIA)}.get(name, (ANTENNA_LIMIT, ANTENNA_LIMIT / 10))
     for index, (kind, limit) in enumerate([("metal", ANTENNA_LIMIT), ("via", ANTENNA_LIMIT / 10)]):
-        ratios = [(gate[index], gate[2], gate[3]) for gate in gates.values() if gate[index] is not None]
+        ratios = sorted(((gate[index], gate[2], gate[3]) for gate in gates.values() if gate[index] is not None),
+                        key=lambda gate: -gate[0])
         if not ratios:
+            notes.append(f"{name}: no gate shape at a {kind} ratio of {listed[index]:g} or over")
             continue
-        ratios.sort(key=lambda gate: -gate[0])
         over = sum(1 for ratio, _, _ in ratios if ratio >= limit)
         stands = limit * ANTENNA_STANDS / ANTENNA_LIMIT
         beyond = [gate for gate in ratios if gate[0] > stands]
-        notes.append(f"{name}: {len(ratios)} gates listed by {kind} ratio, {over} at {limit:g} or over, "
-                     f"{len(beyond)} over {stands:g}")
+        notes.append(f"{name}: {len(ratios)} gate shapes at a {kind} ratio of {listed[index]:g} or over, "
+                     f"{over} at {limit:g} or over, {len(beyond)} over {stands:g}")
         for ratio, centre, where in ratios[:5]:
-            place = "in a slice" if where == "block" else "at the top"
+            place = {"block": "in a slice", "sram": "in an SRAM"}.get(where, "at the top")
             notes.append(f"{name}:   {kind} ratio {ratio:.1f} at ({centre.x:.2f}, {centre.y:.2f}), {place}")
         if failures is not None and beyond:
             ratio, centre, _ = beyond[0]
-            failures.append(f"{name}: {len(beyond)} gates over a {kind} ratio of {stands:g}, "
+            failures.append(f"{name}: {len(beyond)} gate shapes over a {kind} ratio of {stands:g}, "
                             f"the largest {ratio:.1f} at ({centre.x:.2f}, {centre.y:.2f})")
     return notes
 
@@ -423,14 +440,17 @@ def write_table(out, facts, rows, runs, notes, failures, budget):
     lines = [f"Input: {facts['source']} (SHA-1 {facts['sha1']}), top cell {facts['top']}",
              f"Pins moved from datatype 16 to 2: {facts['pins_moved'] or 'none'}", ""]
     width = max([len(r[1]) for r in rows] + [22])
-    head = f"{'deck':<15} {'rule':<{width}} {'items':>7} {'kit SRAMs':>9} {'slices':>7} {'top':>7}"
-    rule = " ".join("=" * len(part) for part in [f"{'deck':<15}", "=" * width, "=" * 7, "=" * 9, "=" * 7, "=" * 7])
-    lines += [rule, head, rule]
-    for name, category, items, kit, block, top in rows:
-        lines.append(f"{name:<15} {category:<{width}} {items:>7,} {kit:>9,} {block:>7,} {top:>7,}")
+    columns = [("deck", 15), ("rule", width), ("items", 7), ("kit's SRAMs", 11), ("other in SRAMs", 14),
+               ("slices", 7), ("top", 7)]
+    rule = " ".join("=" * size for _, size in columns)
+    head = " ".join(f"{title:<{size}}" if at < 2 else f"{title:>{size}}" for at, (title, size) in enumerate(columns))
+    lines += [rule, head.rstrip(), rule]
+    for row in rows:
+        lines.append(" ".join(f"{value:<{size}}" if at < 2 else f"{value:>{size},}"
+                              for at, (value, (_, size)) in enumerate(zip(row, columns))))
     lines += [rule, ""]
     lines += [f"Runs, at most {budget} threads at once:", ""]
-    lines += [f"{r['deck']:<15} {r['threads']} thread(s) {r['seconds']:>6,} s  peak {r['peak_gb']} GB  rc {r['rc']}"
+    lines += [f"{r['deck']:<42} {r['threads']} thread(s) {r['seconds']:>6,} s  peak {r['peak_gb']} GB  rc {r['rc']}"
               for r in runs]
     lines += [""] + notes
     (out / "table.rst").write_text("\n".join(lines + [""] + [f"FAIL {line}" for line in failures]).rstrip() + "\n")
