@@ -5,10 +5,11 @@ The kit's antenna deck counts the diffusion of any driver as a diode on
 every layer of its net, so it passes a gate whose net is joined to its
 driver only through a higher metal. The sign-off command's help on closing
 gives a copy of that deck without this credit, in which a ratio of up to
-220 against the limit of 200 may stand. The deck was run by hand with
-KLayout on the top's GDS. It is no project check and is not committed; the
-copy was made by the ``sed`` line of that help from the kit's
-``antenna.drc``.
+220 against the limit of 200 may stand. The deck was first run by hand
+with KLayout on the top's GDS. It is not part of ``make signoff`` or of CI.
+Since release 1.3 ``make merged-decks`` runs it, with the kit's deck as
+shipped, and makes the copy at run time by the ``sed`` line of that help
+from the kit's ``antenna.drc``. No copy is committed.
 
 Flagged gates
 -------------
@@ -76,10 +77,14 @@ flow of ``b28faa1``                    32           243.8
 working build, flow of ``e173cc0``     8            305.5
 release run, commit ``0d4be04``        0            none over 200
 release run, commit ``fd3160b``        0            none over 200
+release 1.2, flow of ``710c336``       0            189.3
+release 1.3, flow of ``eef085a``       0            189.3
 =====================================  ===========  ================
 
 The rule's 5% margin picks six pins on the ``b28faa1`` top (three at 0%).
-The deck was not run on the merged GDS of any other build. The slice's own
+Until release 1.2 the deck was not run on the merged GDS of any other
+build. The largest ratios of releases 1.2 and 1.3 come from the margin copy
+of the deck (see *Releases 1.2 and 1.3*). The slice's own
 GDS was first run through it for release 1.1 (see *Slice GDS* below).
 
 Release 1.1
@@ -93,6 +98,83 @@ the working build's (see the record of the clean-checkout runs). Each took
 0 items. Their ECO had run the antenna rounds twice, the second time after
 the fourth round's strengthening (*Top ECO: slew and load once more* run
 record).
+
+Releases 1.2 and 1.3
+--------------------
+
+The top's router and ``check_antennas`` read the slice's abstract, which
+carries no antenna areas. A gate inside a slice that a net of the top
+reaches is therefore not counted at the top, and the slice's own run sees
+that net without the top's wiring. In the merged GDS the slices' gates are
+drawn, so the kit's deck judges such a net whole. ``make merged-decks``
+(``scripts/merged_decks.py``) ran three antenna decks on the merged GDS of
+each release, each on one thread in the deck's default deep mode:
+
+==================  ====================================================================
+Deck                Source
+==================  ====================================================================
+``antenna``         the kit's ``rule_decks/antenna.drc`` as shipped, with diode credit
+``antenna_strict``  the same deck without diode credit, made by the help's ``sed`` line
+``antenna_margin``  ``antenna_strict`` with the Ant.b limit set to 100 and the Ant.d
+                    limit to 10, so that it lists the largest ratios
+==================  ====================================================================
+
+Each ran as::
+
+    klayout -b -r DECK -rd input=OUT/checked.gds -rd topcell=nlm_top -rd report=OUT/DECK.lyrdb -rd threads=1
+
+The files are those of the *DRC of the merged top* run record: release
+1.2's ``base/6_final.gds`` (SHA-1 ``00a7531d``) of the working build of the
+flow of commit ``710c336``, and release 1.3's ``long_flag/6_final.gds``
+(SHA-1 ``91751d95``) of the working build of commit ``eef085a``.
+
+====================================================  ===============  ===============
+Figure                                                Release 1.2      Release 1.3
+====================================================  ===============  ===============
+``antenna`` (diode credit), items                     0                0
+``antenna_strict``, items                             0                0
+``antenna_margin``, gate shapes at a metal ratio      207              209
+of 100 or over, the kit's four in the SRAMs apart
+gate shapes over a metal ratio of 200, of 220         0, 0             0, 0
+largest metal ratio                                   189.3            189.3
+largest via ratio                                     under 10         under 10
+run time, ``antenna`` / ``strict`` / ``margin``       599 / 544 /      619 / 566 /
+                                                      556 s            578 s
+====================================================  ===============  ===============
+
+Every category of both plain decks, Ant.a to Ant.i on every metal and via
+layer, has no item, so no gate breaks the limit of 200 with or without the
+diode credit. The margin copy gives the largest ratios by place. A deck in
+deep mode reports a gate on a net of the slice's own in the slice's cell,
+once for all four slices, and a gate on a net of the top at the top:
+
+=======  ==================================  ==========================================================
+Ratio    Gate shape (um)                     Gate
+=======  ==================================  ==========================================================
+189.3    (1468.89, 507.37)                   ``_10038_`` (``sg13g2_a22oi_1``) at the top
+186.4    (1622.68, 221.68)                   inside ``u_line_memory.g_bank[3].u_sram.u_wide``, on a net
+                                             of the top
+169.7    (470.05, 231.60) in ``nlm_slice``   in every slice, on a net of the slice
+110.1    (908.39, 534.14)                    ``spare_c17_nand2_1_0`` at the top, release 1.3 only
+=======  ==================================  ==========================================================
+
+Among the gate shapes at 100 or over, the releases differ only in the two
+of ``spare_c17_nand2_1_0``, a spare cell that the change connects. Every
+other one has the same ratio in both. No gate shape inside a slice on a net
+of the top reaches a ratio of 100 in either release. The margin copy on the
+slice's own GDS, which both releases share (SHA-1 ``28cf7175``, 285 s), gives the same
+64 gate shapes at the same ratios, and four more at 102.0 and 102.6 near the
+slice's south edge (x = 516 um, y = 8 to 15 um). Those lie on input nets,
+which have no driver in the slice alone. In the merged layout these nets
+are judged with the top's wiring and stay under 100.
+
+The margin copy also ran on the kit's GDS of each SRAM. Four of its items
+in the SRAMs' cells are the kit's (the same gates at the same ratios in the
+macro alone). The other fourteen lie on nets of the top, and the 186.4
+above is the largest of them. The finding on the slice's abstract
+therefore needs no change to release 1.3's layout. Adding the areas to the
+slice's abstract would change the top's routing, so it stays listed for the
+next base-layer release.
 
 Slice GDS
 ---------

@@ -207,7 +207,9 @@ def run_deck(name, command, threads, log, report):
 # items
 
 def read_items(path):
-    """Every item of a report as (rule, box in um, {property: value})."""
+    """Every item of a report as (cell, rule, box in um, {property: value}).
+    A deck in deep mode gives an item in the cell where it lies, in that
+    cell's coordinates, once for all instances of the cell."""
     if not path.exists() or path.stat().st_size == 0:
         raise Failed(f"{path} was not written")
     database = krdb.ReportDatabase("")
@@ -218,6 +220,7 @@ def read_items(path):
     items = []
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
+        cell = database.cell_by_id(item.cell_id()).name()
         box = kdb.DBox()
         values = {}
         for value in item.each_value():
@@ -232,7 +235,7 @@ def read_items(path):
                         break
         if box.empty():
             raise Failed(f"{path}: an item of {rule} has no place")
-        items.append((rule, box, values))
+        items.append((cell, rule, box, values))
     return rules, items
 
 
@@ -351,51 +354,66 @@ def table(out, decks, budget):
             failures.append(f"{name}: {error}")
             continue
 
-        # an item within an SRAM is the kit's if the macro's own GDS gives it there
+        # an item of an SRAM is the kit's if the macro's own GDS gives it there
+        top = facts["top"]
+        cells = {m["cell"] for m in srams if any(cell == m["cell"] or cell == top and inside(box, m["box"])
+                                                 for cell, _, box, _ in items)}
         kits = set()
-        for cell in sorted({m["cell"] for m in srams for _, box, _ in items if inside(box, m["box"])}):
+        for cell in sorted(cells):
             try:
                 own, run = reference(out, decks, name, cell)
                 runs.append(run)
             except Failed as error:
                 failures.append(f"{name}: {error}")
                 continue
-            for macro in srams:
-                if macro["cell"] == cell:
-                    trans = kdb.DCplxTrans.from_s(macro["trans"])
-                    kits.update((key(rule, trans * box), ratio_key(values)) for rule, box, values in own)
+            for _, rule, box, values in own:
+                kits.add((cell, key(rule, box), ratio_key(values)))
+                for macro in srams:
+                    if macro["cell"] == cell:
+                        trans = kdb.DCplxTrans.from_s(macro["trans"])
+                        kits.add((top, key(rule, trans * box), ratio_key(values)))
 
         counts = {}
         gates = {}
-        for rule, box, values in items:
-            where = "kit" if (key(rule, box), ratio_key(values)) in kits else \
-                "sram" if any(inside(box, m["box"]) for m in srams) else \
-                "block" if any(inside(box, m["box"]) for m in blocks) else "top"
-            entry = counts.setdefault(rule, {"kit": 0, "sram": 0, "block": 0, "top": 0, "first": None})
+        block_cells = {m["cell"] for m in blocks}
+        sram_cells = {m["cell"] for m in srams}
+        for cell, rule, box, values in items:
+            if (cell, key(rule, box), ratio_key(values)) in kits:
+                where = "kit"
+            elif cell in sram_cells or cell == top and any(inside(box, m["box"]) for m in srams):
+                where = "sram"
+            elif cell in block_cells:
+                where = "block"
+            elif cell == top and any(inside(box, m["box"]) for m in blocks):
+                where = "inside"
+            else:
+                where = "top"
+            place = f"({box.center().x:.2f}, {box.center().y:.2f})" + ("" if cell == top else f" in {cell}")
+            entry = counts.setdefault(rule, {"kit": 0, "sram": 0, "block": 0, "inside": 0, "top": 0, "first": None})
             entry[where] += 1
             if where != "kit":
-                entry["first"] = entry["first"] or box.center()
+                entry["first"] = entry["first"] or place
                 if rule.startswith(("Ant.b_", "Ant.d_")):
                     metal, via = gate_ratios(values)
-                    known = gates.get(key("", box), (None, None, box.center(), where))
-                    gates[key("", box)] = (larger(known[0], metal), larger(known[1], via), box.center(), where)
+                    known = gates.get((cell, key("", box)), (None, None, place, where))
+                    gates[(cell, key("", box))] = (larger(known[0], metal), larger(known[1], via), place, where)
 
         judged = name != "antenna_margin"
         if not counts:
-            rows.append((name, f"each of {len(rules)} rules", 0, 0, 0, 0, 0))
+            rows.append((name, f"each of {len(rules)} rules", 0, 0, 0, 0, 0, 0))
         for rule in rules:
             entry = counts.get(rule)
             if entry is None:
                 continue
-            project = entry["sram"] + entry["block"] + entry["top"]
-            rows.append((name, rule, entry["kit"] + project, entry["kit"], entry["sram"], entry["block"], entry["top"]))
+            project = entry["sram"] + entry["block"] + entry["inside"] + entry["top"]
+            rows.append((name, rule, entry["kit"] + project, entry["kit"], entry["sram"], entry["block"],
+                         entry["inside"], entry["top"]))
             if not project or not judged:
                 continue
             if name == "antenna_strict" and rule.startswith(("Ant.b_", "Ant.d_")):
                 continue
-            first = entry["first"]
             failures.append(f"{name} {rule}: {project} item{'s' if project > 1 else ''} outside the kit's SRAMs, "
-                            f"first at ({first.x:.2f}, {first.y:.2f})")
+                            f"first at {entry['first']}")
 
         if name in ("antenna_strict", "antenna_margin"):
             notes += antenna_notes(name, gates, failures if name == "antenna_strict" else None)
@@ -407,6 +425,10 @@ def table(out, decks, budget):
     ran = sum(1 for run in runs if run["deck"] in names)
     print(f"merged decks: {verdict} ({ran} of {len(names)} decks ran, table in {out / 'table.rst'})")
     return 1 if failures else 0
+
+
+WHERE = {"kit": "the kit's SRAM", "sram": "in an SRAM", "block": "in the slice's cell",
+         "inside": "inside a slice, on a net of the top", "top": "at the top"}
 
 
 def antenna_notes(name, gates, failures):
@@ -426,22 +448,23 @@ def antenna_notes(name, gates, failures):
         beyond = [gate for gate in ratios if gate[0] > stands]
         notes.append(f"{name}: {len(ratios)} gate shapes at a {kind} ratio of {listed[index]:g} or over, "
                      f"{over} at {limit:g} or over, {len(beyond)} over {stands:g}")
-        for ratio, centre, where in ratios[:5]:
-            place = {"block": "in a slice", "sram": "in an SRAM"}.get(where, "at the top")
-            notes.append(f"{name}:   {kind} ratio {ratio:.1f} at ({centre.x:.2f}, {centre.y:.2f}), {place}")
+        for group in WHERE:
+            for ratio, place, where in [gate for gate in ratios if gate[2] == group][:3]:
+                notes.append(f"{name}:   {kind} ratio {ratio:.1f} at {place}, {WHERE[where]}")
         if failures is not None and beyond:
-            ratio, centre, _ = beyond[0]
+            ratio, place, _ = beyond[0]
             failures.append(f"{name}: {len(beyond)} gate shapes over a {kind} ratio of {stands:g}, "
-                            f"the largest {ratio:.1f} at ({centre.x:.2f}, {centre.y:.2f})")
+                            f"the largest {ratio:.1f} at {place}")
     return notes
 
 
 def write_table(out, facts, rows, runs, notes, failures, budget):
     lines = [f"Input: {facts['source']} (SHA-1 {facts['sha1']}), top cell {facts['top']}",
-             f"Pins moved from datatype 16 to 2: {facts['pins_moved'] or 'none'}", ""]
+             f"Pins moved from datatype 16 to 2: {facts['pins_moved'] or 'none'}",
+             "An item that a deck in deep mode gives in the cell of a slice or an SRAM stands for every instance.", ""]
     width = max([len(r[1]) for r in rows] + [22])
     columns = [("deck", 15), ("rule", width), ("items", 7), ("kit's SRAMs", 11), ("other in SRAMs", 14),
-               ("slices", 7), ("top", 7)]
+               ("slice cell", 10), ("inside slices", 13), ("top", 7)]
     rule = " ".join("=" * size for _, size in columns)
     head = " ".join(f"{title:<{size}}" if at < 2 else f"{title:>{size}}" for at, (title, size) in enumerate(columns))
     lines += [rule, head.rstrip(), rule]
@@ -449,7 +472,7 @@ def write_table(out, facts, rows, runs, notes, failures, budget):
         lines.append(" ".join(f"{value:<{size}}" if at < 2 else f"{value:>{size},}"
                               for at, (value, (_, size)) in enumerate(zip(row, columns))))
     lines += [rule, ""]
-    lines += [f"Runs, at most {budget} threads at once:", ""]
+    lines += [f"Runs, at most {budget} thread{'s' if budget > 1 else ''} at once:", ""]
     lines += [f"{r['deck']:<42} {r['threads']} thread(s) {r['seconds']:>6,} s  peak {r['peak_gb']} GB  rc {r['rc']}"
               for r in runs]
     lines += [""] + notes
