@@ -78,7 +78,7 @@ working build, flow of ``e173cc0``     8            305.5
 release run, commit ``0d4be04``        0            none over 200
 release run, commit ``fd3160b``        0            none over 200
 release 1.2, flow of ``710c336``       0            189.3
-release 1.3, flow of ``eef085a``       0            189.3
+release 1.3, change's variant         0            189.3
 =====================================  ===========  ================
 
 The rule's 5% margin picks six pins on the ``b28faa1`` top (three at 0%).
@@ -123,10 +123,12 @@ Each ran as::
 
     klayout -b -r DECK -rd input=OUT/checked.gds -rd topcell=nlm_top -rd report=OUT/DECK.lyrdb -rd threads=1
 
-The files are those of the *DRC of the merged top* run record: release
-1.2's ``base/6_final.gds`` (SHA-1 ``00a7531d``) of the working build of the
-flow of commit ``710c336``, and release 1.3's ``long_flag/6_final.gds``
-(SHA-1 ``91751d95``) of the working build of commit ``eef085a``.
+The files are those of the *DRC of the merged top* run record, release
+1.2's ``base/6_final.gds`` and release 1.3's ``long_flag/6_final.gds``
+(first 16 digits of SHA-256 ``99bf3ca0c3c5d777`` and ``49b747a4d32317dc``).
+An earlier GDS of the change (``e9911c052bae15f4``, from the database
+``ba75fcd252f5b748`` of a trial before its sign-off) gave the same items
+and ratios in all three decks, in 619, 566 and 578 s.
 
 ====================================================  ===============  ===============
 Figure                                                Release 1.2      Release 1.3
@@ -138,8 +140,8 @@ of 100 or over, the kit's four in the SRAMs apart
 gate shapes over a metal ratio of 200, of 220         0, 0             0, 0
 largest metal ratio                                   189.3            189.3
 largest via ratio                                     under 10         under 10
-run time, ``antenna`` / ``strict`` / ``margin``       599 / 544 /      619 / 566 /
-                                                      556 s            578 s
+run time, ``antenna`` / ``strict`` / ``margin``       599 / 544 /      555 / 499 /
+                                                      556 s            507 s
 ====================================================  ===============  ===============
 
 Every category of both plain decks, Ant.a to Ant.i on every metal and via

@@ -46,8 +46,8 @@ class Failed(Exception):
     pass
 
 
-def sha1(path):
-    digest = hashlib.sha1()
+def sha1(path, kind=hashlib.sha1):
+    digest = kind()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
@@ -109,10 +109,11 @@ def prepare(gds, out):
         macros.append({"kind": kind, "cell": cell.name, "trans": trans.to_s(), "box": box_list(trans * cell.dbbox())})
     srams = [macro for macro in macros if macro["kind"] == "sram"]
 
-    facts = {"source": str(gds), "sha1": digest, "checked_sha1": sha1(checked), "top": top.name, "dbu": layout.dbu,
+    facts = {"source": str(gds), "sha1": digest, "sha256": sha1(gds, hashlib.sha256), "checked_sha1": sha1(checked),
+             "top": top.name, "dbu": layout.dbu,
              "pins_moved": moved, "macros": macros}
     (out / "input.json").write_text(json.dumps(facts, indent=1) + "\n")
-    print(f"merged decks: {gds} (SHA-1 {facts['sha1'][:8]}), top cell {top.name}, "
+    print(f"merged decks: {gds} (SHA-256 {facts['sha256'][:16]}), top cell {top.name}, "
           f"{len(srams)} SRAMs, {len(macros) - len(srams)} blocks, pins moved from datatype 16: {moved or 'none'}")
     return facts
 
@@ -400,7 +401,7 @@ def table(out, decks, budget):
 
         judged = name != "antenna_margin"
         if not counts:
-            rows.append((name, f"each of {len(rules)} rules", 0, 0, 0, 0, 0, 0))
+            rows.append((name, f"no item ({len(rules)} rule{'s' if len(rules) > 1 else ''})", 0, 0, 0, 0, 0, 0))
         for rule in rules:
             entry = counts.get(rule)
             if entry is None:
@@ -459,7 +460,8 @@ def antenna_notes(name, gates, failures):
 
 
 def write_table(out, facts, rows, runs, notes, failures, budget):
-    lines = [f"Input: {facts['source']} (SHA-1 {facts['sha1']}), top cell {facts['top']}",
+    digest = f"SHA-256 {facts['sha256'][:16]}" if "sha256" in facts else f"SHA-1 {facts['sha1'][:8]}"
+    lines = [f"Input: {facts['source']} ({digest}), top cell {facts['top']}",
              f"Pins moved from datatype 16 to 2: {facts['pins_moved'] or 'none'}",
              "An item that a deck in deep mode gives in the cell of a slice or an SRAM stands for every instance.", ""]
     width = max([len(r[1]) for r in rows] + [22])
