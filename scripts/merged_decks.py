@@ -29,7 +29,6 @@ RULE_DECKS = PDK / "libs.tech/klayout/tech/drc/rule_decks"
 SRAM_GDS = PDK / "libs.ref/sg13g2_sram/gds"
 SRAM_PREFIX = "RM_IHPSG13_1P_"
 
-SIGNOFF_DECKS = ["back", "front", "wells", "extra0", "extra1", "extra2", "extra3", "extra4", "extra5"]
 ANTENNA_DECKS = ["antenna", "antenna_strict", "antenna_margin"]
 
 # longest first, so that the slow maximal part starts at once
@@ -46,7 +45,7 @@ class Failed(Exception):
     pass
 
 
-def sha1(path, kind=hashlib.sha1):
+def file_digest(path, kind=hashlib.sha1):
     digest = kind()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
@@ -84,11 +83,11 @@ def prepare(gds, out):
         moved[f"{info.layer}/16"] = count
 
     # a copy that decks of an earlier call may still be reading is kept
-    digest = sha1(gds)
+    digest = file_digest(gds)
     checked = out / "checked.gds"
     earlier = out / "input.json"
     if not (checked.exists() and earlier.exists() and json.loads(earlier.read_text())["sha1"] == digest
-            and json.loads(earlier.read_text())["checked_sha1"] == sha1(checked)):
+            and json.loads(earlier.read_text())["checked_sha1"] == file_digest(checked)):
         for stale in [*out.glob("*.json"), *out.glob("*.lyrdb"), *out.glob("reference/*")]:
             stale.unlink()
         if moved:
@@ -109,8 +108,8 @@ def prepare(gds, out):
         macros.append({"kind": kind, "cell": cell.name, "trans": trans.to_s(), "box": box_list(trans * cell.dbbox())})
     srams = [macro for macro in macros if macro["kind"] == "sram"]
 
-    facts = {"source": str(gds), "sha1": digest, "sha256": sha1(gds, hashlib.sha256), "checked_sha1": sha1(checked),
-             "top": top.name, "dbu": layout.dbu,
+    facts = {"source": str(gds), "sha1": digest, "sha256": file_digest(gds, hashlib.sha256),
+             "checked_sha1": file_digest(checked), "top": top.name, "dbu": layout.dbu,
              "pins_moved": moved, "macros": macros}
     (out / "input.json").write_text(json.dumps(facts, indent=1) + "\n")
     print(f"merged decks: {gds} (SHA-256 {facts['sha256'][:16]}), top cell {top.name}, "
@@ -181,9 +180,9 @@ def deck_command(name, decks, out, gds, top, report):
     else:
         deck, options = signoff_command(decks, name)
     options = dict(options, input=str(gds), report=str(report))
-    for name in ("top_cell", "topcell"):
-        if name in options:
-            options[name] = top
+    for option in ("top_cell", "topcell"):
+        if option in options:
+            options[option] = top
     threads = int(options.get("threads", options.get("thr", "1")))
     command = ["klayout", "-b", "-r", str(deck)]
     for option, value in options.items():
@@ -312,7 +311,7 @@ def run_all(gds, out, decks, budget, only):
             busy += threads
         time.sleep(5)
 
-    return table(out, decks, budget)
+    return table(out, decks)
 
 
 def reference(out, decks, name, cell):
@@ -331,7 +330,7 @@ def reference(out, decks, name, cell):
     return read_items(report)[1], dict(result, deck=f"{name} on {cell}")
 
 
-def table(out, decks, budget):
+def table(out, decks):
     facts = json.loads((out / "input.json").read_text())
     listed = json.loads((out / "decks.json").read_text())
     names, budget = listed["decks"], listed["threads"]
@@ -504,7 +503,8 @@ def fault(gds, out):
     top.shapes(metal1).insert(left)
     top.shapes(metal1).insert(left.moved(side + gap, 0))
     layout.write(str(out))
-    print(f"merged decks: Metal1 squares 0.12 um apart at ({spot.x * layout.dbu:.2f}, {spot.y * layout.dbu:.2f}) in {out}")
+    place = f"({spot.x * layout.dbu:.2f}, {spot.y * layout.dbu:.2f})"
+    print(f"merged decks: Metal1 squares 0.12 um apart at {place} in {out}")
     return 0
 
 
@@ -525,7 +525,7 @@ def main():
                 raise Failed(f"no deck named {', '.join(sorted(unknown))}")
             return run_all(args.gds.resolve(), args.out.resolve(), args.decks.resolve(), args.threads, only)
         if args.step == "table":
-            return table(args.out.resolve(), args.decks.resolve(), args.threads)
+            return table(args.out.resolve(), args.decks.resolve())
         return fault(args.gds, args.out)
     except Failed as error:
         print(f"FAIL merged decks: {error}")
