@@ -6,11 +6,140 @@ line memory, merged in by the flow's last step. The sign-off command's DRC
 of the top judges another file, in which the slices are left out and each
 SRAM is reduced to its NWell and SRAM-marker shapes. Every slice thus rests
 on its own sign-off, no check judges the SRAMs' layout, and the places
-where the top meets a macro are judged without the macro's shapes. The merged GDS was therefore run by hand
-through the same decks, as one layout.
+where the top meets a macro are judged without the macro's shapes. The
+merged GDS is therefore run through the same decks, as one layout. The first
+runs were made by hand. Since release 1.3 ``make merged-decks`` makes them.
 
-Run
----
+Procedure
+---------
+
+``make merged-decks GDS=FILE OUT=FOLDER`` (``flow/decks.mk``,
+``scripts/merged_decks.py``) runs on a merged GDS every DRC deck of the
+top's last sign-off run, and the kit's antenna decks of the *Strict antenna
+deck on the top* run record. It is not part of ``make signoff`` or of CI,
+because the maximal rule set alone takes about two hours on the merged
+layout. ``DECKS=NAME...`` runs some of the decks only, and a deck that has
+already run on the same input is not run again.
+
+- The GDS is copied to ``OUT/checked.gds``. The decks read pins on the
+  kit's pin purpose (datatype 2), and a pin shape on datatype 16 alone
+  would be copied there first. Neither release's file has one. The top
+  cell and the outline of each slice and SRAM are read from the file.
+- Each deck and its options are read from the sign-off folder
+  (``build/signoff/nlm_top/drc``, ``DECK.log.cmd``). Only the input, the
+  report and the top cell change, so each deck keeps the sign-off's thread
+  count (two for ``back`` and ``front``, one for the others), and
+  ``DECKS_THREADS`` (6) bounds the threads of the decks that run at once.
+  No deck is copied into the repository.
+- ``OUT/table.rst`` counts the items of each deck by rule and by place:
+  the kit's SRAMs, other items inside an SRAM, items in the slice's own
+  cell, top-level items inside a slice, and the rest of the top. An item
+  inside an SRAM is the kit's only where the same deck, run on the kit's
+  own GDS of that macro, gives the same rule at the same place (and, for
+  an antenna deck, the same ratios). That reference run is made once for
+  each deck with an item inside an SRAM.
+- The target fails on a deck that ends with an error or writes no
+  readable report, and on every item that is not the kit's. The strict
+  antenna deck may leave ratios up to 220, and the items of its margin
+  copy are only listed.
+
+``make merged-decks-bad`` draws two Metal1 squares 0.12 um apart into a copy
+of the slice's GDS, runs ``back`` on it, and passes only when the table
+gives one M1.b item at the top and the FAIL line names its place::
+
+    merged decks: Metal1 squares 0.12 um apart at (351.12, 497.07) in build/decks/bad/nlm_slice_m1b.gds
+    back            M1.b                         1           0              0          0             0       1
+    FAIL back M1.b: 1 item outside the kit's SRAMs, first at (351.12, 497.07)
+    merged-decks-bad: the decks refused the Metal1 spacing fault in the slice's GDS
+
+It passed in 118 s. A copy of ``tiled.drc`` cut short after 300 bytes made
+the deck end with an error, and the script failed with ``FAIL back: the
+deck ended with rc 1``.
+
+Releases 1.2 and 1.3
+--------------------
+
+Both merged files were copied from the working build. Digests are the
+first 16 hexadecimal digits of SHA-256:
+
+=======  ==================================================  ==================  ==================
+Release  GDS                                                 ``6_final.odb``     GDS
+=======  ==================================================  ==================  ==================
+1.2      ``nlm_top/results/ihp-sg13g2/nlm_top/base/``        a81e703a491d8cff    99bf3ca0c3c5d777
+         ``6_final.gds``, flow of commit ``710c336``
+1.3      ``nlm_top/results/ihp-sg13g2/nlm_top/long_flag/``   09c99c1578a14b08    49b747a4d32317dc
+         ``6_final.gds``, the change's variant
+=======  ==================================================  ==================  ==================
+
+Release 1.2's database is that of the clean-checkout release run, and
+release 1.3's is the one that the change's sign-off recorded. The runs
+were made by ``scripts/merged_decks.py all`` with some decks at a time
+(``DECKS``), from 19:08 to 22:10 UTC, on a machine that other jobs
+loaded to between 4 and 21. At most six threads of these runs were busy at
+once. Since the decks' peaks add up to about 70 GB against the machine's
+47 GB, at most five of the large decks ran together. Each cell gives the
+items and the wall-clock time of one run, and the peak is the larger of
+the two runs:
+
+==========  ========================  =======  ==================  ============  ========
+Deck        Tables                    Threads  Release 1.2         Release 1.3   Peak RSS
+==========  ========================  =======  ==================  ============  ========
+``back``    main, without FEOL        2        5,120, 1,179 s      5,120, 888 s  6.4 GB
+``front``   FEOL tables               2        0, 1,275 s          0, 1,038 s    8.5 GB
+``wells``   wells, deep mode          1        0, 419 s            0, 224 s      2.0 GB
+``extra0``  maximal, FEOL and others  1        stopped at 1,556 s  0, 4,529 s    15.8 GB
+``extra1``  maximal, LU.a             1        0, 3,445 s          0, 1,870 s    6.8 GB
+``extra2``  maximal, LU.d             1        0, 2,373 s          0, 2,326 s    7.2 GB
+``extra3``  maximal, LU.d1            1        0, 2,491 s          0, 2,368 s    8.0 GB
+``extra4``  maximal, LU.c and LU.c1   1        0, 3,185 s          0, 2,796 s    7.1 GB
+``extra5``  maximal, BEOL and slits   1        0, 1,602 s          0, 962 s      8.4 GB
+==========  ========================  =======  ==================  ============  ========
+
+Release 1.2's ``extra0`` was stopped after 1,556 s to leave memory for
+release 1.3's runs, and started again at 21:31. The decks' only items are the 5,120 ``metal1_pin_Offgrid`` vertices inside
+the kit's SRAMs, in both releases. The table that the script wrote for release
+1.3, which ``make merged-decks`` printed again in 2 s with every deck's
+report in place (``merged decks: PASS (12 of 12 decks ran ...)``)::
+
+    =============== ====================== ======= =========== ============== ========== ============= =======
+    deck            rule                     items kit's SRAMs other in SRAMs slice cell inside slices     top
+    =============== ====================== ======= =========== ============== ========== ============= =======
+    extra0          no item (179 rules)          0           0              0          0             0       0
+    antenna_strict  no item (31 rules)           0           0              0          0             0       0
+    antenna_margin  Ant.b_Metal2                47           4              0          8             0      35
+    antenna_margin  Ant.b_Metal3               173           4             14         64             0      91
+    antenna_margin  Ant.b_Metal4               213           4             14         64             0     131
+    antenna_margin  Ant.b_Metal5               213           4             14         64             0     131
+    antenna_margin  Ant.b_TopMetal1            213           4             14         64             0     131
+    antenna_margin  Ant.b_TopMetal2            213           4             14         64             0     131
+    antenna         no item (31 rules)           0           0              0          0             0       0
+    extra4          no item (2 rules)            0           0              0          0             0       0
+    extra1          no item (1 rule)             0           0              0          0             0       0
+    extra3          no item (1 rule)             0           0              0          0             0       0
+    extra2          no item (1 rule)             0           0              0          0             0       0
+    front           no item (41 rules)           0           0              0          0             0       0
+    back            metal1_pin_Offgrid       5,120       5,120              0          0             0       0
+    extra5          no item (88 rules)           0           0              0          0             0       0
+    wells           no item (9 rules)            0           0              0          0             0       0
+    =============== ====================== ======= =========== ============== ========== ============= =======
+
+For ``back`` the script ran the same deck on the kit's GDS of each macro
+(23 and 72 s), which gave 256 and 1,024 items. Each of the 5,120 items of
+the merged file lies where the kit's own file of its macro has one, so all
+of them are the kit's, as in release 1.1. No deck found an item in a slice,
+at the edge of a macro, or in the top's wiring, the spare cells that the
+change connects included.
+
+An earlier GDS of the change, from a trial database (``ba75fcd252f5b748``,
+GDS ``e9911c052bae15f4``) that the change's final stage replaced, gave no
+item in ``wells`` (402 s) and ``extra5`` (1,551 s). Its ``extra0`` and
+``back`` were stopped when the final file came, and were run on the final
+file instead. The decks' reports were written by calls of the script whose
+table step was changed afterwards. The tables above were written from those
+reports by the committed script.
+
+Release 1.1, by hand
+--------------------
 
 The layout is ``nlm_top/results/ihp-sg13g2/nlm_top/base/6_final.gds`` of
 the working build of the flow of commit ``fd3160b`` (SHA-1 ``dd13a334``,
@@ -153,17 +282,24 @@ decoders, receive the shapes of both files, and some of them the via cells
 of both under different names. The flattened geometry of every shared cell
 is the same in both files, so DRC is not affected, but each merged SRAM
 holds about twice its shapes (1,705,484 Metal1 shapes in the 512x64 macro
-against 854,033 in the kit's file).
+against 854,033 in the kit's file). Release 1.2's file holds them twice as
+well. Release 1.3's final stage writes each cell once, and its 512x64
+macro holds the kit's 854,033 Metal1 shapes. The decks give the same items on both.
 
 Not covered
 -----------
 
-The runs cover every deck that the top's sign-off runs, each over the whole
-merged layout. While ``extra0`` was still running, the main tables and the
+On releases 1.2 and 1.3 the runs cover every deck that the top's sign-off
+runs, each over the whole merged layout. They are not part of ``make
+signoff``, so a later change of the top's layout needs ``make merged-decks``
+again. An item inside an SRAM counts as the kit's by its rule, place and
+ratios on the kit's own file, and nothing else about it is compared. On
+release 1.1 the runs covered every deck as well. While ``extra0`` was still
+running there, the main tables and the
 parts ``extra0`` and ``extra4`` were also run on clips of the merged GDS,
 10 um and 30 um either side of every macro edge. Away from the cut lines
 they found the same 804 M1.b places and nothing else. The kit's density
 deck is not among the sign-off decks and was not run. Neither level
 inserts metal fill. LVS of the merged GDS was not run and
-stays open, and with it the joined word lines above. The kit's antenna deck
-is covered by the *Strict antenna deck on the top* run record.
+stays open, and with it the joined word lines above. The kit's antenna
+decks are covered by the *Strict antenna deck on the top* run record.
