@@ -30,5 +30,5 @@ merged-decks-bad:
 	@cat $(decks_bad)/run.log
 	@place=$$(sed -n 's/.* apart at \(([^)]*)\) .*/\1/p' $(decks_bad)/fault.log); \
 	grep -qF "FAIL back M1.b: 1 item outside the kit's SRAMs, first at $$place" $(decks_bad)/run.log
-	@grep -Eq '^back +M1\.b +1 +0 +0 +0 +1$$' $(decks_bad)/run/table.rst
+	@grep -Eq '^back +M1\.b +1 +0 +0 +0 +0 +1$$' $(decks_bad)/run/table.rst
 	@echo "merged-decks-bad: the decks refused the Metal1 spacing fault in the slice's GDS"

@@ -52,7 +52,7 @@ gives one M1.b item at the top and the FAIL line names its place::
     FAIL back M1.b: 1 item outside the kit's SRAMs, first at (351.12, 497.07)
     merged-decks-bad: the decks refused the Metal1 spacing fault in the slice's GDS
 
-It passed in 118 s. A copy of ``tiled.drc`` cut short after 300 bytes made
+It passed in 113 s. A copy of ``tiled.drc`` cut short after 300 bytes made
 the deck end with an error, and the script failed with ``FAIL back: the
 deck ended with rc 1``.
 
