@@ -282,9 +282,11 @@ decoders, receive the shapes of both files, and some of them the via cells
 of both under different names. The flattened geometry of every shared cell
 is the same in both files, so DRC is not affected, but each merged SRAM
 holds about twice its shapes (1,705,484 Metal1 shapes in the 512x64 macro
-against 854,033 in the kit's file). Release 1.2's file holds them twice as
-well. Release 1.3's final stage writes each cell once, and its 512x64
-macro holds the kit's 854,033 Metal1 shapes. The decks give the same items on both.
+against 854,033 in the kit's file). The file of release 1.2 that was run
+for *Releases 1.2 and 1.3* was written before the final stage wrote each
+cell once, so it holds them twice as well. Release 1.3's file has each cell
+once, and its 512x64 macro holds the kit's 854,033 Metal1 shapes. The
+decks give the same items on both.
 
 Not covered
 -----------
