@@ -74,29 +74,30 @@ Release  GDS                                                 ``6_final.odb``    
 Release 1.2's database is that of the clean-checkout release run, and
 release 1.3's is the one that the change's sign-off recorded. The runs
 were made by ``scripts/merged_decks.py all`` with some decks at a time
-(``DECKS``), from 19:08 to 22:10 UTC, on a machine that other jobs
+(``DECKS``), from 19:08 to 23:07 UTC, on a machine that other jobs
 loaded to between 4 and 21. At most six threads of these runs were busy at
 once. Since the decks' peaks add up to about 70 GB against the machine's
 47 GB, at most five of the large decks ran together. Each cell gives the
 items and the wall-clock time of one run, and the peak is the larger of
 the two runs:
 
-==========  ========================  =======  ==================  ============  ========
-Deck        Tables                    Threads  Release 1.2         Release 1.3   Peak RSS
-==========  ========================  =======  ==================  ============  ========
-``back``    main, without FEOL        2        5,120, 1,179 s      5,120, 888 s  6.4 GB
-``front``   FEOL tables               2        0, 1,275 s          0, 1,038 s    8.5 GB
-``wells``   wells, deep mode          1        0, 419 s            0, 224 s      2.0 GB
-``extra0``  maximal, FEOL and others  1        stopped at 1,556 s  0, 4,529 s    15.8 GB
-``extra1``  maximal, LU.a             1        0, 3,445 s          0, 1,870 s    6.8 GB
-``extra2``  maximal, LU.d             1        0, 2,373 s          0, 2,326 s    7.2 GB
-``extra3``  maximal, LU.d1            1        0, 2,491 s          0, 2,368 s    8.0 GB
-``extra4``  maximal, LU.c and LU.c1   1        0, 3,185 s          0, 2,796 s    7.1 GB
-``extra5``  maximal, BEOL and slits   1        0, 1,602 s          0, 962 s      8.4 GB
-==========  ========================  =======  ==================  ============  ========
+==========  ========================  =======  ==============  ============  ========
+Deck        Tables                    Threads  Release 1.2     Release 1.3   Peak RSS
+==========  ========================  =======  ==============  ============  ========
+``back``    main, without FEOL        2        5,120, 1,179 s  5,120, 888 s  6.4 GB
+``front``   FEOL tables               2        0, 1,275 s      0, 1,038 s    8.5 GB
+``wells``   wells, deep mode          1        0, 419 s        0, 224 s      2.0 GB
+``extra0``  maximal, FEOL and others  1        0, 5,780 s      0, 4,529 s    15.8 GB
+``extra1``  maximal, LU.a             1        0, 3,445 s      0, 1,870 s    6.8 GB
+``extra2``  maximal, LU.d             1        0, 2,373 s      0, 2,326 s    7.2 GB
+``extra3``  maximal, LU.d1            1        0, 2,491 s      0, 2,368 s    8.0 GB
+``extra4``  maximal, LU.c and LU.c1   1        0, 3,185 s      0, 2,796 s    7.1 GB
+``extra5``  maximal, BEOL and slits   1        0, 1,602 s      0, 962 s      8.4 GB
+==========  ========================  =======  ==============  ============  ========
 
-Release 1.2's ``extra0`` was stopped after 1,556 s to leave memory for
-release 1.3's runs, and started again at 21:31. The decks' only items are the 5,120 ``metal1_pin_Offgrid`` vertices inside
+Release 1.2's ``extra0`` was first stopped after 1,556 s to leave memory
+for release 1.3's runs, and its run from 21:31 is the one above. Both
+releases' tables end ``merged decks: PASS (12 of 12 decks ran)``. The decks' only items are the 5,120 ``metal1_pin_Offgrid`` vertices inside
 the kit's SRAMs, in both releases. The table that the script wrote for release
 1.3, which ``make merged-decks`` printed again in 2 s with every deck's
 report in place (``merged decks: PASS (12 of 12 decks ran ...)``)::
