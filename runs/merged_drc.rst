@@ -97,8 +97,9 @@ Deck        Tables                    Threads  Release 1.2     Release 1.3   Pea
 
 Release 1.2's ``extra0`` was first stopped after 1,556 s to leave memory
 for release 1.3's runs, and its run from 21:31 is the one above. Both
-releases' tables end ``merged decks: PASS (12 of 12 decks ran)``. The decks' only items are the 5,120 ``metal1_pin_Offgrid`` vertices inside
-the kit's SRAMs, in both releases. The table that the script wrote for release
+releases' tables end ``merged decks: PASS (12 of 12 decks ran)``. The
+decks' only items are the 5,120 ``metal1_pin_Offgrid`` vertices inside the
+kit's SRAMs, in both releases. The table that the script wrote for release
 1.3, which ``make merged-decks`` printed again in 2 s with every deck's
 report in place (``merged decks: PASS (12 of 12 decks ran ...)``)::
 
