@@ -896,20 +896,20 @@ signoff``.
   the clock hand-off's figures at slow, against the view check's 0.10 ns,
   because the models start at an ideal clock port and take the slices'
   trees from their models.
-- The kit's antenna deck without its diode credit is not part of the
-  sign-off command or of ``make signoff``. Run by hand, it flagged no gate
-  on the top's GDS of release 1.1 and none on the slice's GDS of release 1.1
-  or with spares (*Strict antenna deck on the top* run record). The top's
-  GDS of release 1.2 was not run through it.
-- The sign-off DRC, LVS and IR analysis of the top treat the slices and SRAMs
-  as black boxes, each slice judged by its own run. The merged GDS was run
-  by hand through the sign-off's DRC decks (*DRC of the merged top* run
-  record). On release 1.1 the two SRAMs of each bank abutted, which gave 806
-  Metal1 spacing items and joined their Metal3 word lines. With the gap of
-  release 1.2 the main tables and the well deck find only the 5,120 off-grid
-  Metal1 pin vertices inside the kit's SRAMs. The other decks were not run
-  again on release 1.2. No LVS of the merged GDS, and no LVS of the hand-off
-  netlists, has been run.
-- The slice's abstract carries no antenna areas, so the ``test_mode`` pin
-  of the top's abstract does not count the gates that it reaches inside the
-  slices.
+- The kit's antenna deck, with and without its diode credit, and every
+  DRC deck of the top's sign-off ran on the merged GDS of releases 1.2 and
+  1.3, where the slices and SRAMs are drawn (``make merged-decks``; *DRC of
+  the merged top* and *Strict antenna deck on the top* run records). The
+  DRC decks find only the 5,120 off-grid Metal1 pin vertices inside the
+  kit's SRAMs, and the antenna decks find nothing. The largest ratio is
+  189.3, at the top. These runs are not part of ``make signoff``, because
+  the maximal rule set alone takes over an hour on the merged layout. The
+  sign-off DRC, LVS and IR analysis of the top treat the slices and SRAMs
+  as black boxes, each slice judged by its own run. No LVS of the merged
+  GDS, and no LVS of the hand-off netlists, has been run.
+- The slice's abstract carries no antenna areas, so the top's router and
+  antenna check, and the ``test_mode`` pin of the top's abstract, do not
+  count the gates that a top net reaches inside the slices. On the merged
+  GDS no such gate reaches a ratio of 100. Adding the areas would change
+  the top's routing, so it is listed for the next release that may change
+  the base layers.
