@@ -39,13 +39,19 @@ def read_vars(path):
 # lists of what the build folder already holds, not inputs
 DERIVED = {"RESULTS_ODB", "RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V"}
 
+# Settings of the checks and views on a make command line reach the flow's
+# variables too. They choose what a check reads, not what a stage builds.
+CHOOSERS = {"TOP_DB", "SLICE_DB", "TOP_SIGNOFF", "SLICE_SIGNOFF", "TOP_CHAINS", "SLICE_CHAINS", "TOP_VARS",
+            "TOP_SPARES", "checks_dir", "image_stage", "timing_stage", "top_stage", "top_parasitics"}
+CHOOSER_PREFIXES = ("CHECK_", "VIEWS_")
+
 
 def stage_variables(values, stage, yaml_path):
     with open(yaml_path) as handle:
         known = yaml.safe_load(handle)
     chosen = []
     for name in sorted(values):
-        if name in DERIVED:
+        if name in DERIVED or name in CHOOSERS or name.startswith(CHOOSER_PREFIXES):
             continue
         stages = (known.get(name) or {}).get("stages")
         # variables that ORFS does not tie to a stage, and our own, count everywhere
