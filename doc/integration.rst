@@ -19,14 +19,17 @@ as described under *Views*. The slice is the same in both releases.
 
 The figures of timing, clock arrival, IR drop and power in these notes, and
 the digests, are release 1.3's unless the text names another release or
-run. They come from the sign-off and project checks of the release 1.3
-flow on its working build (the release 1.3 run): the sign-off runs of the
-slice and of the changed top, the project checks on the changed top
+run. They were written from the sign-off and project checks of the release
+1.3 flow on its working build (the release 1.3 run): the sign-off runs of
+the slice and of the changed top, the project checks on the changed top
 (``make checks-long-flag``), and the clock hand-off report, hand-off views
 and readback that ``make clock-handoff-long-flag`` and ``make
 views-long-flag`` wrote from the final databases of the same build. Every
-one of them passed. Release 1.2's digests are given beside release 1.3's,
-as the base of the change.
+one of them passed. The sixth clean-checkout run (*Clean-checkout runs of
+make signoff*, commits ``7773e07`` to ``fe95464``) gave the same databases,
+sign-off figures and project checks, and views equal file for file but for
+the date line of the parasitics. Release 1.2's digests are given beside
+release 1.3's, as the base of the change.
 
 Views
 -----
@@ -868,8 +871,12 @@ In the fifth release run (clean checkout of commit ``710c336``, release
 1.2) both levels passed the sign-off command with its release bars
 (``SIGNOFF PASS nlm_slice``, ``SIGNOFF PASS nlm_top``), and every project
 check passed, flat timing across both levels and the spare cells included.
-In the release 1.3 run the change passed its own sign-off, and every
-project check passed on the changed top. ``signoff/pending`` is empty. The
+In the sixth release run (release 1.3) the slice, release 1.2's top and
+the change passed the sign-off command with its release bars
+(``SIGNOFF PASS nlm_top_long_flag``), and every project check passed on
+both tops. That run was resumed twice in the same build after fixes to the
+change's make targets, so release 1.3 has not yet passed one uninterrupted
+``make signoff``. ``signoff/pending`` is empty. The
 items below pass with little to spare, or are not covered by ``make
 signoff``.
 

@@ -368,3 +368,137 @@ The worst setup path of the top is now the one into
 the cause of the change was not traced. ``make checks-bad``, ``make
 views-bad`` and ``make clock-handoff-bad`` ran on the build of the fourth
 run and refused every faulty input; they were not run on this one.
+
+Sixth run, commits 7773e07, ef82036 and fe95464 (release 1.3)
+-------------------------------------------------------------
+
+A clone under ``/var/cache`` with its own empty ``build/``, started at
+commit ``7773e07`` at 20:49:05 UTC with an empty ``HOME`` and eight threads.
+The slice and release 1.2's top were built and signed off with the release
+bars. The slice's sign-off gave ``lock`` as not applicable, because the
+clone's place had no specification's lock beside it. A link to it was put
+there while the top was being built, and the slice's sign-off was run again
+in the clone, with the lock compared (``SIGNOFF PASS nlm_slice: 29
+passed``). At 22:10 the change's first stage stopped::
+
+    stage_stamp: build/nlm_top/results/ihp-sg13g2/nlm_top/long_flag/../base/6_final.odb is missing; run the stage before
+
+The stage names release 1.2's database through the variant's results
+folder, which a clean build does not hold yet, and the stage's router and
+antenna reports go to the variant's reports folder, which only the working
+build held. Commit ``ef82036`` makes both folders before the stage, and
+changes nothing else. The run was stopped during the project checks, the
+clone was moved to ``ef82036``, the change's stages were built there, and
+``make signoff`` was run again in the same clone from 22:22:30 UTC. Every
+stage of the slice and of release 1.2's top found its inputs unchanged, so
+that run reran the sign-off command and the project's checks on the
+databases of the first part, and built and signed off the change.
+
+It passed every step up to the change's clock hand-off. ``make
+views-long-flag`` then runs ``make views`` with ``VIEWS_VARIANT=long_flag``
+on the inner make's command line, which put that setting among the flow's
+variables, so every stage's stamp read as changed and the slice began to
+be built again (its stages up to global routing gave the same databases,
+digest for digest). That run was stopped at 23:25. Commit ``fe95464``
+leaves the settings that choose what a check or a view reads out of the
+stamps, and nothing else. The clone was moved to it, and the change's views
+were written by the recipe that ``views-long-flag`` runs, ``make views
+VIEWS_VARIANT=long_flag``, with the stages' walk left out (``-o
+final-long-flag -o views-slice``). The faulty inputs ran after it, on the
+same build.
+
+================================================  ===========  =========
+Step                                              Start (UTC)  Minutes
+================================================  ===========  =========
+slice, synthesis to GDS                           20:49:05     21
+slice sign-off with release bars                  21:10:57     7
+top, synthesis to GDS                             21:17:44     42
+top sign-off with release bars                    21:59:38     9
+change, stage to GDS and synthesis of the copy    22:16:00     4
+second ``make signoff``, slice sign-off           22:23:15     5
+release 1.2 top sign-off                          22:30:40     8
+change sign-off                                   22:42:33     11
+project checks, release 1.2 top                   22:53:03     9
+project checks, change                            23:02:04     9
+clock hand-off and views, release 1.2's top        23:10:36     6
+clock hand-off, change                            23:16:17     2
+views, change (commit ``fe95464``)                23:26:01     2
+faulty inputs                                     23:27:59     6
+================================================  ===========  =========
+
+Verdicts of the second ``make signoff`` until it was stopped, and of the
+change's views::
+
+    SIGNOFF PASS nlm_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS nlm_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS nlm_top_long_flag: 32 passed; not applicable: rebuilt, faults
+    checks: PASS
+    checks-long-flag: PASS
+    clock-handoff: PASS
+    views-check: PASS (build/views)
+    clock-handoff-long-flag: PASS
+    views-check: PASS (build/views_long_flag)     make views VIEWS_VARIANT=long_flag, commit fe95464
+
+Digests (first 16 hexadecimal digits of SHA-256) equal those of the working
+build: release 1.2's top ``6_final.odb`` ``a81e703a491d8cff``, the slice's
+``6804cf8ff13f00f4``, the change's ``09c99c1578a14b08`` and its GDS
+``49b747a4d32317dc``. The slice's GDS, with its write dates set to zero,
+is ``9468a43574c72031`` in both.
+
+Sign-off figures, which equal the recorded ones:
+
+=====================  ==============  ==============  ==================
+Figure                 nlm_slice       nlm_top (1.2)   nlm_top_long_flag
+=====================  ==============  ==============  ==================
+setup slack, slow      +0.232 ns       +0.039 ns       +0.263 ns
+hold slack, fast       +0.052 ns       +0.010 ns       +0.010 ns
+cell area              408,982 um2     219,693 um2     219,693 um2
+power on the workload  17.06 mW        94.03 mW        94.04 mW
+cells added, removed,                                  0, 0, 0, 0
+resized, moved
+nets rerouted                                          22
+=====================  ==============  ==============  ==================
+
+Project checks on the two tops, release 1.2 first::
+
+    release 1.2's top (make checks)
+    clock-report: PASS    skew/slow 0.501 ns (at most 0.6), insertion/slow 3.310 ns (at most 4.6), skew/fast 0.268 ns
+    flat-timing: PASS     setup/func/slow +0.039 ns, hold/func/fast +0.010 ns, setup/shift/slow +2.483 ns, hold/shift/fast +0.030 ns
+    hold-share: PASS      slice 0.41%, top 3.80% (at most 8)
+    floorplan-final: PASS utilisation 59.2% (58 +- 2), channels 39.84 um
+    floorplan-targets: PASS frozen outline, chains through the slices
+    ir-sum: PASS          VDD 0.175%, VSS 0.211% (at most 3)
+    four-state: PASS
+    scan-shift: PASS      12,063 scan flops on the chains of both levels
+    spares: PASS          slice 20 clusters, farthest register 128.1 um; top 28 clusters, 147.7 um (at most 150)
+
+    the change (make checks-long-flag)
+    clock-report: PASS    skew/slow 0.501 ns, insertion/slow 3.310 ns, skew/fast 0.268 ns
+    flat-timing: PASS     setup/func/slow +0.263 ns, hold/func/fast +0.010 ns, setup/shift/slow +2.483 ns, hold/shift/fast +0.030 ns
+    hold-share: PASS      slice 0.41%, top 3.80%
+    floorplan-final: PASS utilisation 59.2%, channels 39.84 um
+    floorplan-targets: PASS
+    ir-sum: PASS          VDD 0.175%, VSS 0.211%
+    four-state: PASS      on the patched copy's RTL
+    scan-shift: PASS      12,063 scan flops on the chains of both levels
+    spares: PASS          used: 6 spares in c04, c05, c17 on the 22 connections of flow/nlm_top_long_flag/patch.tsv,
+                          each output the only driver of its net; every other spare tied and open as before
+
+Faulty inputs, on this run's own build::
+
+    checks-bad: PASS             every check of make checks refused its faulty input, and gds-once-bad the extra square
+    checks-long-flag-bad: PASS   the same on the change, and spares-long-flag-bad:
+        the check refused the used spares without the change's table
+        the check refused the table's row (spare_c04_buf_4_0/A): on in_last, not long_flag_in_last
+    views-bad: PASS              GDS without u_slice2, pin on the wrong edge, halved gate area, model 0.5 ns off,
+                                 shift model 0.5 ns off, clock arc 0.3 ns early
+    clock-handoff-bad: PASS      tree without the clock pin of u_line_memory.g_bank[1].u_sram.u_wide
+    views-long-flag-bad: PASS    the same six refusals on the change's views
+    clock-handoff-long-flag-bad: PASS
+    eco-long-flag-bad: PASS      the stage refused the resized and the moved cell (run with -o eco-long-flag)
+
+The views of the change equal those of the working build file for file,
+except the parasitics, whose ``*DATE`` line records the time of the write.
+The worst setup path of release 1.2's top, into
+``u_ring_ctrl.u_config.status_flags[2]``, is traced in the *Top setup path into the
+status flags* run record.

@@ -23,3 +23,4 @@ spare_clock_top,nlm_top,signed off,0.039,0.000,0.010,0,0,219693,710c336,"each to
 release_run_5,both,signoff (clean checkout),0.039,0.000,0.010,0,0,219690,710c336,"make signoff PASS in 5,864 s: SIGNOFF PASS nlm_slice and nlm_top with release bars; every project check passes, spares included; flat timing +0.039 / +0.010 ns; skew 0.501 ns; release 1.2"
 long_flag_trial_1,nlm_top_long_flag,metal-only change (trial),0.024,0.000,,0,,219693,eef085a,"four spares of c17, in_last direct: its flop drives 359 fF (limit 300); extracted parasitics of the routed trial, slow"
 long_flag_eco,nlm_top_long_flag,signed off,0.263,0.000,0.010,0,0,219693,9788f12,"release 1.3 change on release 1.2's database: six spares (c04, c05, c17), 22 pins moved, 22 nets rerouted, no cell added, removed, resized or moved; SIGNOFF PASS, recorded (runs/long_flag_eco)"
+release_run_6,all,signoff (clean checkout),0.263,0.000,0.010,0,0,219693,fe95464,"release 1.3, begun at 7773e07: stopped at the change's first stage (folders), make signoff again at ef82036: SIGNOFF PASS nlm_slice, nlm_top and nlm_top_long_flag with release bars, every project check on both tops; the change's views at fe95464 after the stamps took VIEWS_VARIANT; every faulty input refused"

@@ -16,41 +16,60 @@ bank columns.
 
 ## Status
 
-Release 1.2 is commit `710c336`, with the top's figures recorded from the
-working build of the same flow in commit `8bb7988`. Its clean-checkout run
-of `make signoff` (`runs/release_run`, fifth run) gave SIGNOFF PASS with the
-release bars for the slice and for the top, and every project check passed,
-flat timing across both levels included. The run started at `710c336` and
-was moved to `8bb7988`, which changes documents, run records and recorded
-figures only, before the top's sign-off. `signoff/pending` is empty. The
-commits after `8bb7988` change documents and run records only.
+Release 1.3 is release 1.2 with one change of function made on the metal
+layers alone: beat W - 1 of a later line without `tlast` sets the `long`
+error flag and no longer `width` (interface, *Stream errors*). The change
+takes six of release 1.2's spare cells and reroutes 22 nets. No cell was
+added, removed, resized or moved, and the base layers, ports, pins and
+outline are release 1.2's. The slice is unchanged. The specification's
+*Release 1.3 change* section and the integration notes' *Release 1.3*
+section describe it, and `runs/long_flag_eco` records it.
+
+Release 1.3 is commit `fe95464`. Its clean-checkout run
+(`runs/release_run`, sixth run) began at commit `7773e07` in an empty
+build, built the slice and release 1.2's top, and gave SIGNOFF PASS with
+the release bars for both. It stopped at the change's first stage, which
+needed folders that only the working build held, and commit `ef82036`
+makes them. `make signoff` was then run again in the same build. It reused every
+stage of the first part, built the change, and gave SIGNOFF PASS with the
+release bars for the slice, release 1.2's top and the change
+(`nlm_top_long_flag`), and every project check passed on both tops, flat
+timing included. The change's views then set a variable that the flow's
+stamps read, so the slice began to rebuild, and that run was stopped.
+Commit `fe95464` keeps such settings out of the stamps. The change's views
+and every faulty input were then run on the same build, and each check refused its faulty input. One
+uninterrupted `make signoff` of `fe95464` has not been run, so release 1.3
+is not yet recorded from a single clean-checkout run. `signoff/pending` is
+empty. The commits after `fe95464` change documents and run records only.
 
 CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
-commit `710c336`, 9 passed and 0 failed; the commits after it change
-documents, run records and recorded figures only.
+commits `7773e07` and `fe95464`, 14 passed and 0 failed each.
 
-The figures below come from the clean-checkout run of `make signoff` on
-commit `710c336` (`runs/release_run`, fifth run), unless a row names
-another run. The RTL is frozen at commit `0bcbbca`, and the outline is
-fixed at 2,959.68 by 1,670.76 um (4.945 mm2), derived in the
-specification's Floorplan section.
+The figures below come from the sixth run unless a
+row names another run. The RTL of release 1.2 is frozen at commit
+`0bcbbca`, and release 1.3's changes to it are the patch
+`eco/long_flag.patch`. The outline is fixed at 2,959.68 by 1,670.76 um
+(4.945 mm2), derived in the specification's Floorplan section.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | throughput | 120 Mpixel/s | 120.0 | bench `workload` (RTL), `runs/release_run` |
 | latency, input (x+3, y+3) to output (x, y) | 30 cycles | 27 (24 inside the frame) | bench `workload` (RTL), `runs/release_run` |
 | slice sign-off, release bars | SIGNOFF PASS | PASS, 29 checks | `runs/release_run` |
-| top sign-off, release bars | SIGNOFF PASS | PASS, 31 checks | `runs/release_run` |
+| release 1.2 top sign-off, release bars | SIGNOFF PASS | PASS, 31 checks | `runs/release_run` |
+| release 1.3 change sign-off, release bars | SIGNOFF PASS | PASS, 31 checks (frozen, equivalence and RTL against the patched copy) | `runs/release_run`, `runs/long_flag_eco` |
+| change on the metal layers | no cell added, removed, resized or moved | 0, 0, 0, 0; 6 spares used, 22 nets rerouted | sign-off `frozen`, `runs/long_flag_eco` |
+| test of the change | fails on release 1.2, passes on the copy | `errors_line` runs fail on release 1.2's RTL, every run passes on the copy | `runs/long_flag_bench` |
 | slice setup / hold slack, sign-off | 0 | +0.232 / +0.052 ns | `runs/release_run` |
-| top setup / hold slack, sign-off | 0 | +0.039 / +0.010 ns | `runs/release_run` |
-| flat setup / hold slack, both levels, func | 0 | +0.039 / +0.010 ns | `make flat-timing`, `runs/release_run` |
+| top setup / hold slack, sign-off | 0 | release 1.3 +0.263 / +0.010 ns (release 1.2 +0.039 / +0.010 ns) | `runs/release_run` |
+| flat setup / hold slack, both levels, func | 0 | release 1.3 +0.263 / +0.010 ns (release 1.2 +0.039 / +0.010 ns) | `make flat-timing`, `make checks-long-flag`, `runs/release_run` |
 | flat setup / hold slack, both levels, shift | 0 | +2.483 / +0.030 ns | `make flat-timing`, `runs/release_run` |
 | die area, slice / top | 711,700 / 4,945,000 um2 | 711,611 / 4,944,914 um2 | sign-off goals, `runs/release_run` |
 | slice utilisation | 58 +- 2% | 59.2% routed, spares in | `make floorplan-final`, `runs/release_run` |
 | spare cells, slice / top | about 2% of cell area, every register within 150 um | 8,237 um2 (2.01%), farthest 128.1 um / 6,046 um2 (2.75%), farthest 147.7 um | `make spares`, `runs/release_run` |
 | DRC and LVS, both levels | clean | clean | `runs/release_run` |
-| kit antenna deck without diode credit (by hand) | ratio 220 | no item on the top (release 1.1) or the slice (release 1.1 and with spares) | `runs/antenna_strict` |
-| DRC of the merged top GDS, sign-off decks (by hand) | clean | 5,120 off-grid pin vertices inside the kit's SRAMs; the 806 M1.b where a bank's SRAMs abutted are gone with the gap | `runs/merged_drc` |
+| kit antenna deck with and without diode credit, merged top GDS | ratio 200 (220 without credit) | no item in release 1.2 or 1.3; largest ratio 189.3 | `make merged-decks`, `runs/antenna_strict` |
+| DRC of the merged top GDS, every sign-off deck | clean | only the kit's 5,120 off-grid pin vertices inside its SRAMs, in release 1.2 and 1.3 | `make merged-decks`, `runs/merged_drc` |
 | static IR drop, both levels | 3% per rail | 0.175% VDD, 0.211% VSS | `make ir-sum`, `runs/release_run` |
 | clk_pix insertion, both levels, slow with derates | 4.6 ns | 3.310 ns | `make clock-report`, `runs/release_run` |
 | clk_pix skew, both levels, slow with derates | 0.6 ns | 0.501 ns (0.268 at fast) | `make clock-report`, `runs/release_run` |
@@ -61,34 +80,34 @@ specification's Floorplan section.
 | mutants caught | 85% and 70% | top 29/30 and 15/20, slice 28/30 and 16/20 | sign-off `mutants`, `runs/release_run` |
 | coverage | 90% lines and branches | top 99.4% and 99.1%, slice 100% and 100% | sign-off `coverage`, `runs/release_run` |
 
-Closed in release 1.2: spare cells for metal-only changes in both levels,
-placed by a flow step and held by `make spares` (`runs/spare_cells`); the
-two SRAMs of each bank now stand 1.92 um apart, since abutted they broke
-the Metal1 spacing in the merged layout and joined their Metal3 lines
-(`runs/merged_drc`); the kit's antenna deck without diode credit on the
-slice's own GDS, clean (`runs/antenna_strict`); and three findings on the
-hand-off views: the top's clock tree arcs now agree with the clock report,
-both levels have timing models of the shift mode, and the top's abstract
-carries the gate and diffusion areas of every signal pin (integration
-notes, *Views*). Closed in earlier releases and still met: flat timing
-across both levels, the skew of `clk_pix`, the planned size, the test plan
-for every surviving mutant and the integration notes. Every project check
-refuses its faulty input (`make checks-bad`, `make views-bad` and `make
-clock-handoff-bad`, run on the build of the fourth release run, commit
-`b06d384`).
+Closed in release 1.3, beside the change itself: the worst top setup path
+of release 1.2 is traced (`runs/top_setup_trace`: the column comparator
+spans the clock gap on 2.1 mm of wire, and its fall from +0.143 to +0.039
+ns between the fourth and fifth runs is the routing's coupling on that
+path), and the change's buffer on bit 0 of that comparator takes the top
+to +0.263 ns. The rise of the `clk_pix` skew from 0.457 to 0.501 ns is
+traced (`runs/clock_skew_trace`). `make check-floorplan-top` holds the
+frozen outline and the chains through the slices, and runs in `make
+checks` as `floorplan-targets`. The top's GDS holds each cell once, with
+its flattened layout unchanged (`runs/gds_merge`). Every sign-off DRC deck and the kit's antenna deck, with and without its diode credit, ran on the merged GDS of releases 1.2 and 1.3, where the slices' gates are drawn (`make merged-decks`): the DRC decks find only the kit's 5,120 off-grid pin vertices inside its SRAMs, and the antenna decks find nothing (`runs/merged_drc`, `runs/antenna_strict`). Every
+project check refuses its faulty input on the release 1.3 run's own build
+(`make checks-bad`, `make checks-long-flag-bad`, `make eco-long-flag-bad`,
+`make views-bad`, `make views-long-flag-bad`, `make clock-handoff-bad` and
+`make clock-handoff-long-flag-bad`). The integration notes' tables of
+timing, clock arrival, power and digests give release 1.3's figures, with
+release 1.2's digests beside them.
 
 Open: nothing is listed in `signoff/pending`. Weaknesses that pass their
 limits with little to spare are listed in the integration notes' *Open
-items*: the top's setup slack (+0.039 ns, into
-`u_ring_ctrl.u_config.status_flags[2]`), the `m_axis` hold against the
-tone-mapping clock (+0.010 ns at fast), the skew of `clk_pix` (0.501 of 0.6
-ns, up from 0.457), and the top register farthest from a spare cluster
-(147.7 of 150 um). The top's spares take 2.75% of its cell area, above the
-2% aimed at. The integration notes' tables of timing, clock arrival, power
-and digests still give release 1.1's figures. LVS of the merged GDS has not
-been run, and the top's GDS of release 1.2 has not been run through the
-strict antenna deck or the merged DRC decks other than the main tables and
-the well deck.
+items*: the `m_axis` hold against the tone-mapping clock (+0.010 ns at
+fast), the skew of `clk_pix` (0.501 of 0.6 ns), and the top register
+farthest from a spare cluster (147.7 of 150 um). The top's spares take
+2.75% of its cell area, above the 2% aimed at. Listed for the next release
+that may change the base layers, since a metal-only release leaves the
+tree's cells and the slice as they are: the clock trim that would narrow
+the skew (about 0.46 ns by arithmetic, not built), and antenna areas in the
+slice's abstract.
+LVS of the merged GDS has not been run.
 
 ## Tools
 
@@ -106,10 +125,13 @@ sign-off of both levels, and the floorplan check with its failing case.
 
 | Command | Result |
 | --- | --- |
-| `make signoff` | every level to GDS, the sign-off command with its release bars on each, the project's checks, the clock hand-off report and the hand-off views |
+| `make signoff` | every level to GDS, release 1.2's top and the release 1.3 change, the sign-off command with its release bars on each, the project's checks, the clock hand-off report and the hand-off views of both tops |
 | `make views`, `make clock-handoff` | the hand-off views of both levels and the clock report per slice and SRAM (`doc/integration.rst`) |
 | `make views-bad`, `make clock-handoff-bad` | the view and clock checks on faulty inputs |
 | `make final-slice`, `make final-top` | each level to GDS |
+| `make final-long-flag`, `make signoff-long-flag` | the release 1.3 change on release 1.2's final database, to GDS, and its sign-off |
+| `make eco-long-flag-bad` | the change's stage refusing a resized and a moved cell |
+| `make endpoints-long-flag`, `make image-long-flag` | the four endpoints that the change feeds, in both sign-off runs, and a picture of the change |
 | `make checks`, `make checks-bad` | the project's own checks, and each on its faulty input |
 | `make long-flag-source`, `make long-flag-source-bad` | release 1.3's patched copy of the sources in `build/long_flag/src` and its design description, and the patch refused on a shifted copy |
 | `make spares`, `make spares-bad` | the spare cells of both levels: mix, ties, supplies, clock pins and distance to every register |
@@ -129,6 +151,7 @@ reruns when the text of its inputs changes.
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review, reference model |
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | release 1.3's patch of the RTL, the model, its tests and the bench, applied to a copy by `make long-flag-source` |
 | `tb/` | self-checking top-level testbench |
 | `model/`, `tests/` | Python reference model, its tests and the vector cases |
 | `flow/` | Tcl flow library, per-level setup, floorplan, grid, clock and constraints |
