@@ -312,3 +312,4 @@ include flow/views.mk
 include flow/patch.mk
 include flow/long_flag.mk
 include flow/decks.mk
+include flow/lvs.mk
