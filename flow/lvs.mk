@@ -17,9 +17,9 @@ merged-lvs: OUT ?= build/lvs/$(call lvs_level,$(GDS))_$(call lvs_variant,$(GDS))
 merged-lvs:
 	$(PYTHON_EXE) scripts/merged_lvs.py all --gds $(GDS) --out $(OUT) --slice $(LVS_SLICE) --threads $(LVS_THREADS)
 
-# Two data nets swapped at one SRAM of a copy of the reference netlist must
-# fail the black-box comparison at that SRAM. The extraction of the GDS is
-# shared with make merged-lvs.
+# Two data nets swapped at one SRAM in a copy of the reference netlist must
+# leave exactly those two nets of the top unmatched, named in the FAIL line.
+# The extraction of the GDS is shared with make merged-lvs.
 lvs_bad := build/lvs/bad
 lvs_bad_gds := $(call folder,nlm_top,base,results)/6_final.gds
 lvs_bad_sram := u_line_memory.g_bank[2].u_sram.u_wide
@@ -30,7 +30,9 @@ merged-lvs-bad:
 		--threads $(LVS_THREADS) --fault '$(lvs_bad_sram) A_DIN[5] A_DIN[6]' >$(lvs_bad)/run.log 2>&1; then \
 		cat $(lvs_bad)/run.log; echo "merged-lvs-bad: the comparison passed the faulty netlist"; exit 1; fi
 	@cat $(lvs_bad)/run.log
-	@grep -iqF 'FAIL nlm_top: NoMatch' $(lvs_bad)/summary
-	@grep -iF 'FAIL nlm_top: NoMatch' $(lvs_bad)/summary | grep -iqF '$(lvs_bad_sram)'
 	@test $$(grep -c '^FAIL' $(lvs_bad)/summary) -eq 1
+	@nets=$$(sed -n 's/^merged lvs: fault, nets \([^ ]*\) and \([^ ]*\) swapped at .*/\1 \2/p' $(lvs_bad)/run.log); \
+	test -n "$$nets"; \
+	line=$$(grep '^FAIL NLM_TOP: NoMatch, 2 nets unmatched ' $(lvs_bad)/summary); \
+	for net in $$nets; do echo "$$line" | grep -iqE "/$$net[,)]" || exit 1; done
 	@echo "merged-lvs-bad: the comparison refused the nets swapped at $(lvs_bad_sram)"

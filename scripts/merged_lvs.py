@@ -29,10 +29,6 @@ SRAM_PREFIX = "RM_IHPSG13_"
 
 PYTHON = os.environ.get("PYTHON_EXE", sys.executable)
 
-# the deck's own simplification less its two purges: these would drop the
-# SRAMs' empty circuits and their nets, and with them every check of their pins
-BLACK_BOX_OPTIONS = ["--no_simplify", "--top_lvl_pins", "--combine_devices"]
-
 
 class Failed(Exception):
     pass
@@ -106,7 +102,7 @@ def sram_header(cell, out):
     header = out / f"{cell}.ports.cdl"
     header.write_text(f".SUBCKT {cell} " + " ".join(n.replace("<", "[").replace(">", "]") for n in names)
                       + "\n.ENDS\n")
-    return header, names
+    return header
 
 
 def clean_names(text, where):
@@ -128,11 +124,12 @@ def clean_names(text, where):
 
 
 def reference(odb, slice_odb, out, threads):
-    """Two reference netlists of the block: one with the kit's SRAMs at
-    transistor level, and one in which each SRAM is an empty circuit with
-    the kit's ports (a black box)."""
+    """The block's netlist with the slice's below it, and with it a
+    reference that holds the kit's SRAM netlists at transistor level."""
     folder = out / "reference"
     folder.mkdir(parents=True, exist_ok=True)
+    for stale in folder.glob("*"):
+        stale.unlink()
     masters = [STDCELL_CDL]
     bodies = []
 
@@ -152,19 +149,16 @@ def reference(odb, slice_odb, out, threads):
         masters.append(header)
         bodies.append(text)
 
-    kit = {}
     for cell in srams:
-        header, names = sram_header(cell, folder)
-        masters.append(header)
-        kit[cell] = names
+        masters.append(sram_header(cell, folder))
 
     top = folder / "block.cdl"
     write_cdl(odb, masters, top, folder / "block.log", threads)
     bodies.append(top.read_text())
 
     netlist, renamed = clean_names("\n".join(bodies), str(odb))
+    (folder / "netlist.cdl").write_text(netlist)
     library = STDCELL_CDL.read_text()
-    box = "".join(f".SUBCKT {cell} {' '.join(names)}\n.ENDS\n" for cell, names in kit.items())
 
     # the kit's SRAM files share their leaf cells, which must be the same text
     transistor = {}
@@ -173,8 +167,7 @@ def reference(odb, slice_odb, out, threads):
             for text in texts:
                 if transistor.setdefault(name, text) != text:
                     raise Failed(f"the kit's SRAM netlists define {name} in two ways")
-    title = f"* reference of {odb.parent.parent.name}/{odb.parent.name}, written by scripts/merged_lvs.py\n"
-    (folder / "black_box.cdl").write_text(title + library + box + netlist)
+    title = f"* reference of {odb}, written by scripts/merged_lvs.py\n"
     (folder / "transistor.cdl").write_text(title + library + "".join(transistor.values()) + netlist)
     facts = {"odb": str(odb), "odb_sha1": file_digest(odb), "slice_odb": str(slice_odb) if blocks else None,
              "srams": srams, "blocks": blocks, "macros": [list(m) for m in placed], "renamed": renamed,
@@ -185,10 +178,9 @@ def reference(odb, slice_odb, out, threads):
     return facts
 
 
-def fault(folder, spec):
-    """Two nets swapped at two pins of one instance in a copy of the black-box reference."""
+def fault(path, spec):
+    """Two nets swapped at two pins of one instance of the judged reference."""
     instance, first, second = spec.split()
-    path = folder / "black_box.cdl"
     text = path.read_text()
     escaped = instance.replace("[", "\\[").replace("]", "\\]")
     lines = text.split("\n")
@@ -240,40 +232,67 @@ def extract(gds, top, cache, threads):
     return netlist, result
 
 
-def black_box_layout(netlist, srams, out):
-    """The extracted netlist with the SRAMs' circuits emptied and the cells
-    below them dropped. The ports that extraction gave each SRAM stay."""
+def sram_reference(netlist, facts, out):
+    """The judged reference: the SRAMs' circuits as the deck extracted them
+    from this layout, with every SRAM instance of the block connected by the
+    kit's port names to the pins that extraction found.
+
+    An empty circuit would be the usual black box, but the deck's RF MOS
+    step purges the layout netlist, which removes an empty SRAM with its
+    instances, and the comparison then passes without them."""
+    folder = out / "reference"
     blocks = {name: texts[0] for name, texts in spice_blocks(netlist.read_text()).items()}
-    boxes = {name for name in blocks if name.upper() in {cell.upper() for cell in srams}}
-    if len(boxes) != len(srams):
-        raise Failed(f"the extracted netlist lacks a circuit of {', '.join(srams)}")
     upper = {name.upper(): name for name in blocks}
     placed = {name: {upper[child] for child in children(block) if child in upper} for name, block in blocks.items()}
-    reach = set()
-    stack = [name for name in blocks if not any(name in inside for inside in placed.values())]
+    boxes = [upper.get(cell.upper()) for cell in facts["srams"]]
+    if None in boxes:
+        raise Failed(f"the extracted netlist lacks a circuit of {', '.join(facts['srams'])}")
+    inside, stack = [], list(boxes)
     while stack:
         name = stack.pop()
-        if name in reach:
-            continue
-        reach.add(name)
-        if name not in boxes:
-            stack += placed[name]
-    kept = []
-    for name, block in blocks.items():
-        if name not in reach:
-            continue
-        if name in boxes:
-            lines = block.split("\n")
-            header = [lines[0]]
-            for line in lines[1:]:
-                if not line.startswith("+"):
-                    break
-                header.append(line)
-            block = "\n".join(header) + f"\n.ENDS {name}\n"
-        kept.append(block)
-    path = out / "layout_black_box.cir"
-    path.write_text("* extracted by the kit's deck, SRAM circuits emptied by scripts/merged_lvs.py\n" + "".join(kept))
-    return path, len(blocks) - len(kept)
+        if name not in inside:
+            inside.append(name)
+            stack += sorted(placed[name])
+    library = STDCELL_CDL.read_text()
+    netlist_text = (folder / "netlist.cdl").read_text()
+    defined = {name.upper() for name in spice_blocks(library + netlist_text)}
+    clash = sorted(name for name in inside if name.upper() in defined)
+    if clash:
+        raise Failed(f"extracted SRAM cells clash with the reference: {', '.join(clash)}")
+
+    pins = {cell: ports(blocks[upper[cell.upper()]]) for cell in facts["srams"]}
+    kit = {cell: ports(spice_blocks((SRAM_CDL / f"{cell}.cdl").read_text())[cell][0]) for cell in facts["srams"]}
+    counts = {}
+    for word in re.findall(r"\S+", netlist_text):
+        counts[word] = counts.get(word, 0) + 1
+    notes = []
+    for cell in facts["srams"]:
+        foreign = [pin for pin in pins[cell] if pin not in kit[cell]]
+        if foreign:
+            raise Failed(f"extraction gave {cell} pins that are no port of the kit's SRAM: {', '.join(foreign[:5])}")
+        absent = [port for port in kit[cell] if port not in pins[cell]]
+        if absent:
+            notes.append(f"{cell}: {len(absent)} of the kit's {len(kit[cell])} ports reach nothing outside the "
+                         f"macro in the layout ({', '.join(absent[:4])}{', ...' if len(absent) > 4 else ''})")
+
+    def connect(match):
+        words = match.group(0).replace("\n+", " ").split()
+        cell = words[-1]
+        if cell not in kit:
+            return match.group(0)
+        nets = dict(zip(kit[cell], words[1:-1]))
+        for port in kit[cell]:
+            if port not in pins[cell] and counts.get(nets[port], 0) > 1:
+                raise Failed(f"{words[0][1:]}: the net {nets[port]} of the kit's port {port} reaches other "
+                             f"cells, but the layout's {cell} has no such pin")
+        return " ".join([words[0], *(nets[pin] for pin in pins[cell]), cell])
+
+    judged = re.sub(r"(?m)^X[^\n]*(?:\n\+[^\n]*)*", connect, netlist_text)
+    sram_text = "".join(blocks[name] for name in reversed(inside))
+    path = folder / "judged.cdl"
+    path.write_text(f"* judged reference of {facts['odb']}, SRAM circuits as extracted from {netlist}, "
+                    "written by scripts/merged_lvs.py\n" + library + sram_text + judged)
+    return path, len(inside), notes
 
 
 def children(block):
@@ -337,18 +356,22 @@ def cross_reference(report):
                  "first": {}}
         kinds = [("nets", xref.each_net_pair), ("devices", xref.each_device_pair),
                  ("instances", xref.each_subcircuit_pair), ("pins", xref.each_pin_pair)]
+        entry["warnings"] = {}
         for kind, pairs in kinds:
-            matched = unmatched = 0
+            matched = unmatched = warned = 0
             first = []
             for item in pairs(pair):
                 status = STATUS.get(item.status(), str(item.status()))
                 if status in ("Match", "MatchWithWarning"):
                     matched += 1
+                    warned += status == "MatchWithWarning"
                     continue
                 unmatched += 1
                 if len(first) < 4:
                     first.append(f"{label(item.first())}/{label(item.second())}")
             entry["matched"][kind] = matched
+            if warned:
+                entry["warnings"][kind] = warned
             if unmatched:
                 entry["unmatched"][kind] = unmatched
                 entry["first"][kind] = first
@@ -443,8 +466,6 @@ def run_all(gds, out, odb, slice_odb, threads, spec):
 
     cache = out.parent / "cache"
     facts = reference(odb, slice_odb, out, threads)
-    if spec:
-        fault(out / "reference", spec)
 
     jobs = {"extract": lambda: extract(gds, top, cache / "extract", threads)}
     for cell in facts["srams"]:
@@ -481,16 +502,20 @@ def run_all(gds, out, odb, slice_odb, threads, spec):
         for name in sorted(name for name in bad if name.upper() not in known):
             failures.append(f"transistor level: {name} does not match, and it is not one of the kit's items "
                             f"({describe(bad[name])})")
-        layout_netlist, dropped = black_box_layout(netlist, facts["srams"], out)
-        lines.append(f"SRAMs as black boxes: {len(facts['srams'])} SRAM circuits emptied, "
-                     f"{dropped} circuits below them dropped, pins compared by name")
-        options = ["--run_mode=deep", *BLACK_BOX_OPTIONS]
-        schematic = out / "reference/black_box.cdl"
+        schematic, kept, notes = sram_reference(netlist, facts, out)
+        lines.append(f"SRAMs judged at their pins: {kept} circuits of the SRAMs taken from the extracted netlist "
+                     "into the reference, every instance connected by the kit's port names")
+        lines += [f"  {note}" for note in notes]
     else:
-        layout_netlist, options, schematic = netlist, ["--run_mode=deep"], out / "reference/black_box.cdl"
+        schematic = out / "reference/judged.cdl"
+        schematic.write_text(f"* judged reference of {facts['odb']}, written by scripts/merged_lvs.py\n"
+                             + STDCELL_CDL.read_text() + (out / "reference/netlist.cdl").read_text())
+    if spec:
+        fault(schematic, spec)
 
     # the judged comparison
-    result = compare(layout_netlist, schematic, top, out, "judged", options)
+    options = ["--run_mode=deep"]
+    result = compare(netlist, schematic, top, out, "judged", options)
     lines.append("")
     lines.append(f"{'circuit':<36} {'status':<10} {'nets':>8} {'devices':>8} {'instances':>9} {'pins':>6}  unmatched")
     shown = {top.upper(), "NLM_SLICE", *(cell.upper() for cell in facts["srams"])}
@@ -502,7 +527,14 @@ def run_all(gds, out, odb, slice_odb, threads, spec):
         lines.append(f"{name:<36} {circuit['status']:<10} {counts.get('nets', 0):>8,} {counts.get('devices', 0):>8,} "
                      f"{counts.get('instances', 0):>9,} {counts.get('pins', 0):>6,}  {describe(circuit) or '-'}")
     others = [c for c in result["circuits"] if c["status"] == "Match" and not c["unmatched"]]
-    lines.append(f"{len(others)} of {len(result['circuits'])} circuits match")
+    total = {kind: sum(c["matched"].get(kind, 0) for c in result["circuits"]) for kind in ("nets", "devices", "instances")}
+    missed = {kind: sum(c["unmatched"].get(kind, 0) for c in result["circuits"]) for kind in ("nets", "devices", "instances")}
+    lines.append(f"{len(others)} of {len(result['circuits'])} circuits match; over all circuits "
+                 + ", ".join(f"{total[kind]:,} {kind} matched and {missed[kind]:,} unmatched" for kind in total))
+    warned = sum(c.get("warnings", {}).get("nets", 0) for c in result["circuits"])
+    lines.append(f"{warned:,} of the matched nets were matched with a warning, where the comparer chose between "
+                 "nets that the topology does not tell apart")
+    lines.append(f"Comparison: run_lvs.py --layout_netlist --netlist {' '.join(options)} ({result['seconds']} s)")
     for circuit in result["circuits"]:
         if circuit["status"] != "Match" or circuit["unmatched"]:
             failures.append(f"{circuit['layout'] or circuit['schematic']}: {circuit['status']}, {describe(circuit)}")
