@@ -24,3 +24,6 @@ release_run_5,both,signoff (clean checkout),0.039,0.000,0.010,0,0,219690,710c336
 long_flag_trial_1,nlm_top_long_flag,metal-only change (trial),0.024,0.000,,0,,219693,eef085a,"four spares of c17, in_last direct: its flop drives 359 fF (limit 300); extracted parasitics of the routed trial, slow"
 long_flag_eco,nlm_top_long_flag,signed off,0.263,0.000,0.010,0,0,219693,9788f12,"release 1.3 change on release 1.2's database: six spares (c04, c05, c17), 22 pins moved, 22 nets rerouted, no cell added, removed, resized or moved; SIGNOFF PASS, recorded (runs/long_flag_eco)"
 release_run_6,all,signoff (clean checkout),0.263,0.000,0.010,0,0,219693,fe95464,"release 1.3, begun at 7773e07: stopped at the change's first stage (folders), make signoff again at ef82036: SIGNOFF PASS nlm_slice, nlm_top and nlm_top_long_flag with release bars, every project check on both tops; the change's views at fe95464 after the stamps took VIEWS_VARIANT; every faulty input refused"
+merged_lvs_slice,nlm_slice,LVS of the slice's GDS (make merged-lvs),,,,,,,192db0a,"kit's KLayout LVS, deep mode, against write_cdl of 6_final.odb: PASS, 27,695 nets and 27,599 instances of nlm_slice matched, nothing unmatched; extraction 1,065 s on one thread"
+merged_lvs_1_2,nlm_top,LVS of the merged GDS (make merged-lvs),,,,,,,192db0a,"release 1.2: PASS, 110 of 110 circuits, 55,550 nets and 41,118 instances matched, SRAMs at their pins (kit's SRAM GDS does not match its CDL in RSC_IHPSG13_CDLYX1_DUMMY and RSC_IHPSG13_WLDRVX8); extraction 2,959 s; merged-lvs-bad refused two nets swapped at an SRAM"
+merged_lvs_1_3,nlm_top_long_flag,LVS of the merged GDS (make merged-lvs),,,,,,,192db0a,"release 1.3: PASS, 110 of 110 circuits, 55,550 nets and 41,118 instances matched, SRAMs at their pins; extraction 2,986 s"
