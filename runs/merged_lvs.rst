@@ -54,6 +54,13 @@ keeps). A GDS of the slice alone runs the same way.
   FAIL. ``OUT/summary`` ends with ``merged lvs: PASS`` or ``merged lvs:
   FAIL`` and a FAIL line for each circuit that did not match.
 
+``run_lvs.py`` prints its own summary, but it gave ``Status PASS`` when
+the deck stopped with an error on a reference it could not read (a name
+with a minus sign), so the script reads the return code, the deck's log
+and the report instead. That case, run by hand on the slice, ended ``FAIL
+merged lvs: judged: the kit's deck failed (rc 1, ...)``, and a missing
+database ended ``FAIL merged lvs: ... is missing``.
+
 SRAMs
 -----
 
@@ -157,6 +164,18 @@ unmatched. It passed in 88 s::
     merged-lvs-bad: the comparison refused the nets swapped at u_line_memory.g_bank[2].u_sram.u_wide
 
 The three instances are the buffers that drive the two nets.
+
+A fault in the layout was run once by hand. A copy of the slice's GDS with
+0.5 um cut out of the Metal2 wire of ``g_unit[4].u_unit/_0929_`` at
+(353.28, 530.67), next to the slice's own database, went through ``make
+merged-lvs GDS=COPY OUT=FOLDER`` (extraction 927 s)::
+
+    FAIL NLM_SLICE: NoMatch, 2 nets unmatched (first $58008/G_UNIT[4].U_UNIT/_0929_, $61251/-);
+      1 instances unmatched (first $2303/G_UNIT[4].U_UNIT/_4065_)
+    merged lvs: FAIL (6_final.gds of nlm_slice/base)
+
+The wire's far end became a net of its own, and the cell on it no longer
+matched.
 
 Not judged
 ----------
