@@ -110,7 +110,7 @@ database.
 Runs
 ----
 
-The runs were made from 00:35 to 01:52 UTC, at most four threads at once,
+The runs were made from 00:35 to 02:08 UTC, at most four threads at once,
 with three extractions running together. The digests are the first 16
 hexadecimal digits of SHA-256. Counts are per circuit, so a cell placed many
 times counts once:
@@ -140,6 +140,12 @@ extraction in place takes 87 s. Release 1.3's summary::
     RM_IHPSG13_1P_512X64_C2_BM_BIST      Match         1,678        0       105    351  -
     110 of 110 circuits match; over all circuits 55,550 nets matched and 0 unmatched, 1,148 devices matched
       and 0 unmatched, 41,118 instances matched and 0 unmatched
+    190 of the matched nets were matched with a warning, where the comparer chose between nets that the
+      topology does not tell apart
+    6 metal resistor lines of judged.cdl skipped by the deck's reader
+    6 metal resistor lines of 6_final_extracted.cir skipped by the deck's reader
+    Comparison: run_lvs.py --layout_netlist --netlist --run_mode=deep (25 s)
+
     merged lvs: PASS (6_final.gds of nlm_top/long_flag)
 
 The warned nets are those that the comparer matched by choice, because the
@@ -185,10 +191,12 @@ Not judged
   not match the kit's CDL, as listed above.
 - Metal resistors inside the SRAMs. The deck writes them into the extracted
   netlist under names that begin with a digit (``14506$14506 ... res_metal2``),
-  and its reader skips those lines when the netlist is read back for the
-  comparison. The comparison of the kit's 512x16 macro read back this way
-  lacks the resistor of ``RSC_IHPSG13_CDLYX1_DUMMY``. Outside the SRAMs
-  the layout has no resistor.
+  and its reader skips those lines (``Line ignored``) when the netlist is
+  read back for the comparison. The comparison of the kit's 512x16 macro
+  read back this way lacks the resistor of ``RSC_IHPSG13_CDLYX1_DUMMY``. On
+  the top, six such lines are skipped, in the same cells on both sides,
+  and the summary counts them. Any other line that the reader skips fails
+  the run. Outside the SRAMs the layout has no resistor.
 - Fill cells, which hold no device, and the floating nets that the deck
   purges.
 - The run is not part of ``make signoff``, so a later change of either

@@ -330,12 +330,21 @@ def compare(layout_netlist, schematic, top, out, name, options):
         "mismatch" if "Netlists don't match" in text else None
     if said is None:
         raise Failed(f"{name}: the deck's log {deck_logs[0]} gives no verdict")
+    # the deck writes metal resistors under names that begin with a digit
+    # and its reader skips them again, so such a line is counted and any
+    # other skipped line fails
+    ignored = {}
+    for path, number in re.findall(r"Line ignored in (\S+), line (\d+)", (folder / "run.log").read_text()):
+        line = Path(path).read_text().split("\n")[int(number) - 1]
+        if not re.match(r"\d+\$\d+ .* res_\w+ ", line):
+            raise Failed(f"{name}: the deck's reader skipped line {number} of {path}: {line[:80]}")
+        ignored[Path(path).name] = ignored.get(Path(path).name, 0) + 1
     circuits = cross_reference(reports[0])
     clean = all(c["status"] == "Match" and not c["unmatched"] for c in circuits)
     if clean != (said == "match"):
         raise Failed(f"{name}: the deck says {said}, but its report has "
                      f"{'no' if clean else 'some'} unmatched circuit")
-    result.update({"verdict": said, "circuits": circuits, "report": str(reports[0])})
+    result.update({"verdict": said, "circuits": circuits, "report": str(reports[0]), "ignored": ignored})
     (folder / "result.json").write_text(json.dumps(result, indent=1) + "\n")
     return result
 
@@ -534,6 +543,8 @@ def run_all(gds, out, odb, slice_odb, threads, spec):
     warned = sum(c.get("warnings", {}).get("nets", 0) for c in result["circuits"])
     lines.append(f"{warned:,} of the matched nets were matched with a warning, where the comparer chose between "
                  "nets that the topology does not tell apart")
+    for source, count in result["ignored"].items():
+        lines.append(f"{count} metal resistor lines of {source} skipped by the deck's reader")
     lines.append(f"Comparison: run_lvs.py --layout_netlist --netlist {' '.join(options)} ({result['seconds']} s)")
     for circuit in result["circuits"]:
         if circuit["status"] != "Match" or circuit["unmatched"]:
