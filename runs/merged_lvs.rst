@@ -110,18 +110,18 @@ database.
 Runs
 ----
 
-The runs were made from 00:35 to 02:08 UTC, at most four threads at once,
+The runs were made from 00:35 to 02:05 UTC, at most four threads at once,
 with three extractions running together. The digests are the first 16
 hexadecimal digits of SHA-256. Counts are per circuit, so a cell placed many
 times counts once:
 
-====================  ================  ================  ==========  ==========  =======  =====  ======  =========  =======
-Layout                GDS               Database          Extraction  Comparison  Verdict  Nets   Devices  Instances  Warned
-====================  ================  ================  ==========  ==========  =======  =====  ======  =========  =======
-slice                 e80b51f2884196d5  6804cf8ff13f00f4  1,065 s     10 s        PASS     28,086  364     27,599     125
-top, release 1.2      62cf430955b477c6  a81e703a491d8cff  2,959 s     24 s        PASS     55,550  1,148   41,118     192
-top, release 1.3      49b747a4d32317dc  09c99c1578a14b08  2,986 s     23 s        PASS     55,550  1,148   41,118     190
-====================  ================  ================  ==========  ==========  =======  =====  ======  =========  =======
+================  ================  ================  ==========  ==========  =======  ======  =======  =========  ======
+Layout            GDS               Database          Extraction  Comparison  Verdict  Nets    Devices  Instances  Warned
+================  ================  ================  ==========  ==========  =======  ======  =======  =========  ======
+slice             e80b51f2884196d5  6804cf8ff13f00f4  1,065 s     11 s        PASS     28,086  364      27,599     125
+top, release 1.2  62cf430955b477c6  a81e703a491d8cff  2,959 s     26 s        PASS     55,550  1,148    41,118     192
+top, release 1.3  49b747a4d32317dc  09c99c1578a14b08  2,986 s     25 s        PASS     55,550  1,148    41,118     190
+================  ================  ================  ==========  ==========  =======  ======  =======  =========  ======
 
 Every net, device and instance matched, and no pin was left over. The peak
 memory of an extraction was 1.2 GB for the slice and 1.8 GB for the top.
