@@ -25,10 +25,10 @@ the slice and of the changed top, the project checks on the changed top
 (``make checks-long-flag``), and the clock hand-off report, hand-off views
 and readback that ``make clock-handoff-long-flag`` and ``make
 views-long-flag`` wrote from the final databases of the same build. Every
-one of them passed. The sixth clean-checkout run (*Clean-checkout runs of
-make signoff*, commits ``7773e07`` to ``fe95464``) gave the same databases,
-sign-off figures and project checks, and views equal file for file but for
-the date line of the parasitics. Release 1.2's digests are given beside
+one of them passed. The seventh clean-checkout run (*Clean-checkout runs of
+make signoff*, one uninterrupted ``make signoff`` of commit ``7a9e152``)
+gave the same databases, sign-off figures and project checks, and views
+equal file for file but for the date line of the parasitics. Release 1.2's digests are given beside
 release 1.3's, as the base of the change.
 
 Views
@@ -871,12 +871,11 @@ In the fifth release run (clean checkout of commit ``710c336``, release
 1.2) both levels passed the sign-off command with its release bars
 (``SIGNOFF PASS nlm_slice``, ``SIGNOFF PASS nlm_top``), and every project
 check passed, flat timing across both levels and the spare cells included.
-In the sixth release run (release 1.3) the slice, release 1.2's top and
-the change passed the sign-off command with its release bars
-(``SIGNOFF PASS nlm_top_long_flag``), and every project check passed on
-both tops. That run was resumed twice in the same build after fixes to the
-change's make targets, so release 1.3 has not yet passed one uninterrupted
-``make signoff``. ``signoff/pending`` is empty. The
+In the seventh release run (release 1.3, one uninterrupted ``make
+signoff`` of commit ``7a9e152``) the slice, release 1.2's top and the
+change passed the sign-off command with its release bars (``SIGNOFF PASS
+nlm_top_long_flag``), and every project check passed on both tops.
+``signoff/pending`` is empty. The
 items below pass with little to spare, or are not covered by ``make
 signoff``.
 
@@ -912,8 +911,17 @@ signoff``.
   189.3, at the top. These runs are not part of ``make signoff``, because
   the maximal rule set alone takes over an hour on the merged layout. The
   sign-off DRC, LVS and IR analysis of the top treat the slices and SRAMs
-  as black boxes, each slice judged by its own run. No LVS of the merged
-  GDS, and no LVS of the hand-off netlists, has been run.
+  as black boxes, each slice judged by its own run.
+- The merged GDS of releases 1.2 and 1.3, and the slice's GDS alone, match
+  netlists written from the routed databases under the kit's KLayout LVS
+  deck (``make merged-lvs``; *LVS of the merged top* run record). The
+  kit's SRAM layout does not match the kit's own SRAM netlist under that
+  deck, in ``RSC_IHPSG13_CDLYX1_DUMMY`` and ``RSC_IHPSG13_WLDRVX8``, so
+  each SRAM is judged at its pins, with its inside taken from the extracted
+  layout. The SRAMs' transistors, and the metal resistors that the deck
+  drops when it reads back its own netlist, are not compared. The run is
+  not part of ``make signoff``, since the extraction of the top takes about
+  50 minutes. No LVS of the hand-off netlists has been run.
 - The slice's abstract carries no antenna areas, so the top's router and
   antenna check, and the ``test_mode`` pin of the top's abstract, do not
   count the gates that a top net reaches inside the slices. On the merged

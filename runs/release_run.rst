@@ -502,3 +502,96 @@ except the parasitics, whose ``*DATE`` line records the time of the write.
 The worst setup path of release 1.2's top, into
 ``u_ring_ctrl.u_config.status_flags[2]``, is traced in the *Top setup path into the
 status flags* run record.
+
+Seventh run, commit 7a9e152 (release 1.3)
+-----------------------------------------
+
+A clone under ``/var/cache`` with its own empty ``build/`` and the
+specification's lock beside it, started at commit ``7a9e152`` at 00:07:57
+UTC with an empty ``HOME`` and eight threads. The flow is that of
+``fe95464``, since the later commits change documents and run records
+only. ``make signoff`` ran once, without a stop, and ended ``signoff:
+PASS`` at 02:01:59 UTC after 6,842 s. The faulty inputs ran after it on the
+same build.
+
+================================================  ===========  =========
+Step                                              Start (UTC)  Minutes
+================================================  ===========  =========
+slice, synthesis to GDS                           00:08:01     17
+slice sign-off with release bars                  00:25:23     5
+top, synthesis to GDS                             00:31:21     37
+top sign-off with release bars                    01:08:35     8
+change, stage to GDS and synthesis of the copy    01:17:04     5
+change sign-off with release bars                 01:22:11     9
+project checks, release 1.2 top                   01:30:44     8
+project checks, change                            01:39:09     8
+clock hand-off and views, release 1.2's top       01:47:31     5
+clock hand-off and views, change                  01:52:57     9
+faulty inputs                                     02:01:59     7
+================================================  ===========  =========
+
+Verdicts::
+
+    SIGNOFF PASS nlm_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS nlm_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS nlm_top_long_flag: 32 passed; not applicable: rebuilt, faults
+    checks: PASS
+    checks-long-flag: PASS
+    clock-handoff: PASS
+    views-check: PASS (build/views)
+    clock-handoff-long-flag: PASS
+    views-check: PASS (build/views_long_flag)
+    signoff: PASS
+
+The lock check passed in each sign-off run (``PASS lock 2 of 2 items``).
+The change's stage printed the counts of the sixth run::
+
+    metal_eco: 22 pins moved, 6 nets created, 17 nets touched
+    metal_eco: 35 nets beyond the table's given their start wires back, 5 kept as routed
+    metal_eco: 22 nets with changed wires, 5 of them beyond the table's nets
+    metal_eco: 0 cells added
+    metal_eco: 0 cells removed
+    metal_eco: 0 cells resized
+    metal_eco: 0 cells moved
+
+Digests (first 16 hexadecimal digits of SHA-256) equal those of the sixth
+run and of the working build: release 1.2's top ``6_final.odb``
+``a81e703a491d8cff`` and ``6_final.gds`` ``62cf430955b477c6``, the slice's
+``6804cf8ff13f00f4``, the change's ``09c99c1578a14b08`` and its GDS
+``49b747a4d32317dc``. The slice's GDS, with its write dates set to zero,
+is ``9468a43574c72031``. The views of both tops equal those of the sixth
+run file for file, except the parasitics' ``*DATE`` line and the
+manifest's checkout line.
+
+The sign-off figures equal those of the sixth run and the recorded ones:
+setup at slow +0.232, +0.039 and +0.263 ns and hold at fast +0.052, +0.010
+and +0.010 ns for the slice, release 1.2's top and the change, power on the
+workload 17.06, 94.03 and 94.04 mW, and for the change 0 cells added,
+removed, resized or moved and 22 nets rerouted. The project checks gave the
+same lines as in the sixth run::
+
+    flat-timing, release 1.2's top   setup/func/slow +0.039 ns, hold/func/fast +0.010 ns, setup/shift/slow +2.483 ns, hold/shift/fast +0.030 ns
+    flat-timing, the change          setup/func/slow +0.263 ns, hold/func/fast +0.010 ns, setup/shift/slow +2.483 ns, hold/shift/fast +0.030 ns
+    clock-report, both               func slow: 11158 sinks, insertion 2.758 (early) to 3.310 ns (late), skew 0.501 ns
+    spares/nlm_top                   28 clusters, 6046 um2, 2.75% of the cell area
+    spares/nlm_top, the change       6 used by the change: spare_c04_buf_4_0, spare_c05_buf_4_0, spare_c17_inv_1_0,
+                                     spare_c17_mux2_1_0, spare_c17_nand2_1_0, spare_c17_o21ai_1_0
+
+Faulty inputs, each target ending with exit status 0 because its check
+refused the fault::
+
+    checks-bad                   clock-report, flat-timing, hold-share, floorplan-final, floorplan-targets, ir-sum,
+                                 four-state, scan-shift, spares and gds-once each refused its faulty input
+    checks-long-flag-bad         the same, and spares-long-flag-bad refused the used spares without the change's
+                                 table and the row spare_c04_buf_4_0/A on in_last
+    eco-long-flag-bad            the stage refused the resized and the moved cell
+    views-bad                    GDS without u_slice2, s_axis_tvalid on the north edge, gate area of scan_en halved,
+                                 model and shift model 0.5 ns off, earliest clk_pix arrival 0.3 ns early
+    clock-handoff-bad            tree without the clock pin of u_line_memory.g_bank[1].u_sram.u_wide
+    views-long-flag-bad          the same six refusals on the change's views
+    clock-handoff-long-flag-bad  the same refusal on the change's tree
+
+This is the run that release 1.3 rests on. ``make merged-decks`` and ``make
+merged-lvs`` are not part of ``make signoff``. They ran on the working
+build, whose GDS files have the digests above (*DRC of the merged top*,
+*LVS of the merged top*).

@@ -27,3 +27,4 @@ release_run_6,all,signoff (clean checkout),0.263,0.000,0.010,0,0,219693,fe95464,
 merged_lvs_slice,nlm_slice,LVS of the slice's GDS (make merged-lvs),,,,,,,192db0a,"kit's KLayout LVS, deep mode, against write_cdl of 6_final.odb: PASS, 27,695 nets and 27,599 instances of nlm_slice matched, nothing unmatched; extraction 1,065 s on one thread"
 merged_lvs_1_2,nlm_top,LVS of the merged GDS (make merged-lvs),,,,,,,192db0a,"release 1.2: PASS, 110 of 110 circuits, 55,550 nets and 41,118 instances matched, SRAMs at their pins (kit's SRAM GDS does not match its CDL in RSC_IHPSG13_CDLYX1_DUMMY and RSC_IHPSG13_WLDRVX8); extraction 2,959 s; merged-lvs-bad refused two nets swapped at an SRAM"
 merged_lvs_1_3,nlm_top_long_flag,LVS of the merged GDS (make merged-lvs),,,,,,,192db0a,"release 1.3: PASS, 110 of 110 circuits, 55,550 nets and 41,118 instances matched, SRAMs at their pins; extraction 2,986 s"
+release_run_7,all,signoff (clean checkout),0.263,0.000,0.010,0,0,219693,7a9e152,"release 1.3, one uninterrupted make signoff PASS in 6,842 s: SIGNOFF PASS nlm_slice, nlm_top and nlm_top_long_flag with release bars, every project check on both tops, views of both tops; digests equal the sixth run; every faulty input refused"

@@ -25,27 +25,21 @@ outline are release 1.2's. The slice is unchanged. The specification's
 *Release 1.3 change* section and the integration notes' *Release 1.3*
 section describe it, and `runs/long_flag_eco` records it.
 
-Release 1.3 is commit `fe95464`. Its clean-checkout run
-(`runs/release_run`, sixth run) began at commit `7773e07` in an empty
-build, built the slice and release 1.2's top, and gave SIGNOFF PASS with
-the release bars for both. It stopped at the change's first stage, which
-needed folders that only the working build held, and commit `ef82036`
-makes them. `make signoff` was then run again in the same build. It reused every
-stage of the first part, built the change, and gave SIGNOFF PASS with the
-release bars for the slice, release 1.2's top and the change
-(`nlm_top_long_flag`), and every project check passed on both tops, flat
-timing included. The change's views then set a variable that the flow's
-stamps read, so the slice began to rebuild, and that run was stopped.
-Commit `fe95464` keeps such settings out of the stamps. The change's views
-and every faulty input were then run on the same build, and each check refused its faulty input. One
-uninterrupted `make signoff` of `fe95464` has not been run, so release 1.3
-is not yet recorded from a single clean-checkout run. `signoff/pending` is
-empty. The commits after `fe95464` change documents and run records only.
+Release 1.3 is recorded from one uninterrupted clean-checkout `make
+signoff` of commit `7a9e152` (`runs/release_run`, seventh run), whose flow
+is that of `fe95464`. From an empty build and an empty `HOME` at eight
+threads it built the slice, release 1.2's top and the change in 6,842 s,
+and gave SIGNOFF PASS with the release bars for the slice, release 1.2's
+top and the change (`nlm_top_long_flag`). Every project check passed on
+both tops, flat timing included, and the hand-off views of both tops were
+written and read back. Every faulty input was refused on the same build.
+Its databases and GDS files have the digests of the sixth run and of the
+working build. `signoff/pending` is empty.
 
 CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
 commits `7773e07` and `fe95464`, 14 passed and 0 failed each.
 
-The figures below come from the sixth run unless a
+The figures below come from the seventh run unless a
 row names another run. The RTL of release 1.2 is frozen at commit
 `0bcbbca`, and release 1.3's changes to it are the patch
 `eco/long_flag.patch`. The outline is fixed at 2,959.68 by 1,670.76 um
@@ -57,7 +51,7 @@ row names another run. The RTL of release 1.2 is frozen at commit
 | latency, input (x+3, y+3) to output (x, y) | 30 cycles | 27 (24 inside the frame) | bench `workload` (RTL), `runs/release_run` |
 | slice sign-off, release bars | SIGNOFF PASS | PASS, 29 checks | `runs/release_run` |
 | release 1.2 top sign-off, release bars | SIGNOFF PASS | PASS, 31 checks | `runs/release_run` |
-| release 1.3 change sign-off, release bars | SIGNOFF PASS | PASS, 31 checks (frozen, equivalence and RTL against the patched copy) | `runs/release_run`, `runs/long_flag_eco` |
+| release 1.3 change sign-off, release bars | SIGNOFF PASS | PASS, 32 checks (frozen, equivalence and RTL against the patched copy) | `runs/release_run`, `runs/long_flag_eco` |
 | change on the metal layers | no cell added, removed, resized or moved | 0, 0, 0, 0; 6 spares used, 22 nets rerouted | sign-off `frozen`, `runs/long_flag_eco` |
 | test of the change | fails on release 1.2, passes on the copy | `errors_line` runs fail on release 1.2's RTL, every run passes on the copy | `runs/long_flag_bench` |
 | slice setup / hold slack, sign-off | 0 | +0.232 / +0.052 ns | `runs/release_run` |
@@ -70,6 +64,7 @@ row names another run. The RTL of release 1.2 is frozen at commit
 | DRC and LVS, both levels | clean | clean | `runs/release_run` |
 | kit antenna deck with and without diode credit, merged top GDS | ratio 200 (220 without credit) | no item in release 1.2 or 1.3; largest ratio 189.3 | `make merged-decks`, `runs/antenna_strict` |
 | DRC of the merged top GDS, every sign-off deck | clean | only the kit's 5,120 off-grid pin vertices inside its SRAMs, in release 1.2 and 1.3 | `make merged-decks`, `runs/merged_drc` |
+| LVS of the merged top GDS, kit's KLayout deck | match | releases 1.2 and 1.3 and the slice match, 110 of 110 circuits at the top, 0 unmatched; SRAMs judged at their pins | `make merged-lvs`, `runs/merged_lvs` |
 | static IR drop, both levels | 3% per rail | 0.175% VDD, 0.211% VSS | `make ir-sum`, `runs/release_run` |
 | clk_pix insertion, both levels, slow with derates | 4.6 ns | 3.310 ns | `make clock-report`, `runs/release_run` |
 | clk_pix skew, both levels, slow with derates | 0.6 ns | 0.501 ns (0.268 at fast) | `make clock-report`, `runs/release_run` |
@@ -90,7 +85,7 @@ traced (`runs/clock_skew_trace`). `make check-floorplan-top` holds the
 frozen outline and the chains through the slices, and runs in `make
 checks` as `floorplan-targets`. The top's GDS holds each cell once, with
 its flattened layout unchanged (`runs/gds_merge`). Every sign-off DRC deck and the kit's antenna deck, with and without its diode credit, ran on the merged GDS of releases 1.2 and 1.3, where the slices' gates are drawn (`make merged-decks`): the DRC decks find only the kit's 5,120 off-grid pin vertices inside its SRAMs, and the antenna decks find nothing (`runs/merged_drc`, `runs/antenna_strict`). Every
-project check refuses its faulty input on the release 1.3 run's own build
+project check refuses its faulty input on the seventh run's own build
 (`make checks-bad`, `make checks-long-flag-bad`, `make eco-long-flag-bad`,
 `make views-bad`, `make views-long-flag-bad`, `make clock-handoff-bad` and
 `make clock-handoff-long-flag-bad`). The integration notes' tables of
@@ -107,7 +102,12 @@ that may change the base layers, since a metal-only release leaves the
 tree's cells and the slice as they are: the clock trim that would narrow
 the skew (about 0.46 ns by arithmetic, not built), and antenna areas in the
 slice's abstract.
-LVS of the merged GDS has not been run.
+The merged GDS of releases 1.2 and 1.3, where the slices and SRAMs are
+drawn, matches a netlist written from the routed databases under the kit's
+KLayout LVS deck (`make merged-lvs`, `runs/merged_lvs`). The kit's SRAM
+layout does not match the kit's own SRAM netlist under that deck, in two of
+its cells, so the SRAMs are judged at their pins and their insides are not
+compared.
 
 ## Tools
 
@@ -139,6 +139,8 @@ sign-off of both levels, and the floorplan check with its failing case.
 | `make synth-slice DIST_BITS=6` | trial synthesis in a variant of its own |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `make check-floorplan-top`, `make floorplan-targets` | hold the placed top, and the final top in `make checks`, to the frozen outline, the pin sides, macros and keep-outs, and the ten chains traced through the slices |
+| `make merged-decks`, `make merged-decks-bad` | every sign-off DRC deck and the kit's antenna decks on a merged GDS, and a Metal1 spacing fault refused (about two hours, not in `make signoff`) |
+| `make merged-lvs`, `make merged-lvs-bad` | the kit's KLayout LVS of a merged GDS against a netlist from the routed databases, and two swapped nets refused (about 50 minutes, not in `make signoff`) |
 | `signoff run signoff/nlm_slice.toml` | the slice's sign-off |
 | `signoff run signoff/nlm_top.toml` | the top's sign-off |
 
