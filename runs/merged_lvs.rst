@@ -183,6 +183,16 @@ merged-lvs GDS=COPY OUT=FOLDER`` (extraction 927 s)::
 The wire's far end became a net of its own, and the cell on it no longer
 matched.
 
+Runs from the main checkout
+---------------------------
+
+After ``scripts/merged_lvs.py`` took its exception and file digest from
+``scripts/merged_decks.py``, the runs were made again in the main checkout,
+on the same GDS files. The cached extractions did not apply, since a run's
+command line holds the GDS's resolved path. The slice passed with 1,068 s
+of extraction, release 1.3's top passed with 2,967 s (summary as above), and
+``make merged-lvs-bad`` refused the swapped nets with the same FAIL line.
+
 Not judged
 ----------
 

@@ -20,6 +20,8 @@ from pathlib import Path
 
 import klayout.db as kdb
 
+from merged_decks import Failed, file_digest
+
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 KIT_LVS = PDK / "libs.tech/klayout/tech/lvs/run_lvs.py"
 STDCELL_CDL = PDK / "libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
@@ -28,18 +30,6 @@ SRAM_GDS = PDK / "libs.ref/sg13g2_sram/gds"
 SRAM_PREFIX = "RM_IHPSG13_"
 
 PYTHON = os.environ.get("PYTHON_EXE", sys.executable)
-
-
-class Failed(Exception):
-    pass
-
-
-def file_digest(path, kind=hashlib.sha1):
-    digest = kind()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def run(command, log, cwd=None):
