@@ -37,7 +37,7 @@ Its databases and GDS files have the digests of the sixth run and of the
 working build. `signoff/pending` is empty.
 
 CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
-commits `7773e07` and `fe95464`, 14 passed and 0 failed each.
+commits `7773e07`, `fe95464` and `df3846c`, 14 passed and 0 failed each.
 
 The figures below come from the seventh run unless a
 row names another run. The RTL of release 1.2 is frozen at commit
