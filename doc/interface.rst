@@ -141,7 +141,8 @@ wc is 1 and the output equals the input pixel.
 Bypass
 ~~~~~~
 
-While ``bypass`` is 1, every accepted beat is passed to the output unchanged
+While ``bypass`` is 1, and after a load that switches it off up to the next
+``tuser`` beat (*Commit*), every accepted beat is passed to the output unchanged
 (``tdata[11:0]``, ``tuser``, ``tlast``, with ``tdata[15:12]`` zero), exactly
 2 cycles later: a beat accepted at edge n is presented for the receiver's
 edge n + 2. No stream check is made, the frame height is not used and no error
@@ -191,30 +192,32 @@ The block checks the stream while it is filtering (``bypass`` is 0). Each check
 sets a sticky flag in the status (see the ring map). The first error ends the
 frame. The errors are:
 
-=========  =================================================================================
-Flag       Condition
-=========  =================================================================================
-``gap``    ``tvalid`` is low in a cycle inside a line, after its first beat and before ``tlast``
-``width``  the first line ends (``tlast``) with fewer than 4 beats; or a later line ends
-           before W beats
-``long``   beat 1,919 of the first line comes without ``tlast``; or beat W - 1 of a later
-           line comes without ``tlast``
-``user``   a beat inside a line, other than its first beat, carries ``tuser``
-``height`` a beat with ``tuser`` starts a line before line H; or any beat arrives after
-           the ``tlast`` of line H - 1 and before the frame has ended
-``blank``  a beat other than one carrying ``tuser`` starts a line fewer than 9 cycles after
-           the previous ``tlast`` beat
-=========  =================================================================================
+==========  =================================================================================
+Flag        Condition
+==========  =================================================================================
+``gap``     ``tvalid`` is low in a cycle inside a line, after its first beat and before ``tlast``
+``width``   the first line ends (``tlast``) with fewer than 4 beats; or a later line ends
+            before W beats
+``long``    beat 1,919 of the first line comes without ``tlast``; or beat W - 1 of a later
+            line comes without ``tlast``
+``user``    a beat inside a line, other than its first beat, carries ``tuser``
+``height``  a beat with ``tuser`` starts a line before line H; or any beat arrives after
+            the ``tlast`` of line H - 1 and no later than the edge of the frame's last
+            output beat (n + 3W + 51)
+``blank``   a beat starts one of lines 1 to H - 1 fewer than 9 cycles after the previous
+            ``tlast`` beat
+==========  =================================================================================
 
 The rule for beat W - 1 of a later line holds from release 1.3. Up to
 release 1.2 that beat set ``width``. The outcome of the error is the same in
 both releases.
 
-A beat that starts a line fewer than 9 cycles after ``tlast`` and carries
-``tuser`` sets both ``blank`` and ``height``. Every other error sets exactly one
-flag: a beat after the ``tlast`` of line H - 1 sets only ``height``, however
-soon it comes, and a beat inside a line that carries ``tuser`` sets only
-``user``, whatever else it carries.
+A beat that starts one of lines 1 to H - 1 fewer than 9 cycles after ``tlast``
+and carries ``tuser`` sets both ``blank`` and ``height``. Every other error sets
+exactly one flag: a beat after the ``tlast`` of line H - 1 sets only
+``height``, with or without ``tuser``, however soon it comes, and a beat
+inside a line that carries ``tuser`` sets only ``user``, whatever else it
+carries.
 
 Outcome
 ~~~~~~~
@@ -256,7 +259,8 @@ Idle input
 
 After a pixel reset, after a frame has ended and after an error, the block
 waits for a beat with ``tuser``. Beats without ``tuser`` are dropped without an
-error.
+error, except after a load that switches filtering on, where they pass
+(*Commit*).
 
 Register ring
 -------------
@@ -330,18 +334,19 @@ is done first. From edge t + 1, ``ring_busy`` is high and the ring ignores
 edge t + 2, so a host that samples it at edge t + 1 still sees it low; a shift
 or commit at that edge is ignored all the same.
 
-The ring domain then raises a request to the pixel domain, no earlier than
-edge t + 3 (after the last shift has moved every segment) and only while the
-previous handshake's acknowledge is low. The pixel domain takes the request
+The ring domain then raises a request to the pixel domain at edge t + 3,
+after the last shift has moved every segment. The pixel domain takes the request
 through a two-stage synchroniser and performs the load:
 
 * The load happens at the first pixel-clock edge at which the request is seen
   and the pipeline is at a frame boundary. While filtering, that is the idle
   state: no frame in progress, no output beat in flight and no ``tuser`` beat
-  held in the input register. In bypass it is a cycle in which no beat was
+  held in the input register, other than one that is ignored or ends its
+  frame at once with an error. In bypass, and while beats still pass after a
+  load that switched filtering on, it is a cycle in which no beat was
   accepted at the previous edge and no line is open (the last beat passed had
-  ``tlast``, or none has passed since the last reset or load). A load into
-  bypass passes the beat accepted at the load edge.
+  ``tlast``, or none has passed since the last reset or load). The commit
+  therefore never waits for a stream that has stopped.
 * At the load the active configuration of the top (``bypass``,
   ``frame_height``) and of all four slices (``strength``, ``start``,
   ``slope``) is copied from the ring, all in the same frame. The six status
@@ -352,7 +357,8 @@ through a two-stage synchroniser and performs the load:
   (two-stage synchroniser), it loads the hold register into stages 12 to 17
   and lowers its request. The pixel domain lowers its acknowledge when it sees
   the request low, and ``ring_busy`` falls when the ring domain sees the
-  acknowledge low.
+  acknowledge low: at the sixth ``clk_ring`` edge after the load, or up to two
+  edges later where a synchroniser takes an edge more.
 
 A frame is never split between two configurations. A commit whose
 ``ring_busy`` has fallen before a frame's ``tuser`` beat is in force for that
@@ -361,8 +367,11 @@ loaded when that frame has ended, so every output beat of the running frame,
 the flush lines included, uses the old configuration. If the load and a
 ``tuser`` beat meet in one cycle, that frame uses the new configuration.
 
-When the load switches filtering on, the block waits for the next ``tuser``
-beat. When it switches bypass on, beats pass from the next cycle on.
+When a load switches filtering on, the block goes on passing beats unchanged,
+as in bypass, from the beat accepted at the load edge up to the next beat
+with ``tuser``. That beat is not passed and starts the first filtered frame,
+so a bypass frame in progress at the load leaves whole. When a load switches
+bypass on, the beat accepted at the load edge is the first to pass.
 
 The status read by a host is therefore that of the period before the commit
 that loaded it. To read the status, the host commits and, once ``ring_busy``
@@ -371,8 +380,10 @@ has fallen, shifts the ring out.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-stage
-synchroniser in their own domain. Each must be held low for at least 80 ns,
+``rst_pix_n`` is asserted asynchronously. ``rst_ring_n`` takes effect at the
+first ``clk_ring`` edge r after it falls, in every ring segment at once, so
+that no ring clock gate sees its enable change between two edges. Both
+resets are released through a two-stage synchroniser in their own domain. Each must be held low for at least 80 ns,
 which is two ``clk_ring`` cycles and more than nine ``clk_pix`` cycles, with
 both clocks running.
 
@@ -384,9 +395,10 @@ Reset              Effect
                    values (``bypass`` 1, ``frame_height`` 1080, ``strength`` 0, every
                    table entry 0). The status flags, the hold register and the pixel
                    side of the handshake clear. The ring keeps its contents.
-``rst_ring_n``     The ring side of the handshake clears: no request, and shifts and
-                   commits are ignored. ``ring_busy`` is high during the reset. The ring
-                   contents are kept, and the active configuration is unchanged.
+``rst_ring_n``     From edge r the ring side of the handshake clears: no request, and
+                   shifts and commits are ignored. ``ring_busy`` is high during the
+                   reset. The ring contents are kept, and the active configuration is
+                   unchanged.
 =================  ===================================================================
 
 Release
@@ -400,7 +412,7 @@ take one edge more. The same holds for ``rst_ring_n`` and the ring ports on
 earlier handshake is still high.
 
 With ``test_mode`` high the synchronisers are bypassed: the internal resets
-follow the pins, and the first beat, shift or commit can be accepted at edge e.
+follow the pins in both directions, and the first beat, shift or commit can be accepted at edge e.
 
 Reset and handshake
 ~~~~~~~~~~~~~~~~~~~
@@ -419,8 +431,9 @@ Reset and handshake
   ``ring_busy`` stays high after the ring reset until the pixel domain's
   acknowledge is seen low.
 * Both resets together clear both sides; no load happens.
-* A shift accepted before a ring reset but not yet moved (edges t + 1 and
-  t + 2) is dropped in every segment, so the ring stays aligned.
+* A shift or commit accepted at edge r - 1 or r is dropped in every segment.
+  A shift accepted at r - 2 or earlier moves every segment at its edge t + 2.
+  Either way the ring stays aligned, whatever the phase of the reset.
 * The pending load after a pixel reset happens at edge e + 2 of the release.
 * Two races between the clocks have either outcome. A pixel reset in the two
   ring cycles after the acknowledge rises leaves in stages 12 to 17 either
@@ -444,7 +457,8 @@ Port               Dir    Width  Function
 ``slice_run``      in     1      root clock-gate enable
 ``col_data``       in     84     seven 12-bit rows y - 3 to y + 3, row y - 3 in bits 11:0
 ``col_valid``      in     1      column step
-``col_first``      in     1      with ``col_valid``: column 0 of a line
+``col_first``      in     1      with ``col_valid``: column 0 of a line; low on every
+                                 flush step
 ``col_last``       in     1      with ``col_valid``: column W - 1 of a line
 ``col_flush``      in     1      flush step after the last column (``col_valid`` low)
 ``part_wsum``      out    23     sum over the slice's six offsets of w * p(x + dx, y + dy)
@@ -494,7 +508,9 @@ at edge t by its pin register, every stage of the segment moves at edge t + 1,
 stage 0 taking ``ring_in`` and ``ring_out`` showing stage 265. A ``cfg_load``
 sampled high by the slice's pin register at edge m copies ``strength``,
 ``start`` and ``slope`` from the segment to the active configuration at edge
-m + 1. The active configuration resets to zero with ``rst_pix_n``.
+m + 1. The top raises ``cfg_load`` only while no column or flush step is in
+flight. The active configuration resets to zero with ``rst_pix_n``. The reset
+also clears ``part_valid`` at once, and steps in flight give no result.
 
 The pin registers for ``slice_run`` and ``cfg_load``, the active configuration
 and the ``part_valid`` register are clocked ahead of the root clock gate, so a

@@ -109,9 +109,8 @@ the specification must be changed.
   is sent). A ``tuser`` beat one edge later starts a new frame.
 * During the flush lines, a flush line counts as started when its first
   virtual beat is at or before the error edge.
-* A beat without ``tuser`` that arrives fewer than 9 cycles after the
-  ``tlast`` of line H - 1 sets ``height`` only. With ``tuser`` it sets
-  ``height`` and ``blank``.
+* A beat that arrives fewer than 9 cycles after the ``tlast`` of line H - 1
+  sets ``height`` only, with or without ``tuser``.
 * A beat inside a line that carries ``tuser`` sets ``user`` only, even when it
   also carries ``tlast`` or is beat W - 1 or 1,919.
 * A load while filtering happens at the first edge after the last output beat

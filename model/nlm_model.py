@@ -497,8 +497,7 @@ class _Stream:
 
     def flush_error(self, cycle, beat):
         # a flush line has started when its first virtual beat is at or before the error
-        early = cycle - self.last_edge < LINE_BLANK
-        flags = ("height", "blank") if beat.user and early else ("height",)
+        flags = ("height",)
         started = sum(1 for k in range(FLUSH_LINES) if self.flush_start(k) <= cycle)
         self.error(flags, cycle, started)
 

@@ -78,7 +78,7 @@ working build, flow of ``e173cc0``     8            305.5
 release run, commit ``0d4be04``        0            none over 200
 release run, commit ``fd3160b``        0            none over 200
 release 1.2, flow of ``710c336``       0            189.3
-release 1.3, change's variant         0            189.3
+release 1.3, change's variant          0            189.3
 =====================================  ===========  ================
 
 The rule's 5% margin picks six pins on the ``b28faa1`` top (three at 0%).
