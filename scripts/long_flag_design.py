@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Writes the design description of the long flag's patched copy of the
-sources: the frozen design.json with its paths in the copy and the change's
-flow settings."""
+"""Writes the design description of a patched copy of the sources: the
+frozen design.json with its paths in the copy and the change's flow
+settings. Release 1.3's copy is the default; release 1.4's names its own
+description, flow settings and the copy whose RTL it is tested on."""
 
 import argparse
 import json
@@ -15,9 +16,15 @@ def in_copy(copy, path):
     return f"{copy}/{path}"
 
 
-def describe(design, copy, frozen_rtl):
+def describe(design, copy, frozen_rtl, config=CONFIG, rtl=None):
     design = json.loads(json.dumps(design))
-    if not frozen_rtl:
+    if rtl is not None:
+        # another copy's RTL, as its own description lists it
+        rtl_copy, rtl_design = rtl
+        design["files"] = [in_copy(rtl_copy, path) for path in rtl_design["files"]]
+        design["inc"] = [in_copy(rtl_copy, path) for path in rtl_design["inc"]]
+        design["model"] = in_copy(copy, design["model"])
+    elif not frozen_rtl:
         design["files"] = [in_copy(copy, path) for path in design["files"]]
         design["inc"] = [in_copy(copy, path) for path in design["inc"]]
         design["model"] = in_copy(copy, design["model"])
@@ -36,7 +43,7 @@ def describe(design, copy, frozen_rtl):
         for args in bench["plusargs"]
     ]
 
-    design["flow"]["config"] = CONFIG
+    design["flow"]["config"] = config
     return design
 
 
@@ -44,23 +51,35 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json", help="the frozen design description")
     parser.add_argument("--copy", required=True, help="folder of the patched sources, from the repository root")
-    parser.add_argument("--frozen-rtl", action="store_true",
-                        help="keep the frozen RTL and model, to run the patched bench on release 1.2")
+    rtl = parser.add_mutually_exclusive_group()
+    rtl.add_argument("--frozen-rtl", action="store_true",
+                     help="keep the frozen RTL and model, to run the patched bench on release 1.2")
+    rtl.add_argument("--rtl", metavar="COPY",
+                     help="the RTL of an earlier patched copy, as its design.json lists it, with this copy's bench, "
+                          "model and tests")
+    parser.add_argument("--config", default=CONFIG, help="the change's flow settings")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     copy = args.copy.rstrip("/")
     design = json.loads(Path(args.design).read_text())
-    described = describe(design, copy, args.frozen_rtl)
+    earlier = None
+    if args.rtl:
+        earlier = args.rtl.rstrip("/")
+        earlier = (earlier, json.loads(Path(f"{earlier}/design.json").read_text()))
+    described = describe(design, copy, args.frozen_rtl, args.config, earlier)
 
     missing = [path for path in described["files"] + described["bench"]["files"] + [described["model"]]
                if not Path(path).is_file()]
+    if not Path(args.config).is_file():
+        missing.append(args.config)
     if missing:
         print(f"long_flag_design: FAIL missing {' '.join(missing)}", file=sys.stderr)
         return 1
 
     Path(args.out).write_text(json.dumps(described, indent=2) + "\n")
-    print(f"long_flag_design: wrote {args.out}{' (frozen RTL and model)' if args.frozen_rtl else ''}")
+    note = " (frozen RTL and model)" if args.frozen_rtl else f" (RTL of {earlier[0]})" if earlier else ""
+    print(f"long_flag_design: wrote {args.out}{note}")
     return 0
 
 
