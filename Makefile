@@ -281,9 +281,10 @@ check-floorplan-top: place-top
 	openroad -python -no_splash -exit scripts/check_floorplan.py nlm_top $(top)/3_place.odb $(top_objects)/vars.sh \
 		--slice $(slice)/6_final.odb
 
-# Every level from its sources to GDS, release 1.2's top and the release 1.3
-# change made on it, the sign-off command on each, then the project's own
-# checks, the clock hand-off and the views of both tops. Each step runs whatever the others give. Only
+# Every level from its sources to GDS, release 1.2's top, the release 1.3
+# change made on it and the release 1.4 change made on that, the sign-off
+# command on each, then the project's own checks, the clock hand-off and the
+# views of the three tops. Each step runs whatever the others give. Only
 # SIGNOFF PASS counts as a pass, and the failures are listed at the end.
 # The release bars are judged with every check, so a pass here is also the
 # release's; SIGNOFF_ARGS= runs without them.
@@ -300,8 +301,8 @@ signoff-top: final-top
 
 signoff:
 	@failed=""; \
-	for target in signoff-slice signoff-top signoff-long-flag checks checks-long-flag \
-		clock-handoff views clock-handoff-long-flag views-long-flag; do \
+	for target in signoff-slice signoff-top signoff-long-flag signoff-load-reset checks checks-long-flag checks-load-reset \
+		clock-handoff views clock-handoff-long-flag views-long-flag clock-handoff-load-reset views-load-reset; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
@@ -311,5 +312,6 @@ include flow/checks.mk
 include flow/views.mk
 include flow/patch.mk
 include flow/long_flag.mk
+include flow/load_reset.mk
 include flow/decks.mk
 include flow/lvs.mk

@@ -18,32 +18,37 @@ synth-long-flag: long-flag-source
 		{ echo "synth-long-flag: the variant did not read the patched copy"; exit 1; }
 
 # The session goes on after an error, so the stage is judged by the line
-# that the procedure prints last. $(1) edits to source after the table's
-# connections, $(2) database written, $(3) log
-long_flag_eco = rm -f $(2); \
-	$(call session,nlm_top,long_flag,'metal_eco $$::env(NLM_ECO_START) $$::env(NLM_ECO_TABLE) $(2) $(1)') >$(3) 2>&1; \
-	grep '^metal_eco: [0-9]' $(3); \
-	grep -q '^metal_eco: $(2) written' $(3) || { grep -m3 'ERROR' $(3); echo "eco-long-flag: see $(3)"; exit 1; }
+# that the procedure prints last. $(1) variant, $(2) edits to source after
+# the table's connections, $(3) database written, $(4) log
+metal_eco_stage = rm -f $(3); \
+	$(call session,nlm_top,$(1),'metal_eco $$::env(NLM_ECO_START) $$::env(NLM_ECO_TABLE) $(3) $(2)') >$(4) 2>&1; \
+	grep '^metal_eco: [0-9]' $(4); \
+	grep -q '^metal_eco: $(3) written' $(4) || { grep -m3 'ERROR' $(4); echo "eco-$(subst _,-,$(1)): see $(4)"; exit 1; }
 
 # The stage's input lies in release 1.2's folder, named from the variant's,
 # which must exist for the name to resolve.
 eco-long-flag: final-top
 	@mkdir -p $(long_flag_results) $(long_flag_reports) $(call folder,nlm_top,long_flag,logs)
 	$(call stage,nlm_top,long_flag,eco,../base/6_final.odb,final,\
-		$(call long_flag_eco,$$::env(NLM_ECO_EDITS),$(long_flag_results)/6_1_fill.odb,$(long_flag_objects)/metal_eco.log),6_1_fill.odb)
+		$(call metal_eco_stage,long_flag,$$::env(NLM_ECO_EDITS),$(long_flag_results)/6_1_fill.odb,$(long_flag_objects)/metal_eco.log),6_1_fill.odb)
 
 # The stage on edits that resize one cell and move another, beside the
 # table's connections. It passes only if the stage refuses to write its
-# database and names both cells.
+# database and names both cells. $(1) variant, $(2) edits, $(3) the resized
+# cell, $(4) the moved cell
+define metal_eco_bad
+	@mkdir -p $(call folder,nlm_top,$(1),objects)/bad
+	@( $(call metal_eco_stage,$(1),$(2),$(call folder,nlm_top,$(1),objects)/bad/6_1_fill.odb,$(call folder,nlm_top,$(1),objects)/bad/metal_eco.log) ) \
+		&& { echo "eco-$(subst _,-,$(1))-bad: the stage wrote the database"; exit 1; } || true
+	@test ! -e $(call folder,nlm_top,$(1),objects)/bad/6_1_fill.odb
+	@grep '^metal_eco: 1 cells resized: $(3)$$' $(call folder,nlm_top,$(1),objects)/bad/metal_eco.log
+	@grep '^metal_eco: 1 cells moved: $(4)$$' $(call folder,nlm_top,$(1),objects)/bad/metal_eco.log
+	@grep 'FLW-0959' $(call folder,nlm_top,$(1),objects)/bad/metal_eco.log
+	@echo "eco-$(subst _,-,$(1))-bad: the stage refused the resized and the moved cell"
+endef
+
 eco-long-flag-bad: eco-long-flag
-	@mkdir -p $(long_flag_objects)/bad
-	@( $(call long_flag_eco,tests/cases/checks/metal_eco_resize.tcl,$(long_flag_objects)/bad/6_1_fill.odb,$(long_flag_objects)/bad/metal_eco.log) ) \
-		&& { echo "eco-long-flag-bad: the stage wrote the database"; exit 1; } || true
-	@test ! -e $(long_flag_objects)/bad/6_1_fill.odb
-	@grep '^metal_eco: 1 cells resized: spare_c17_buf_1_0$$' $(long_flag_objects)/bad/metal_eco.log
-	@grep '^metal_eco: 1 cells moved: spare_c17_nor2_1_0$$' $(long_flag_objects)/bad/metal_eco.log
-	@grep 'FLW-0959' $(long_flag_objects)/bad/metal_eco.log
-	@echo "eco-long-flag-bad: the stage refused the resized and the moved cell"
+	$(call metal_eco_bad,long_flag,tests/cases/checks/metal_eco_resize.tcl,spare_c17_buf_1_0,spare_c17_nor2_1_0)
 
 # Release 1.2's final stage (its ECO rounds) is left out: the report and
 # the GDS only, on the changed database.
@@ -54,15 +59,20 @@ final-long-flag: eco-long-flag
 	@$(call gds_once,nlm_top,long_flag)
 	@$(MAKE) --no-print-directory corners-long-flag
 
-# setup, hold and the clock report of the changed top, a session per corner
-corners-long-flag:
+# setup, hold and the clock report of a changed top, a session per corner:
+# $(1) variant
+define change_corners
 	@for corner in slow fast; do \
-		rm -f $(long_flag_reports)/6_final_$$corner.rpt; \
-		$(call session,nlm_top,long_flag,'source flow/nlm_top/clock_report.tcl' \
-			"corner_report 6_final.odb $$corner $(long_flag_results)/6_final.spef $(long_flag_reports)/6_final_$$corner.rpt") \
-			>$(long_flag_objects)/6_final_$$corner.log; \
-		cat $(long_flag_reports)/6_final_$$corner.rpt; \
+		rm -f $(call folder,nlm_top,$(1),reports)/6_final_$$corner.rpt; \
+		$(call session,nlm_top,$(1),'source flow/nlm_top/clock_report.tcl' \
+			"corner_report 6_final.odb $$corner $(call folder,nlm_top,$(1),results)/6_final.spef $(call folder,nlm_top,$(1),reports)/6_final_$$corner.rpt") \
+			>$(call folder,nlm_top,$(1),objects)/6_final_$$corner.log; \
+		cat $(call folder,nlm_top,$(1),reports)/6_final_$$corner.rpt; \
 	done
+endef
+
+corners-long-flag:
+	$(call change_corners,long_flag)
 
 signoff-long-flag: final-long-flag synth-long-flag
 	signoff run signoff/nlm_top_long_flag.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/nlm_top_long_flag \
@@ -87,11 +97,16 @@ endpoints-long-flag:
 ci-early-long-flag: synth-long-flag
 	signoff run signoff/nlm_top_long_flag.toml -j $(NUM_CORES) --early $(long_flag_results)/1_2_yosys.v --out build/ci/early_long_flag
 
-# picture of the change: the cells of its part of the top in grey, the
-# spares that it uses in black and the wires of its nets by layer
+# picture of a change: the cells of its part of the top in grey, the spares
+# that it uses in black and the wires of its nets by layer. $(1) variant,
+# $(2) window, um
+define change_image
+	@$(call session,nlm_top,$(1),'source scripts/change_boxes.tcl' 'read_db $(call folder,nlm_top,$(1),results)/6_final.odb' \
+		'write_change_boxes $(call folder,nlm_top,$(1),objects)/change.boxes flow/nlm_top_$(1)/patch.tsv {$(2)}') >$(call folder,nlm_top,$(1),objects)/change_boxes.log 2>&1
+	@grep -q '^write_change_boxes: ' $(call folder,nlm_top,$(1),objects)/change_boxes.log || { tail -5 $(call folder,nlm_top,$(1),objects)/change_boxes.log; exit 1; }
+	klayout -b -r scripts/layout_image.py -rd boxes=$(call folder,nlm_top,$(1),objects)/change.boxes -rd out=build/nlm_top/top_$(1).png -rd width=960
+endef
+
 long_flag_window ?= 860 220 1820 600
 image-long-flag:
-	@$(call session,nlm_top,long_flag,'source scripts/change_boxes.tcl' 'read_db $(long_flag_results)/6_final.odb' \
-		'write_change_boxes $(long_flag_objects)/change.boxes flow/nlm_top_long_flag/patch.tsv {$(long_flag_window)}') >$(long_flag_objects)/change_boxes.log 2>&1
-	@grep -q '^write_change_boxes: ' $(long_flag_objects)/change_boxes.log || { tail -5 $(long_flag_objects)/change_boxes.log; exit 1; }
-	klayout -b -r scripts/layout_image.py -rd boxes=$(long_flag_objects)/change.boxes -rd out=build/nlm_top/top_long_flag.png -rd width=960
+	$(call change_image,long_flag,$(long_flag_window))
