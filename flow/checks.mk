@@ -5,7 +5,7 @@
 .PHONY: hold-share hold-share-bad floorplan-final floorplan-final-bad ir-sum ir-sum-bad
 .PHONY: four-state four-state-bad scan-shift scan-shift-bad spares spares-bad floorplan-targets floorplan-targets-bad
 .PHONY: gds-once-bad
-.PHONY: checks-long-flag checks-long-flag-bad spares-long-flag-bad
+.PHONY: checks-long-flag checks-long-flag-bad spares-long-flag-bad checks-load-reset checks-load-reset-bad spares-load-reset-bad
 
 CHECK_THREADS ?= 4
 checks_dir := build/checks
@@ -26,31 +26,37 @@ TOP_VARS ?= $(top_objects)/vars.sh
 TOP_SPARES ?=
 CHECK_RTL ?=
 
-# The release 1.3 change on the top's metal layers, with the RTL of its
-# patched copy. It moves no cell, so the scan chains stay those of release
-# 1.2's build.
-long_flag_db := $(call folder,nlm_top,long_flag,results)/6_final.odb
-long_flag_vars := $(call folder,nlm_top,long_flag,objects)/vars.sh
-long_flag_table := flow/nlm_top_long_flag/patch.tsv
-long_flag_checks := TOP_DB=$(long_flag_db) TOP_SIGNOFF=build/signoff/nlm_top_long_flag TOP_VARS=$(long_flag_vars) \
-	TOP_SPARES=$(long_flag_table) CHECK_RTL=build/long_flag/src/rtl checks_dir=build/checks_long_flag
+# The changes on the top's metal layers, release 1.3's on release 1.2 and
+# release 1.4's on release 1.3, each with the RTL of its patched copy. They
+# move no cell, so the scan chains stay those of release 1.2's build. A
+# change's spares are those of its own table and of the tables before it.
+# $(1) variant, $(2) its tables, quoted when there are several
+change_checks = TOP_DB=$(call folder,nlm_top,$(1),results)/6_final.odb TOP_SIGNOFF=build/signoff/nlm_top_$(1) \
+	TOP_VARS=$(call folder,nlm_top,$(1),objects)/vars.sh TOP_SPARES=$(2) CHECK_RTL=build/$(1)/src/rtl checks_dir=build/checks_$(1)
+long_flag_tables := flow/nlm_top_long_flag/patch.tsv
+load_reset_tables := $(long_flag_tables) flow/nlm_top_load_reset/patch.tsv
+long_flag_checks := $(call change_checks,long_flag,$(long_flag_tables))
+load_reset_checks := $(call change_checks,load_reset,'$(load_reset_tables)')
 
 checks_python := $(PYTHON_EXE)
 checks_odb := openroad -python -no_splash -exit
 
 checks_all := clock-report flat-timing hold-share floorplan-final floorplan-targets ir-sum four-state scan-shift spares
 
-# Every check runs, whatever the others give. The -long-flag targets run
-# the same checks on the changed top, into a folder of their own.
-checks checks-bad checks-long-flag checks-long-flag-bad:
+# Every check runs, whatever the others give. The -long-flag and
+# -load-reset targets run the same checks on a changed top, into a folder of
+# its own.
+checks_change = $(subst -,_,$(patsubst checks-%,%,$(filter checks-long-flag checks-load-reset,$(patsubst %-bad,%,$@))))
+checks checks-bad checks-long-flag checks-long-flag-bad checks-load-reset checks-load-reset-bad:
 	@failed=""; \
-	for check in $(if $(filter %-bad,$@),$(addsuffix -bad,$(checks_all)) $(if $(filter checks-bad,$@),gds-once-bad,spares-long-flag-bad),$(checks_all)); do \
-		$(MAKE) --no-print-directory $$check $(if $(filter checks-long-flag%,$@),$(long_flag_checks)) || failed="$$failed $$check"; \
+	for check in $(if $(filter %-bad,$@),$(addsuffix -bad,$(checks_all)) $(if $(checks_change),spares-$(subst _,-,$(checks_change))-bad,gds-once-bad),$(checks_all)); do \
+		$(MAKE) --no-print-directory $$check $(if $(checks_change),$($(checks_change)_checks)) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
 	echo "$@: PASS"
 
 checks-long-flag checks-long-flag-bad: long-flag-source
+checks-load-reset checks-load-reset-bad: load-reset-source
 
 # netlist and estimated parasitics of an earlier stage, for the flat checks
 # before sign-off has run: make checks-views SLICE_STAGE=4_cts TOP_STAGE=4_cts
@@ -222,7 +228,7 @@ scan-shift-bad:
 # clock pins and the distance from every register to a cluster, and the
 # connections of the spares that a change's table names (TOP_SPARES)
 spares:
-	$(checks_odb) scripts/spare_check.py --report $(checks_dir)/spares.txt $(if $(TOP_SPARES),--used nlm_top=$(TOP_SPARES)) \
+	$(checks_odb) scripts/spare_check.py --report $(checks_dir)/spares.txt $(foreach table,$(TOP_SPARES),--used nlm_top=$(table)) \
 		nlm_slice=$(SLICE_DB),$(slice_objects)/vars.sh nlm_top=$(TOP_DB),$(TOP_VARS)
 
 # a copy of the slice without its cluster c05
@@ -235,23 +241,28 @@ spares-bad:
 	@grep -q '^FAIL spares/nlm_slice/reach: ' $(bad_dir)/spares.log
 	@echo "spares-bad: the check refused the slice without cluster c05"
 
-# The changed top without the change's table, where the check must name a
-# used spare, and with a copy of the table in which the first spare input
-# is put on the net of another row.
-spares-long-flag-bad:
+# The changed top without the change's tables, where the check must name a
+# used spare, and with a copy of the change's own table in which the first
+# spare input is put on the net of another row.
+spares-long-flag-bad: spares_change := long_flag
+spares-load-reset-bad: spares_change := load_reset
+spares_tables = $($(spares_change)_tables)
+spares_db = $(call folder,nlm_top,$(spares_change),results)/6_final.odb
+spares_vars = $(call folder,nlm_top,$(spares_change),objects)/vars.sh
+spares-long-flag-bad spares-load-reset-bad:
 	@mkdir -p $(bad_dir)
-	@awk -F'\t' '!/^#/ && $$1 ~ /^spare_/ {print $$1}' $(long_flag_table) | sort -u >$(bad_dir)/long_flag_spares.txt
-	@test -s $(bad_dir)/long_flag_spares.txt
-	$(checks_odb) scripts/spare_check.py nlm_top=$(long_flag_db),$(long_flag_vars) >$(bad_dir)/spares_long_flag.log || true
-	@cat $(bad_dir)/spares_long_flag.log
-	@grep -E '^FAIL spares/nlm_top/(ties|outputs): ' $(bad_dir)/spares_long_flag.log | grep -F -f $(bad_dir)/long_flag_spares.txt >/dev/null
-	@echo "spares-long-flag-bad: the check refused the used spares without the change's table"
-	$(checks_python) tests/check_faults.py wrong-net $(long_flag_table) $(bad_dir)/long_flag_wrong_net.tsv $(bad_dir)/long_flag_wrong_net.row
-	$(checks_odb) scripts/spare_check.py --used nlm_top=$(bad_dir)/long_flag_wrong_net.tsv nlm_top=$(long_flag_db),$(long_flag_vars) \
+	@awk -F'\t' '!/^#/ && $$1 ~ /^spare_/ {print $$1}' $(spares_tables) | sort -u >$(bad_dir)/$(spares_change)_spares.txt
+	@test -s $(bad_dir)/$(spares_change)_spares.txt
+	$(checks_odb) scripts/spare_check.py nlm_top=$(spares_db),$(spares_vars) >$(bad_dir)/spares_$(spares_change).log || true
+	@cat $(bad_dir)/spares_$(spares_change).log
+	@grep -E '^FAIL spares/nlm_top/(ties|outputs): ' $(bad_dir)/spares_$(spares_change).log | grep -F -f $(bad_dir)/$(spares_change)_spares.txt >/dev/null
+	@echo "$@: the check refused the used spares without the change's table$(if $(word 2,$(spares_tables)),s)"
+	$(checks_python) tests/check_faults.py wrong-net $(lastword $(spares_tables)) $(bad_dir)/$(spares_change)_wrong_net.tsv $(bad_dir)/$(spares_change)_wrong_net.row
+	$(checks_odb) scripts/spare_check.py $(foreach table,$(filter-out $(lastword $(spares_tables)),$(spares_tables)),--used nlm_top=$(table) )--used nlm_top=$(bad_dir)/$(spares_change)_wrong_net.tsv nlm_top=$(spares_db),$(spares_vars) \
 		>$(bad_dir)/spares_wrong_net.log || true
 	@cat $(bad_dir)/spares_wrong_net.log
-	@grep '^FAIL spares/nlm_top/used: ' $(bad_dir)/spares_wrong_net.log | grep -F -f $(bad_dir)/long_flag_wrong_net.row >/dev/null
-	@echo "spares-long-flag-bad: the check refused the table's row $$(cat $(bad_dir)/long_flag_wrong_net.row)"
+	@grep '^FAIL spares/nlm_top/used: ' $(bad_dir)/spares_wrong_net.log | grep -F -f $(bad_dir)/$(spares_change)_wrong_net.row >/dev/null
+	@echo "$@: the check refused the table's row $$(cat $(bad_dir)/$(spares_change)_wrong_net.row)"
 
 # The final GDS step of the top on a copy of its merged GDS in which one
 # copy of RM_IHPSG13_1P_CTRL, a cell that both SRAM layouts hold, carries a

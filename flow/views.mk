@@ -5,10 +5,11 @@
 
 .PHONY: views views-check views-bad clock-handoff clock-handoff-bad
 .PHONY: views-long-flag views-long-flag-check views-long-flag-bad clock-handoff-long-flag clock-handoff-long-flag-bad
+.PHONY: views-load-reset views-load-reset-check views-load-reset-bad clock-handoff-load-reset clock-handoff-load-reset-bad
 
-# The top is release 1.2's (variant base) or a change on its metal layers
-# (VIEWS_VARIANT=long_flag), which has a sign-off run and a table of used
-# spares of its own.
+# The top is release 1.2's (variant base) or a change on the metal layers
+# (VIEWS_VARIANT=long_flag or load_reset), which has a sign-off run of its
+# own and the tables of used spares of its release and those before it.
 VIEWS_VARIANT ?= base
 VIEWS_DIR ?= build/views$(if $(filter-out base,$(VIEWS_VARIANT)),_$(VIEWS_VARIANT))
 VIEWS_THREADS ?= 3
@@ -21,7 +22,7 @@ views_objects = $(call folder,nlm_top,$(VIEWS_VARIANT),objects)
 views_final = $(if $(filter base,$(VIEWS_VARIANT)),final-top,final-$(subst _,-,$(VIEWS_VARIANT)))
 views_signoff = $(if $(filter base,$(VIEWS_VARIANT)),$(TOP_SIGNOFF),build/signoff/nlm_top_$(VIEWS_VARIANT))
 views_clock_top = $(if $(filter base,$(VIEWS_VARIANT)),$(CHECK_TOP),$(views_signoff))
-views_spares = $(if $(filter base,$(VIEWS_VARIANT)),,--used nlm_top=flow/nlm_top_$(VIEWS_VARIANT)/patch.tsv)
+views_spares = $(foreach table,$($(VIEWS_VARIANT)_tables),--used nlm_top=$(table))
 
 
 # One session on the top's final database. The session reads its commands
@@ -165,6 +166,8 @@ clock-handoff-bad:
 	@grep -q '^FAIL clk_pix/func/slow: .*nothing reaches u_line_memory.g_bank\[1\].u_sram.u_wide' $(VIEWS_DIR)/bad_clock/clock_handoff.log
 	@echo "clock-handoff-bad: the report refused the tree without the clock pin of u_line_memory.g_bank[1].u_sram.u_wide"
 
-# the same targets on the release 1.3 change's top
-views-long-flag views-long-flag-check views-long-flag-bad clock-handoff-long-flag clock-handoff-long-flag-bad:
-	@$(MAKE) --no-print-directory $(subst -long-flag,,$@) VIEWS_VARIANT=long_flag
+# the same targets on the release 1.3 and 1.4 changes' tops
+views_change = $(if $(findstring -load-reset,$@),load-reset,long-flag)
+views-long-flag views-long-flag-check views-long-flag-bad clock-handoff-long-flag clock-handoff-long-flag-bad \
+views-load-reset views-load-reset-check views-load-reset-bad clock-handoff-load-reset clock-handoff-load-reset-bad:
+	@$(MAKE) --no-print-directory $(subst -$(views_change),,$@) VIEWS_VARIANT=$(subst -,_,$(views_change))

@@ -2,7 +2,8 @@
 outputs and clock pins, and the distance from every register to the
 nearest cluster. A level changed on its metal layers gives the change's
 table of connections: the spares that it names are held to it, and every
-other spare to the rules above.
+other spare to the rules above. A level changed more than once gives the
+tables of its changes in their order.
 
 openroad -python -exit scripts/spare_check.py [--limit UM] [--report FILE] [--used LEVEL=TABLE ...] LEVEL=DATABASE,VARS ...
 """
@@ -49,7 +50,20 @@ def read_mix(path):
     return mix, settings["NLM_SPARE_CLOCK"], settings.get("NLM_SPARE_NEAREST_CLOCK") == "1"
 
 
-def read_table(path):
+class Line(tuple):
+    """A row's place: the rank of its table among the level's tables and its
+    line. It prints as the line, with the table when there are several."""
+
+    def __new__(cls, rank, number, path=None):
+        line = super().__new__(cls, (rank, number))
+        line.path = path
+        return line
+
+    def __str__(self):
+        return f"{self[1]} of {self.path}" if self.path else str(self[1])
+
+
+def read_table(path, rank=0, named=False):
     """(instance, pin) -> (net in the released design, net after the change,
     line), with '-' for no net."""
     rows = {}
@@ -65,9 +79,25 @@ def read_table(path):
             instance, pin, old, new = fields
             if (instance, pin) in rows:
                 raise Missing(f"{path} line {number} names {instance}/{pin} a second time")
-            rows[(instance, pin)] = (old, new, number)
+            rows[(instance, pin)] = (old, new, Line(rank, number, path if named else None))
     if not rows:
         raise Missing(f"{path} holds no connection")
+    return rows
+
+
+def read_tables(paths):
+    """The rows of a level's tables, applied in order. A later row on a pin
+    that an earlier row moved must start from the net that the earlier row
+    left it on, and the two rows become one from the released design's net."""
+    rows = {}
+    for rank, path in enumerate(paths):
+        for key, (old, new, number) in read_table(path, rank, len(paths) > 1).items():
+            if key in rows:
+                first, moved, earlier = rows[key]
+                if old != moved:
+                    raise Missing(f"line {number} takes {'/'.join(key)} from {old}, but line {earlier} left it on {moved}")
+                old = first
+            rows[key] = (old, new, number)
     return rows
 
 
@@ -356,21 +386,26 @@ def main():
     parser.add_argument("--limit", type=float, default=150.0, help="farthest a register may be from a cluster, um")
     parser.add_argument("--report", help="the count by type and cluster, and the cluster positions")
     parser.add_argument("--used", action="append", default=[], metavar="LEVEL=TABLE",
-                        help="a change's table of connections (instance, pin, from, to) on that level")
+                        help="a change's table of connections (instance, pin, from, to) on that level, "
+                             "once for each change in their order")
     args = parser.parse_args()
 
     items = []
     report = ["Spare cells by level, type and cluster, written by scripts/spare_check.py", ""]
-    tables = dict(argument.partition("=")[::2] for argument in args.used)
+    tables = defaultdict(list)
+    for argument in args.used:
+        level, _, path = argument.partition("=")
+        tables[level].append(path)
     for level in sorted(set(tables) - {argument.partition("=")[0] for argument in args.levels}):
-        items.append((False, f"spares/{level}: a table of used spares, {tables[level]}, but no database of {level}"))
+        items.append((False, f"spares/{level}: a table of used spares, {' and '.join(tables[level])}, but no database of {level}"))
     for argument in args.levels:
         level, _, paths = argument.partition("=")
         database, _, vars_path = paths.partition(",")
         try:
             mix, clock, nearest_clock = read_mix(vars_path)
-            table = read_table(tables[level]) if level in tables else None
-            check_level(level, database, mix, clock, nearest_clock, args.limit, items, report, table, tables.get(level))
+            table = read_tables(tables[level]) if level in tables else None
+            check_level(level, database, mix, clock, nearest_clock, args.limit, items, report, table,
+                        " and ".join(tables[level]) if level in tables else None)
         except (Missing, OSError) as error:
             items.append((False, f"spares/{level}: {error}"))
     for ok, text in items:
