@@ -119,23 +119,28 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 The test command is `bash .ci/run`. It runs the model's unit tests, the
 lock, design, bench and mutant checks of both levels, the same tests and
-checks on release 1.3's patched copy of the sources, the slice's flow
-through global placement with its constraint and supply checks, the early
-sign-off of both levels, and the floorplan check with its failing case.
+checks on the patched copies of the sources of releases 1.3 and 1.4, the
+slice's flow through global placement with its constraint and supply checks,
+the early sign-off of both levels and of both changes, and the floorplan
+check with its failing case.
 
 | Command | Result |
 | --- | --- |
-| `make signoff` | every level to GDS, release 1.2's top and the release 1.3 change, the sign-off command with its release bars on each, the project's checks, the clock hand-off report and the hand-off views of both tops |
+| `make signoff` | every level to GDS, release 1.2's top and the release 1.3 and 1.4 changes, the sign-off command with its release bars on each, the project's checks, the clock hand-off report and the hand-off views of the three tops |
 | `make views`, `make clock-handoff` | the hand-off views of both levels and the clock report per slice and SRAM (`doc/integration.rst`) |
 | `make views-bad`, `make clock-handoff-bad` | the view and clock checks on faulty inputs |
 | `make final-slice`, `make final-top` | each level to GDS |
 | `make final-long-flag`, `make signoff-long-flag` | the release 1.3 change on release 1.2's final database, to GDS, and its sign-off |
 | `make eco-long-flag-bad` | the change's stage refusing a resized and a moved cell |
 | `make endpoints-long-flag`, `make image-long-flag` | the four endpoints that the change feeds, in both sign-off runs, and a picture of the change |
+| `make final-load-reset`, `make signoff-load-reset` | the release 1.4 change on release 1.3's final database, to GDS, and its sign-off |
+| `make eco-load-reset-bad`, `make image-load-reset` | the release 1.4 stage refusing a resized and a moved cell, and a picture of the change in the window that `load_reset_window` gives |
 | `make checks`, `make checks-bad` | the project's own checks, and each on its faulty input |
 | `make long-flag-source`, `make long-flag-source-bad` | release 1.3's patched copy of the sources in `build/long_flag/src` and its design description, and the patch refused on a shifted copy |
+| `make load-reset-source`, `make load-reset-source-bad` | release 1.4's copy in `build/load_reset/src`, with release 1.3's patch and its own, its design description and one on release 1.3's RTL, and its patch refused on a shifted copy |
 | `make spares`, `make spares-bad` | the spare cells of both levels: mix, ties, supplies, clock pins and distance to every register |
 | `make checks-long-flag`, `make checks-long-flag-bad`, `make views-long-flag` | the same checks, faulty inputs and hand-off views on the release 1.3 change's top; `spares-long-flag-bad` sees the spare check refuse the changed top without its table and with a wrong row |
+| `make checks-load-reset`, `make checks-load-reset-bad`, `make views-load-reset` | the same on the release 1.4 change's top, whose spare check takes the tables of both releases |
 | `make synth-slice DIST_BITS=6` | trial synthesis in a variant of its own |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `make check-floorplan-top`, `make floorplan-targets` | hold the placed top, and the final top in `make checks`, to the frozen outline, the pin sides, macros and keep-outs, and the ten chains traced through the slices |
@@ -153,7 +158,7 @@ reruns when the text of its inputs changes.
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review, reference model |
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | release 1.3's patch of the RTL, the model, its tests and the bench, applied to a copy by `make long-flag-source` |
+| `eco/` | the patches of releases 1.3 and 1.4 to the RTL, the model, its tests and the bench, applied to copies by `make long-flag-source` and `make load-reset-source` |
 | `tb/` | self-checking top-level testbench |
 | `model/`, `tests/` | Python reference model, its tests and the vector cases |
 | `flow/` | Tcl flow library, per-level setup, floorplan, grid, clock and constraints |
