@@ -247,6 +247,7 @@ spares-bad:
 spares-long-flag-bad: spares_change := long_flag
 spares-load-reset-bad: spares_change := load_reset
 spares_tables = $($(spares_change)_tables)
+spares_earlier = $(filter-out $(lastword $(spares_tables)),$(spares_tables))
 spares_db = $(call folder,nlm_top,$(spares_change),results)/6_final.odb
 spares_vars = $(call folder,nlm_top,$(spares_change),objects)/vars.sh
 spares-long-flag-bad spares-load-reset-bad:
@@ -258,7 +259,7 @@ spares-long-flag-bad spares-load-reset-bad:
 	@grep -E '^FAIL spares/nlm_top/(ties|outputs): ' $(bad_dir)/spares_$(spares_change).log | grep -F -f $(bad_dir)/$(spares_change)_spares.txt >/dev/null
 	@echo "$@: the check refused the used spares without the change's table$(if $(word 2,$(spares_tables)),s)"
 	$(checks_python) tests/check_faults.py wrong-net $(lastword $(spares_tables)) $(bad_dir)/$(spares_change)_wrong_net.tsv $(bad_dir)/$(spares_change)_wrong_net.row
-	$(checks_odb) scripts/spare_check.py $(foreach table,$(filter-out $(lastword $(spares_tables)),$(spares_tables)),--used nlm_top=$(table) )--used nlm_top=$(bad_dir)/$(spares_change)_wrong_net.tsv nlm_top=$(spares_db),$(spares_vars) \
+	$(checks_odb) scripts/spare_check.py $(foreach table,$(spares_earlier),--used nlm_top=$(table) )--used nlm_top=$(bad_dir)/$(spares_change)_wrong_net.tsv nlm_top=$(spares_db),$(spares_vars) \
 		>$(bad_dir)/spares_wrong_net.log || true
 	@cat $(bad_dir)/spares_wrong_net.log
 	@grep '^FAIL spares/nlm_top/used: ' $(bad_dir)/spares_wrong_net.log | grep -F -f $(bad_dir)/$(spares_change)_wrong_net.row >/dev/null
