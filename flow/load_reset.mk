@@ -2,7 +2,7 @@
 # metal layers of release 1.3's final database (FLOW_VARIANT load_reset,
 # with its settings in flow/nlm_top_load_reset).
 
-.PHONY: synth-load-reset eco-load-reset eco-load-reset-bad final-load-reset corners-load-reset signoff-load-reset ci-early-load-reset image-load-reset
+.PHONY: synth-load-reset eco-load-reset eco-load-reset-bad final-load-reset corners-load-reset signoff-load-reset ci-early-load-reset image-load-reset ring-spread ring-spread-bad
 
 load_reset_results := $(call folder,nlm_top,load_reset,results)
 load_reset_objects := $(call folder,nlm_top,load_reset,objects)
@@ -51,3 +51,22 @@ load_reset_window ?=
 image-load-reset:
 	@test -n "$(load_reset_window)" || { echo "image-load-reset: no window, set load_reset_window to x0 y0 x1 y1 in um"; exit 1; }
 	$(call change_image,load_reset,$(load_reset_window))
+
+# The ring reset reaches slice 3 2 ns late, beside a shift in flight, in a
+# simulation of the copy's RTL. On release 1.3's RTL the segments must fall
+# out of line.
+ring_spread := build/ring_spread
+
+ring-spread: load-reset-source
+	bash build/load_reset/src/tests/ring_spread.sh $(ring_spread)/load_reset build/load_reset/src
+
+ring-spread-bad: load-reset-source
+	@rm -rf $(ring_spread)/release13
+	@mkdir -p $(ring_spread)/release13/src
+	@rsync -a build/long_flag/src/rtl build/long_flag/src/design.json $(ring_spread)/release13/src/
+	@rsync -a build/load_reset/src/tests $(ring_spread)/release13/src/
+	@bash build/load_reset/src/tests/ring_spread.sh $(ring_spread)/release13/run $(ring_spread)/release13/src \
+		>$(ring_spread)/release13/run.log 2>&1 && { cat $(ring_spread)/release13/run.log; echo "ring-spread-bad: FAIL release 1.3 passed"; exit 1; } || true
+	@cat $(ring_spread)/release13/run.log
+	@grep -q '(misaligned)' $(ring_spread)/release13/run/ring_spread.log
+	@echo "ring-spread-bad: pass, release 1.3's segments fell out of line"

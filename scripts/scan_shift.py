@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--top", help="sign-off folder or estimated views of nlm_top")
     parser.add_argument("--slice-chains", required=True, type=Path, help="the slice's scan chain report")
     parser.add_argument("--top-chains", type=Path, help="the top's scan chain report")
+    parser.add_argument("--joined", action="append", default=[], metavar="CHAIN=FLOPS",
+                        help="spare flops that a metal change joined to a top chain")
     parser.add_argument("--work", required=True, type=Path)
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
@@ -129,6 +131,12 @@ def main():
         flops = scan_flops(slice_level.netlist)
         if args.level == "nlm_top":
             flops = 4 * flops + scan_flops(top.netlist)
+        for joined in args.joined:
+            chain, count = (int(field) for field in joined.split("="))
+            if chain not in lengths or args.level != "nlm_top":
+                raise flat_design.Missing(f"--joined {joined}: no such chain of the top")
+            lengths[chain] += count
+            flops += count
         chained = sum(lengths.values())
         item(chained == flops, f"{args.level}/chained: {chained} flops on the chains, {flops} scan flops in the netlists")
 
