@@ -81,7 +81,7 @@ index 9d08711..c751399 100644
    end
  
 diff --git a/rtl/nlm_stream_in.sv b/rtl/nlm_stream_in.sv
-index 6888394..8b2bcb7 100644
+index 6888394..4de1f24 100644
 --- a/rtl/nlm_stream_in.sv
 +++ b/rtl/nlm_stream_in.sv
 @@ -26,6 +26,7 @@ module nlm_stream_in (
@@ -109,10 +109,11 @@ index 6888394..8b2bcb7 100644
            step_valid = 1'b1;
            step_real = 1'b1;
            frame_start = 1'b1;
-@@ -324,18 +326,30 @@ module nlm_stream_in (
+@@ -324,18 +326,32 @@ module nlm_stream_in (
  
    assign pipeline_busy = flight != 5'd0;
  
+-  // bypass line tracking
 +  // A load that switches filtering on keeps the stream passing up to the
 +  // next tuser beat, so the bypass frame in progress is never cut.
 +  assign passing = bypass | (pass_held & ~(in_valid & in_user));
@@ -125,14 +126,15 @@ index 6888394..8b2bcb7 100644
 +    end
 +  end
 +
-   // bypass line tracking
++  // bypass line tracking, cleared while the stream is filtered
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        bypass_open <= 1'b0;
 -    end else if (bypass && in_valid) begin
--      bypass_open <= ~in_last;
++    end else if (!passing) begin
++      bypass_open <= 1'b0;
 +    end else if (in_valid) begin
-+      bypass_open <= passing & ~in_last;
+       bypass_open <= ~in_last;
      end
    end
  
@@ -247,10 +249,22 @@ index 5cdc169..dd0303c 100644
        config_known = request_known;
        hold = flags;
 diff --git a/tb/nlm_top_tb.sv b/tb/nlm_top_tb.sv
-index 26c90ae..08c0d56 100644
+index 26c90ae..1df2ea7 100644
 --- a/tb/nlm_top_tb.sv
 +++ b/tb/nlm_top_tb.sv
-@@ -336,8 +336,9 @@ module nlm_top_tb;
+@@ -261,7 +261,10 @@ module nlm_top_tb;
+     if (pm.expected.exists(e)) begin
+       x = pm.expected[e];
+       pm.expected.delete(e);
+-      if (!m_axis_tvalid) begin
++      if (!m_axis_tvalid && x.frame == 0) begin
++        fail($sformatf("missing output beat: the beat accepted at edge %0d passes with data %0d tuser %0d tlast %0d",
++                       x.ref_edge, x.data, x.user, x.last));
++      end else if (!m_axis_tvalid) begin
+         fail($sformatf("missing output beat: frame %0d pixel (%0d, %0d) data %0d tuser %0d tlast %0d",
+                        x.frame, x.x, x.y, x.data, x.user, x.last));
+       end else begin
+@@ -336,8 +339,9 @@ module nlm_top_tb;
        if (rec_in_reset || s - 1 < ring_first_accept) begin
          if (!ring_busy && !reset_starts && s >= ring_judge_sample) fail("ring_busy low before the ring reset release completes");
        end else if (reset_starts) begin
@@ -262,7 +276,7 @@ index 26c90ae..08c0d56 100644
        end else if (hs_active) begin
          if (!ring_busy) begin
            if (!hs_disturbed && s < hs_commit_edge + 9)
-@@ -371,8 +372,9 @@ module nlm_top_tb;
+@@ -371,8 +375,9 @@ module nlm_top_tb;
        if (accepted && rec_commit) accept_commit(s - 1);
      end
      if (reset_starts) begin
@@ -274,7 +288,7 @@ index 26c90ae..08c0d56 100644
          void'(move_edge.pop_back());
          void'(move_bit.pop_back());
        end
-@@ -382,7 +384,7 @@ module nlm_top_tb;
+@@ -382,7 +387,7 @@ module nlm_top_tb;
        end
      end
      if (!rst_ring_n) begin
@@ -283,8 +297,65 @@ index 26c90ae..08c0d56 100644
        ring_in_reset = 1;
        ring_reset_sample = s;
      end else if (ring_in_reset) begin
-@@ -1342,19 +1344,19 @@ module nlm_top_tb;
+@@ -411,9 +416,14 @@ module nlm_top_tb;
+     hs_disturbed = 0;
+     hs_commit_edge = t;
+     commits_accepted++;
+-    pm.request(cfg, known, pix_edge_after(ring_edge_time(t + 3)) + 2);
++    pm.request(cfg, known, request_edge(t));
+   endtask
+ 
++  // first pixel edge at which the request of a commit at ring edge t can load
++  function automatic int request_edge(int t);
++    return pix_edge_after(ring_edge_time(t + 3)) + 2;
++  endfunction
++
+   // stimulus: a task drives just after the falling edge and the clock
+   // process idles every input that nothing drove
+ 
+@@ -1340,21 +1350,60 @@ module nlm_top_tb;
+     send_frame(img);
+     min_vblank(12);
      drain();
++
++    run_reset_ring_phase();
++  endtask
++
++  // A ring reset falls before or after a ring edge while a shift is accepted
++  // at every edge, so shifts are in flight at r - 2, r - 1 and r. The next
++  // ring write reads every stage back on ring_dout. The ports see one reset
++  // for every segment, so the spread between segments is not tested here.
++  task automatic run_reset_ring_phase();
++    real offsets[6] = '{-1.9, -1.5, -1.1, -0.7, 0.5, 1.0};
++    ring_t data;
++    for (int i = 0; i < RING_STAGES / 32 + 1; i++) data = {data, rand32()};
++    ring_write(data);
++    ring_idle(4);
++    foreach (offsets[k]) begin
++      int edge_near = ring_upcoming() + 8;
++      real fall = ring_edge_time(edge_near) + offsets[k];
++      int r = (offsets[k] < 0.0) ? edge_near : edge_near + 1;
++      int errors = error_total;
++      int shifts = shifts_accepted;
++      fork
++        while (ring_upcoming() <= r + 1) ring_cycle(rand32() % 2, 1'b1, 1'b0);
++        begin
++          #(fall - $realtime);
++          rst_ring_n = 1'b0;
++          #(safe_time(fall + RESET_LENGTH + 20.0) - $realtime);
++          rst_ring_n = 1'b1;
++        end
++      join
++      settle();
++      if (ring_reset_sample < r || ring_reset_sample > r + 3)
++        fail($sformatf("bench: the monitor took the ring reset at edge %0d, not %0d", ring_reset_sample, r));
++      for (int i = 0; i < RING_STAGES / 32 + 1; i++) data = {data, rand32()};
++      ring_write(data);
++      ring_idle(4);
++      $display("NOTE ring reset %0.1f ns from ring edge %0d: %0d shifts accepted, %0d mismatches",
++               offsets[k], edge_near, shifts_accepted - shifts, error_total - errors);
++    end
++    $display("NOTE ring reset phase: one reset for every segment, the spread between segments not modelled");
    endtask
  
 -  // settles the race outcomes of a reset during a commit by one beat: a
@@ -308,7 +379,7 @@ index 26c90ae..08c0d56 100644
        fail($sformatf("probe beat passed as data %0d tuser %0d tlast %0d", probe_data, probe_user, probe_last));
      probe_valid = 0;
    endtask
-@@ -1444,7 +1446,10 @@ module nlm_top_tb;
+@@ -1444,7 +1493,10 @@ module nlm_top_tb;
          previous = outcome;
          if (changes > 1) fail($sformatf("reset sweep %0d: outcome changed back at step %0d", kind, d));
          if (bypass_seen) pm.resolve(default_cfg);
@@ -320,6 +391,430 @@ index 26c90ae..08c0d56 100644
          img = frame_image(4, 4);
          send_frame(img);
          min_vblank(4);
+@@ -1588,7 +1640,7 @@ module nlm_top_tb;
+     px_idle(4);
+ 
+     // a commit reaches the pixel domain inside an open line: the line
+-    // passes whole, then filtering waits for tuser
++    // passes whole, and beats pass on up to the next tuser
+     fork
+       begin
+         for (int i = 0; i < 200; i++) px_pixel(rand_range(0, 4095), i == 0, i == 199);
+@@ -1646,6 +1698,71 @@ module nlm_top_tb;
+     send_frame(img);
+     min_vblank(9);
+     drain();
++
++    run_commit_phase();
++  endtask
++
++  // A commit that switches filtering on while a bypass frame of 12 lines of
++  // 30 beats passes, one line every 38 cycles. The request reaches the pixel
++  // domain in line 4 at each phase: inside the line, on its tlast beat, in
++  // the blanking, and on the next line's first beat. The frame must leave
++  // whole and the next one is filtered.
++  task automatic run_commit_phase();
++    localparam int W = 30;
++    localparam int H = 12;
++    localparam int PERIOD = W + MIN_HBLANK;
++    int phases[7] = '{12, 29, 30, 31, 35, 37, 38};
++    nlm_config cfg = random_config(1'b0, H, 1);
++    nlm_image img;
++    write_config(cfg);
++    ring_idle(4);
++    foreach (phases[k]) begin
++      int t;
++      int start;
++      int loads;
++      int beats;
++      int frames;
++      int load_line;
++      int load_cycle;
++      reset_pulse(1'b1, 1'b0, $realtime + 3.0);
++      settle();
++      if (!pm.active.bypass) fail("bench: bypass not active after the pixel reset");
++      loads = pm.load_count;
++      beats = beats_checked;
++      frames = pm.frames_started;
++
++      // the commit is accepted 130 to 170 cycles after the first beat
++      t = ring_upcoming() + 40;
++      start = request_edge(t) - (4 * PERIOD + phases[k]);
++      fork
++        begin
++          px_until(start);
++          img = frame_image(W, H);
++          send_frame(img);
++        end
++        begin
++          ring_until(t);
++          ring_cycle(rand32() % 2, 1'b0, 1'b1);
++          wait_busy_low(200);
++        end
++      join
++      min_vblank(W);
++      img = frame_image(W, H);
++      send_frame(img);
++      min_vblank(W);
++      drain();
++
++      load_line = (pm.last_load_edge - start) / PERIOD;
++      load_cycle = (pm.last_load_edge - start) % PERIOD;
++      $display("NOTE commit phase %0d: commit %0d cycles after the first beat, request on cycle %0d of a line, load on cycle %0d of line %0d, %0d beats compared",
++               k, pix_edge_after(ring_edge_time(t)) - start, phases[k], load_cycle, load_line, beats_checked - beats);
++      if (pm.load_count != loads + 1 || pm.last_load_edge < start || pm.last_load_edge > start + H * PERIOD)
++        fail("bench: the load did not happen while the bypass frame passed");
++      if (pm.frames_started != frames + 1 || pm.frame_config.bypass)
++        fail("bench: the model filtered no frame after the load");
++      if (beats_checked - beats != 2 * W * H)
++        fail($sformatf("commit phase %0d: %0d output beats compared, expected %0d", k, beats_checked - beats, 2 * W * H));
++    end
+   endtask
+ 
+   // top level
+@@ -1679,6 +1796,8 @@ module nlm_top_tb;
+       "reset_both": run_reset_both();
+       "ring": run_ring();
+       "bypass": run_bypass();
++      "commit_phase": run_commit_phase();
++      "reset_ring_phase": run_reset_ring_phase();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     drain();
+diff --git a/tests/ring_spread.sh b/tests/ring_spread.sh
+new file mode 100755
+index 0000000..53595cb
+--- /dev/null
++++ b/tests/ring_spread.sh
+@@ -0,0 +1,37 @@
++#!/usr/bin/env bash
++# Usage: tests/ring_spread.sh OUT [SOURCE [LATE_NS]]
++# SOURCE holds design.json, rtl/ and tests/ (default: the repository root).
++# Runs from the repository root, which holds scripts/sim_cells.py.
++set -euo pipefail
++
++out=$1
++source=${2:-.}
++late=${3:-2.0}
++python=${PYTHON_EXE:-python3}
++sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
++mkdir -p "$out"
++
++rtl=()
++for file in $("$python" -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$source/design.json"); do
++  rtl+=("$source/$file")
++done
++
++"$python" scripts/sim_cells.py "$out/cells.v" >/dev/null
++
++# Verilator, because Icarus merges an instance's input port with the net
++# that drives it, so a force on one slice's pin reaches every slice
++verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
++  -DFUNCTIONAL --top-module ring_spread_tb --Mdir "$out/obj" -o ring_spread -j 4 \
++  "$out/cells.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
++  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
++  "${rtl[@]}" "$source/tests/ring_spread_tb.sv" >"$out/build.log" 2>&1 \
++  || { tail -20 "$out/build.log"; echo "ring spread: FAIL, no simulation"; exit 1; }
++
++timeout 300 "$out/obj/ring_spread" +late_ns="$late" >"$out/ring_spread.log" 2>&1 || true
++grep -E '^(PASS|FAIL) |^ring_spread_tb: ' "$out/ring_spread.log" || true
++
++if grep -q '^FAIL ' "$out/ring_spread.log" || ! grep -q '^ring_spread_tb: PASS$' "$out/ring_spread.log"; then
++  echo "ring spread: FAIL (log $out/ring_spread.log)"
++  exit 1
++fi
++echo "ring spread: PASS"
+diff --git a/tests/ring_spread_tb.sv b/tests/ring_spread_tb.sv
+new file mode 100644
+index 0000000..925f358
+--- /dev/null
++++ b/tests/ring_spread_tb.sv
+@@ -0,0 +1,285 @@
++`timescale 1ns / 1ps
++
++module ring_spread_tb;
++
++  localparam real PIXEL_PERIOD = 8.333;
++  localparam real RING_PERIOD = 40.0;
++  localparam real RING_PHASE = 13.3;
++  localparam real SAMPLE_GUARD = 0.5;
++  localparam int RING_STAGES = 1082;
++  localparam int TOP_STAGES = 18;
++  localparam int SLICE_STAGES = 266;
++  localparam int SEGMENTS = 5;
++
++  typedef bit [RING_STAGES-1:0] ring_t;
++
++  logic clk_pix = 1'b0;
++  logic clk_ring = 1'b0;
++  logic rst_pix_n = 1'b0;
++  logic rst_ring_n = 1'b0;
++  logic [15:0] m_axis_tdata;
++  logic m_axis_tvalid;
++  logic m_axis_tuser;
++  logic m_axis_tlast;
++  logic ring_din = 1'b0;
++  logic ring_shift = 1'b0;
++  logic ring_commit = 1'b0;
++  logic ring_dout;
++  logic ring_busy;
++  logic [9:0] scan_out;
++
++  nlm_top dut (
++    .clk_pix       (clk_pix),
++    .rst_pix_n     (rst_pix_n),
++    .s_axis_tdata  (16'd0),
++    .s_axis_tvalid (1'b0),
++    .s_axis_tuser  (1'b0),
++    .s_axis_tlast  (1'b0),
++    .m_axis_tdata  (m_axis_tdata),
++    .m_axis_tvalid (m_axis_tvalid),
++    .m_axis_tuser  (m_axis_tuser),
++    .m_axis_tlast  (m_axis_tlast),
++    .clk_ring      (clk_ring),
++    .rst_ring_n    (rst_ring_n),
++    .ring_din      (ring_din),
++    .ring_shift    (ring_shift),
++    .ring_commit   (ring_commit),
++    .ring_dout     (ring_dout),
++    .ring_busy     (ring_busy),
++    .scan_en       (1'b0),
++    .test_mode     (1'b0),
++    .scan_in       (10'd0),
++    .scan_out      (scan_out)
++  );
++
++  int ring_edge = 0;
++  int failures = 0;
++  real late_ns = 2.0;
++  int seed = 1;
++
++  // clocks
++
++  always #(PIXEL_PERIOD / 2.0) clk_pix = ~clk_pix;
++
++  initial begin
++    #(RING_PHASE);
++    forever begin
++      clk_ring = 1'b1;
++      ring_edge++;
++      #(RING_PERIOD / 2.0);
++      clk_ring = 1'b0;
++      #(RING_PERIOD / 2.0);
++    end
++  end
++
++  function automatic real ring_edge_time(int k);
++    return RING_PHASE + real'(k - 1) * RING_PERIOD;
++  endfunction
++
++  // reset spread
++
++  // Slice 3 sees the synchronised ring reset late_ns after the others, as
++  // a clock and reset tree with that skew would deliver it. The force is on
++  // the slice's own pin, and the reach check below fails if the simulator
++  // has merged that pin with the net that feeds the other slices.
++  logic late_reset = 1'b0;
++
++  always @(dut.ring_rst_n) late_reset <= #(late_ns) dut.ring_rst_n;
++
++  // the force is made again at every change, because the simulator takes
++  // its right-hand side only once
++  always @(late_reset) force dut.u_slice3.rst_ring_n = late_reset;
++
++  real top_fall;
++  real slice_fall [4];
++
++  always @(negedge dut.ring_rst_n) top_fall = $realtime;
++  always @(negedge dut.u_slice0.u_ring.rst_ring_n) slice_fall[0] = $realtime;
++  always @(negedge dut.u_slice1.u_ring.rst_ring_n) slice_fall[1] = $realtime;
++  always @(negedge dut.u_slice2.u_ring.rst_ring_n) slice_fall[2] = $realtime;
++  always @(negedge dut.u_slice3.u_ring.rst_ring_n) slice_fall[3] = $realtime;
++
++  function automatic bit spread_applied(real fall);
++    bit ok = top_fall >= fall;
++    for (int k = 0; k < 3; k++) ok &= slice_fall[k] == top_fall;
++    return ok && slice_fall[3] > top_fall + late_ns - 0.01 && slice_fall[3] < top_fall + late_ns + 0.01;
++  endfunction
++
++  // host
++
++  bit [63:0] rng_state;
++
++  function automatic bit random_bit();
++    rng_state ^= rng_state >> 12;
++    rng_state ^= rng_state << 25;
++    rng_state ^= rng_state >> 27;
++    return rng_state[40];
++  endfunction
++
++  // drives the inputs for the next ring edge and returns that edge
++  task automatic ring_cycle(bit din, bit shift, output int t);
++    @(negedge clk_ring);
++    #0.1;
++    ring_din = din;
++    ring_shift = shift;
++    t = ring_edge + 1;
++  endtask
++
++  task automatic ring_idle(int n);
++    int t;
++    repeat (n) ring_cycle(1'b0, 1'b0, t);
++  endtask
++
++  // Writes image, R[1081] first, and reads the ring back on ring_dout three
++  // edges after each shift. read[1081 - i] is the value R[1081 - i] held
++  // before the pass.
++  task automatic ring_pass(ring_t image, output ring_t read);
++    int t0 = 0;
++    fork
++      begin
++        int t;
++        for (int i = RING_STAGES - 1; i >= 0; i--) begin
++          ring_cycle(image[i], 1'b1, t);
++          if (i == RING_STAGES - 1) t0 = t;
++        end
++        ring_idle(1);
++      end
++      begin
++        wait (t0 != 0);
++        for (int i = 0; i < RING_STAGES; i++) begin
++          wait (ring_edge == t0 + i + 2);
++          #(RING_PERIOD - SAMPLE_GUARD);
++          read[RING_STAGES - 1 - i] = ring_dout;
++        end
++      end
++    join
++    ring_idle(2);
++  endtask
++
++  function automatic int segment_first(int s);
++    return (s == 0) ? 0 : TOP_STAGES + SLICE_STAGES * (s - 1);
++  endfunction
++
++  function automatic int segment_last(int s);
++    return (s == 0) ? TOP_STAGES - 1 : TOP_STAGES + SLICE_STAGES * s - 1;
++  endfunction
++
++  function automatic string segment_name(int s);
++    if (s == 0) return "top";
++    return $sformatf("slice %0d", s - 1);
++  endfunction
++
++  // How many places segment s moved against the expected image: 0, one
++  // more (+1), one fewer (-1), or 9 when it matches neither.
++  function automatic int segment_offset(ring_t read, ring_t expected, int s);
++    int first = segment_first(s) + 1;
++    int last = segment_last(s) - 1;
++    bit same = 1;
++    bit more = 1;
++    bit fewer = 1;
++    for (int i = first; i <= last; i++) begin
++      same &= read[i] == expected[i];
++      more &= read[i] == expected[i - 1];
++      fewer &= read[i] == expected[i + 1];
++    end
++    same &= read[first - 1] == expected[first - 1] && read[last + 1] == expected[last + 1];
++    if (same) return 0;
++    if (more) return 1;
++    if (fewer) return -1;
++    return 9;
++  endfunction
++
++  // A run of shifts, one per edge, with the ring reset falling offset ns
++  // from ring edge edge_near. With r the first edge after the fall, shifts
++  // accepted up to r - 2 move every segment and later ones move none.
++  task automatic reset_in_shift_run(real offset, inout ring_t image);
++    int edge_near = ring_edge + 8;
++    real fall = ring_edge_time(edge_near) + offset;
++    int r = (offset < 0.0) ? edge_near : edge_near + 1;
++    ring_t read;
++    ring_t fresh;
++    int moved = 0;
++    int offsets [SEGMENTS];
++    bit aligned = 1;
++    string report = "";
++    string verdict;
++    fork
++      begin
++        int t = 0;
++        while (t < r + 1) begin
++          bit din = random_bit();
++          ring_cycle(din, 1'b1, t);
++          if (t <= r - 2) begin
++            image = {image[RING_STAGES-2:0], din};
++            moved++;
++          end
++        end
++        ring_idle(1);
++      end
++      begin
++        #(fall - $realtime);
++        rst_ring_n = 1'b0;
++        #(ring_edge_time(edge_near) + 110.0 - $realtime);
++        rst_ring_n = 1'b1;
++      end
++    join
++    ring_idle(6);
++
++    if (!spread_applied(fall)) begin
++      failures++;
++      $display("FAIL offset %0.1f ns: the late reset did not reach slice 3 alone (top %0.2f, slices %0.2f %0.2f %0.2f %0.2f ns)",
++               offset, top_fall, slice_fall[0], slice_fall[1], slice_fall[2], slice_fall[3]);
++    end
++
++    for (int i = 0; i < RING_STAGES; i++) fresh[i] = random_bit();
++    ring_pass(fresh, read);
++    for (int s = 0; s < SEGMENTS; s++) begin
++      offsets[s] = segment_offset(read, image, s);
++      if (offsets[s] != offsets[0]) aligned = 0;
++      report = {report, $sformatf(" %s %0d,", segment_name(s), offsets[s])};
++    end
++    if (!aligned) verdict = "misaligned";
++    else if (offsets[0] == 9) verdict = "no count of moves fits";
++    else verdict = "aligned";
++    if (read == image) begin
++      $display("PASS offset %0.1f ns: reset %0.2f ns before edge %0d, %0d shifts moved every segment",
++               offset, ring_edge_time(r) - fall, r, moved);
++    end else begin
++      failures++;
++      $display("FAIL offset %0.1f ns: reset %0.2f ns before edge %0d, where %0d shifts move every segment; places moved beyond that:%s (%s)",
++               offset, ring_edge_time(r) - fall, r, moved, report.substr(0, report.len() - 2), verdict);
++    end
++    image = fresh;
++  endtask
++
++  real offsets[7] = '{-1.9, -1.5, -1.0, -0.6, -0.2, 0.5, 1.0};
++
++  initial begin
++    ring_t image;
++    ring_t read;
++    void'($value$plusargs("late_ns=%f", late_ns));
++    void'($value$plusargs("seed=%d", seed));
++    rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
++    $display("ring_spread_tb: slice 3 takes the ring reset %0.1f ns late", late_ns);
++
++    #100.0;
++    rst_pix_n = 1'b1;
++    rst_ring_n = 1'b1;
++    ring_idle(6);
++
++    for (int i = 0; i < RING_STAGES; i++) image[i] = random_bit();
++    ring_pass(image, read);
++    foreach (offsets[k]) reset_in_shift_run(offsets[k], image);
++
++    if (failures == 0) $display("ring_spread_tb: PASS");
++    else $display("ring_spread_tb: FAIL %0d of %0d offsets", failures, $size(offsets));
++    $finish;
++  end
++
++  initial begin
++    #2.0e6;
++    $display("ring_spread_tb: FAIL watchdog");
++    $finish;
++  end
++
++endmodule
 diff --git a/tests/test_model.py b/tests/test_model.py
 index 2d75049..244d293 100644
 --- a/tests/test_model.py
