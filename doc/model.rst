@@ -42,7 +42,11 @@ The model in ``model/`` is that of release 1.2, whose RTL is frozen. Release
 ``tlast`` (interface specification, *Stream errors*). Its patch
 ``eco/long_flag.patch`` brings the model, the model's tests and the
 testbench to that rule in the copy of the sources that ``make
-long-flag-source`` writes to ``build/long_flag/src``.
+long-flag-source`` writes to ``build/long_flag/src``. Release 1.4 passes the
+stream after a load that switches filtering on up to the next ``tuser`` beat
+(interface specification, *Commit*). Its patch ``eco/load_reset.patch``,
+applied after release 1.3's by ``make load-reset-source``, does the same in
+``build/load_reset/src``.
 
 Running
 -------
@@ -57,9 +61,10 @@ run under either runner from the repository root::
     python3 -m pytest tests -q
     python3 -m unittest discover -s tests
 
-The tests of release 1.3's model run in the patched copy::
+The tests of the later releases' models run in their patched copies::
 
     python3 -m unittest discover -s build/long_flag/src/tests
+    python3 -m unittest discover -s build/load_reset/src/tests
 
 ``tests/make_cases.py`` writes the vector files ``tests/cases/<name>.hex``
 from the model, and a test fails when a committed file differs from what the
@@ -116,7 +121,9 @@ the specification must be changed.
 * A load while filtering happens at the first edge after the last output beat
   of the frame. A load in bypass happens at an edge where the previous edge
   accepted no beat and the last beat passed had ``tlast``. A beat accepted at
-  the load edge uses the new configuration.
+  the load edge uses the new configuration. In release 1.4's copy, beats pass
+  after a load that switches filtering on up to the next ``tuser`` beat, and
+  a load in that time waits for a line boundary as in bypass.
 
 Not modelled
 ------------

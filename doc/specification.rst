@@ -475,6 +475,61 @@ synthesised from the copy, and its ``[frozen]`` table keeps the base layers,
 ports, pins, pin order and outline of release 1.2's database. Its goals
 allow no cell added, removed, resized or moved.
 
+Release 1.4 change
+------------------
+
+Release 1.4 is release 1.3 with two corrections of function, made on the
+metal layers of release 1.3's final database in the same way (see *Release
+1.3 change*). The changes to the RTL, the model and the bench are the patch
+``eco/load_reset.patch``, which ``make load-reset-source`` applies to a copy
+under ``build/load_reset`` after release 1.3's patch.
+
+A load that switches filtering on no longer cuts a bypass frame in
+progress (interface, *Commit*). The stream sequencer keeps a register
+``pass_held``, and the stream is passed while ``passing`` is 1:
+
+.. code-block:: text
+
+    passing   = bypass | (pass_held & !(in_valid & in_user))
+    pass_held <= passing
+
+``passing`` takes the place of ``bypass`` in the sequencer, the load point
+and the output mux. The register that tracks an open bypass line clears
+while ``passing`` is 0, so that a load into bypass after filtering never
+waits for a line that was cut. In the layout, an ``sg13g2_a21oi_1`` of
+cluster c17 gives the inverse of ``passing`` from the existing nand of
+``in_user`` and ``in_valid`` and the active ``bypass``, the cluster's
+``sg13g2_nor2_1``, with one input on its tie, inverts it, and the cluster's
+``sg13g2_sdfrbpq_1`` is ``pass_held``. Every load of the active ``bypass``
+or of its inverse takes ``passing`` or its inverse, except the inverter
+that feeds the ``a21oi`` and the scan path. The ``sg13g2_mux2_1`` of cluster
+c18 clears the open-line register. The flop joins chain 8 ahead of
+``in_valid``'s register and takes that register's reset net.
+
+The ring reset reaches every ring segment at a ``clk_ring`` edge (interface,
+*Resets*). Each of the five clock gates of the ring latches its enable from
+a register that the synchronised ring reset clears: ``stage_move`` at the
+top and the ``shift_q`` register of each slice. With an asynchronous
+assertion, a reset that arrives within the spread of those registers'
+clock arrivals (2.228 to 2.666 ns at slow) moves some segments and holds
+the others. The second stage of the ring's reset synchroniser therefore has
+no reset: it takes the first stage's value at the next edge, and the
+reset's assertion leaves it as the release does, timed like data to every
+register and slice pin that it reaches. In the layout the flop's
+``RESET_B`` moves to the tie-high cell of the first stage's data pin, and
+no cell is added. The pixel reset keeps its asynchronous assertion. The
+gates that it decides (the slices' root gates, the column and capture
+gates of the top) hold only registers that it clears or that a frame
+writes before it reads them, so a pulse that one gate takes and another
+misses during the reset leaves nothing behind. The configuration gate
+opens during the pixel reset, and the registers behind it are cleared by
+the same reset.
+
+The table ``flow/nlm_top_load_reset/patch.tsv`` lists every pin that moves.
+The change is signed off by ``signoff/nlm_top_load_reset.toml``, whose
+``[frozen]`` table keeps the base layers, ports, pins, pin order and
+outline of release 1.3's database.
+
 Power
 -----
 

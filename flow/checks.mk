@@ -25,6 +25,8 @@ TOP_CHAINS ?= $(call folder,nlm_top,base,reports)/scan_chains.rpt
 TOP_VARS ?= $(top_objects)/vars.sh
 TOP_SPARES ?=
 CHECK_RTL ?=
+# spare flops that a change joined to the top's chains, as CHAIN=FLOPS
+SCAN_JOINED ?=
 
 # The changes on the top's metal layers, release 1.3's on release 1.2 and
 # release 1.4's on release 1.3, each with the RTL of its patched copy. They
@@ -36,7 +38,8 @@ change_checks = TOP_DB=$(call folder,nlm_top,$(1),results)/6_final.odb TOP_SIGNO
 long_flag_tables := flow/nlm_top_long_flag/patch.tsv
 load_reset_tables := $(long_flag_tables) flow/nlm_top_load_reset/patch.tsv
 long_flag_checks := $(call change_checks,long_flag,$(long_flag_tables))
-load_reset_checks := $(call change_checks,load_reset,'$(load_reset_tables)')
+# release 1.4's flop of cluster c17 joins chain 8
+load_reset_checks := $(call change_checks,load_reset,'$(load_reset_tables)') SCAN_JOINED=8=1
 
 checks_python := $(PYTHON_EXE)
 checks_odb := openroad -python -no_splash -exit
@@ -202,7 +205,8 @@ scan-shift:
 	$(checks_python) scripts/scan_shift.py --level nlm_slice --slice $(CHECK_SLICE) --slice-chains $(SLICE_CHAINS) \
 		--work $(checks_dir)/scan_slice || status=1; \
 	$(checks_python) scripts/scan_shift.py --level nlm_top --slice $(CHECK_SLICE) --top $(CHECK_TOP) \
-		--slice-chains $(SLICE_CHAINS) --top-chains $(TOP_CHAINS) --work $(checks_dir)/scan_top || status=1; \
+		--slice-chains $(SLICE_CHAINS) --top-chains $(TOP_CHAINS) $(addprefix --joined ,$(SCAN_JOINED)) \
+		--work $(checks_dir)/scan_top || status=1; \
 	exit $$status
 
 # a copy of the slice's netlist with chain 1 cut at its last flop

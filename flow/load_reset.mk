@@ -47,7 +47,7 @@ ci-early-load-reset: synth-load-reset
 
 # The window, x0 y0 x1 y1 in um, is chosen around the change's spares once
 # its table is known.
-load_reset_window ?=
+load_reset_window ?= 860 480 1540 660
 image-load-reset:
 	@test -n "$(load_reset_window)" || { echo "image-load-reset: no window, set load_reset_window to x0 y0 x1 y1 in um"; exit 1; }
 	$(call change_image,load_reset,$(load_reset_window))

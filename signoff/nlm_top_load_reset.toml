@@ -15,7 +15,7 @@ gds = "build/nlm_top/results/ihp-sg13g2/nlm_top/load_reset/6_final.gds"
 [frozen]
 start = "build/nlm_top/results/ihp-sg13g2/nlm_top/long_flag/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is taped out: the change may use the spare cells that release 1.3 left and rewire them on the metal layers only"
+reason = "release 1.2's base layers are taped out and release 1.3 is laid out on them: the change may use the spare cells that release 1.3 left and rewire them on the metal layers only"
 
 [[goal]]
 figure = "cells_added"
@@ -33,8 +33,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets of the change's table and those that the router moves aside; 0
-# fails until the stage has run and its count is recorded
+# the 16 nets of the change's table; the router moved no other net
+# (runs/load_reset_eco)
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 16
