@@ -502,9 +502,13 @@ cluster c17 gives the inverse of ``passing`` from the existing nand of
 ``sg13g2_nor2_1``, with one input on its tie, inverts it, and the cluster's
 ``sg13g2_sdfrbpq_1`` is ``pass_held``. Every load of the active ``bypass``
 or of its inverse takes ``passing`` or its inverse, except the inverter
-that feeds the ``a21oi`` and the scan path. The ``sg13g2_mux2_1`` of cluster
-c18 clears the open-line register. The flop joins chain 8 ahead of
-``in_valid``'s register and takes that register's reset net.
+that feeds the ``a21oi``, the scan path and the gate that starts a frame in
+the idle state. That gate takes ``in_valid & in_user & !bypass``, which
+equals ``in_valid & in_user & !passing``, and it lies on the path into the
+SRAMs' ``A_MEN``, which has no room for the ``a21oi``'s delay. The
+``sg13g2_mux2_1`` of cluster c18 clears the open-line register. The flop
+joins chain 8 ahead of ``in_valid``'s register, with the pixel reset and
+``scan_en`` of branches beside it.
 
 The ring reset reaches every ring segment at a ``clk_ring`` edge (interface,
 *Resets*). Each of the five clock gates of the ring latches its enable from
@@ -513,9 +517,9 @@ top and the ``shift_q`` register of each slice. With an asynchronous
 assertion, a reset that arrives within the spread of those registers'
 clock arrivals (2.228 to 2.666 ns at slow) moves some segments and holds
 the others. The second stage of the ring's reset synchroniser therefore has
-no reset: it takes the first stage's value at the next edge, and the
-reset's assertion leaves it as the release does, timed like data to every
-register and slice pin that it reaches. In the layout the flop's
+no reset: it takes the first stage's value at the next edge, so the
+assertion leaves it at a clock edge as the release does, and reaches every
+register and slice pin on the same timed path. In the layout the flop's
 ``RESET_B`` moves to the tie-high cell of the first stage's data pin, and
 no cell is added. The pixel reset keeps its asynchronous assertion. The
 gates that it decides (the slices' root gates, the column and capture
@@ -784,6 +788,14 @@ than the interface. They stay as survivors within the mutant bars.
      - Bank 0's capture register then loads at every edge, not only at the
        edge after a read. The SRAM's read data change only on a read, so the
        extra loads take the value that the register already holds.
+   * - top, release 1.4's draw
+     - ``u_slice2.run_q`` stuck at 1 at the enable of the slice's root gate
+     - The slice's clock then runs in every cycle. The top lowers
+       ``slice_run`` only after the line's last ``part_valid``, when the pin
+       registers behind the gate already hold no column or flush step, and
+       every register behind the gate that keeps state changes only on a
+       step. The open gate therefore loads the same values again, and only
+       the power differs.
    * - slice
      - ``u_window.pick_newest_q``: ``flush`` stuck at 1 in
        ``flush && flush_index == 3'd1``

@@ -33,8 +33,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the 16 nets of the change's table; the router moved no other net
+# the 17 nets of the change's table; the router moved no other net
 # (runs/load_reset_eco)
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 17
