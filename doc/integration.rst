@@ -864,6 +864,49 @@ The top's worst setup slack rises from +0.039 to +0.263 ns, because the
 buffer of c05 takes bit 0 of the comparator off the long wire that its
 ``xor2_1`` drove alone. Its worst hold slack stays +0.010 ns, on ``m_axis``.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with two corrections of function, made on the
+metal layers of release 1.3's database. A load that switches filtering on
+no longer cuts a bypass frame in progress: beats pass up to the next
+``tuser`` beat (interface, *Commit*). The ring reset reaches every ring
+segment at a ``clk_ring`` edge, so a reset that meets a shift in flight can
+no longer move some segments and hold others (interface, *Resets*). The
+ports, pins, outline, base layers and every cell stand as in releases 1.2
+and 1.3, so a chip that holds release 1.2's base layers takes release 1.4
+with new metal masks only. The slice does not change.
+
+For integration, two behaviours differ from release 1.3. Beats that arrive
+after a load that switches filtering on, before the next ``tuser`` beat,
+leave the block unchanged instead of being dropped. The ring domain enters
+reset at the first ``clk_ring`` edge after ``rst_ring_n`` falls, not at
+once, so ``clk_ring`` must run while the reset is asserted, as the
+interface already requires.
+
+The change takes four spare cells of release 1.3 and moves 27 pins:
+
+========================  =======  ==========================================================
+Cell                      Cluster  Function
+========================  =======  ==========================================================
+``sg13g2_a21oi_1``        c17      inverse of ``passing``, from ``bypass``, ``pass_held`` and
+                                   the existing nand of ``in_user`` and ``in_valid``
+``sg13g2_nor2_1``         c17      ``passing``, one input on the tie
+``sg13g2_sdfrbpq_1``      c17      ``pass_held``, on chain 8 ahead of ``in_valid``'s register
+``sg13g2_mux2_1``         c18      clears the open-line register while ``passing`` is 0
+========================  =======  ==========================================================
+
+The second stage of the ring's reset synchroniser loses its reset: its
+``RESET_B`` moves to the tie-high cell beside it, and no cell is used. The
+table of every pin is ``flow/nlm_top_load_reset/patch.tsv``. The spare
+check holds the spares of both tables (releases 1.3 and 1.4), and the scan
+shift counts one flop more on chain 8. The wires of 17 nets changed, every
+one a net of the table, and no diode or filler was added (*Release 1.4
+change on the metal layers* run record). ``make checks-load-reset``,
+``make views-load-reset`` and ``make clock-handoff-load-reset`` write the
+checks and the views of the release 1.4 top into ``build/checks_load_reset``
+and ``build/views_load_reset``.
+
 Open items
 ----------
 

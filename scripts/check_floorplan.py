@@ -102,11 +102,16 @@ def is_scan_flop(inst):
     return inst.getMaster().findMTerm("SCD") is not None
 
 
-# spare flops stay off the chains and the enable until a change uses them
+# Spare flops stay off the chains and the enable until a change takes
+# their data pin off the tie, and then they count like any other flop.
 def is_flop(inst):
     master = inst.getMaster()
-    spare = inst.getName().startswith("spare_")
-    return master.findMTerm("CLK") is not None and master.findMTerm("D") is not None and not spare
+    if master.findMTerm("CLK") is None or master.findMTerm("D") is None:
+        return False
+    if not inst.getName().startswith("spare_"):
+        return True
+    data = inst.findITerm("D").getNet()
+    return data is not None and not re.fullmatch(r"spare_c\d+_low_\d+", data.getName())
 
 
 def clock_root(iterm):

@@ -120,7 +120,8 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 The test command is `bash .ci/run`. It runs the model's unit tests, the
 lock, design, bench and mutant checks of both levels, the same tests and
 checks on the patched copies of the sources of releases 1.3 and 1.4, the
-slice's flow through global placement with its constraint and supply checks,
+ring reset spread bench on release 1.4 and its failing case on release 1.3,
+the slice's flow through global placement with its constraint and supply checks,
 the early sign-off of both levels and of both changes, and the floorplan
 check with its failing case.
 
@@ -141,6 +142,7 @@ check with its failing case.
 | `make spares`, `make spares-bad` | the spare cells of both levels: mix, ties, supplies, clock pins and distance to every register |
 | `make checks-long-flag`, `make checks-long-flag-bad`, `make views-long-flag` | the same checks, faulty inputs and hand-off views on the release 1.3 change's top; `spares-long-flag-bad` sees the spare check refuse the changed top without its table and with a wrong row |
 | `make checks-load-reset`, `make checks-load-reset-bad`, `make views-load-reset` | the same on the release 1.4 change's top, whose spare check takes the tables of both releases |
+| `make ring-spread`, `make ring-spread-bad` | release 1.4's RTL with slice 3 taking the ring reset 2 ns late while shifts are in flight, and the same bench seeing release 1.3's segments fall out of line |
 | `make synth-slice DIST_BITS=6` | trial synthesis in a variant of its own |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `make check-floorplan-top`, `make floorplan-targets` | hold the placed top, and the final top in `make checks`, to the frozen outline, the pin sides, macros and keep-outs, and the ten chains traced through the slices |
