@@ -13,9 +13,11 @@ merged into its GDS. The behaviour at the ports is given in the
 *Tongatapu-NLM specification*.
 
 Release 1.3 is release 1.2 with one change of function made on the metal
-layers (see *Release 1.3*). Release 1.2 added the spare cells of both
-levels and a gap between the two SRAMs of each bank, and changed the views
-as described under *Views*. The slice is the same in both releases.
+layers (see *Release 1.3*), and release 1.4 is release 1.3 with two
+corrections made the same way (see *Release 1.4*). Release 1.2 added the
+spare cells of both levels and a gap between the two SRAMs of each bank,
+and changed the views as described under *Views*. The slice is the same in
+all three releases.
 
 The figures of timing, clock arrival, IR drop and power in these notes, and
 the digests, are release 1.3's unless the text names another release or
@@ -29,7 +31,10 @@ one of them passed. The seventh clean-checkout run (*Clean-checkout runs of
 make signoff*, one uninterrupted ``make signoff`` of commit ``7a9e152``)
 gave the same databases, sign-off figures and project checks, and views
 equal file for file but for the date line of the parasitics. Release 1.2's digests are given beside
-release 1.3's, as the base of the change.
+release 1.3's, as the base of the change. Release 1.4 changes 17 nets of
+release 1.3 and no cell, and its own figures and digests, from the eighth
+clean-checkout run, are given under *Release 1.4*. The other tables were
+not written again for it.
 
 Views
 -----
@@ -965,6 +970,14 @@ signoff``.
   drops when it reads back its own netlist, are not compared. The run is
   not part of ``make signoff``, since the extraction of the top takes about
   50 minutes. No LVS of the hand-off netlists has been run.
+- Release 1.4's tests of its two corrections are bench runs on RTL and,
+  for the reset, a second bench in which one slice takes the ring reset
+  late (*Release 1.4 tests before and after the change* run record). That
+  bench runs on RTL only. The assertion of the ring reset on the routed
+  top was timed by hand at the slow corner only (*Release 1.4 change on the
+  metal layers*). A fault that let the open-line register or the load point
+  follow ``bypass`` in place of ``passing`` would shift a load made while
+  beats still pass by less than a line, and no test aims at it.
 - The slice's abstract carries no antenna areas, so the top's router and
   antenna check, and the ``test_mode`` pin of the top's abstract, do not
   count the gates that a top net reaches inside the slices. On the merged

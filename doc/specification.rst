@@ -168,7 +168,7 @@ segments, the active configuration and idle pipeline stages.
 Scan
 ~~~~
 
-Every flop is a scan flop, and the SRAMs are outside the chains. The spare
+Every flop is a scan flop, and the SRAMs are outside the chains. Unused spare
 flops stay off the chains (see *Spare cells*). The top has
 ten chains: 0 to 7 through the slices' two pixel-clock chains each, 8 through
 the top's pixel-clock flops and 9 through the ring-clock flops of the top and

@@ -111,6 +111,22 @@ patched copy, the bench, coverage (99.4% lines, 99.2% branches), mutants
 (93.3% and 75.0%), gate-level simulation, ``electrical``, ``slack``,
 ``antenna`` and ``routing``. Setup slack is +0.253 ns at slow, on
 ``u_line_memory.g_bank[0].u_sram.u_narrow/A_MEN``, and hold slack
-+0.010 ns at fast, on ``m_axis`` as in release 1.3. Release 1.3's worst
-path, into the status flags at +0.263 ns, is unchanged, and the flat
-timing of ``make checks-load-reset`` gives the same +0.253 / +0.010 ns.
++0.010 ns at fast, on ``m_axis`` as in release 1.3. That path ends the idle
+state's frame start, and the nand of ``in_user`` and ``in_valid`` on it now
+also drives the ``a21oi`` 130 um away. Release 1.3's worst path, into the
+status flags, keeps its +0.263 ns. The flat timing of ``make
+checks-load-reset`` gives the same +0.253 / +0.010 ns in ``func`` and
++2.480 / +0.030 ns in ``shift``.
+
+Endpoints of the change (``scripts/endpoint_slack.tcl`` on the sign-off's
+own timing views, setup at slow and hold at fast):
+
+==============================================  ============  ============
+Endpoint                                        Setup, slow   Hold, fast
+==============================================  ============  ============
+``u_ring_ctrl.u_config.status_flags[2]``        +0.263 ns     +0.419 ns
+``u_ring_ctrl.u_config.status_flags[1]``        +0.294 ns     +0.374 ns
+``u_stream_in.bypass_open``                     +2.783 ns     +0.490 ns
+``spare_c17_sdfrbpq_1_0`` (``pass_held``)       +4.260 ns     +0.628 ns
+``u_stream_in.in_valid``, scan data pin         +7.324 ns     +0.175 ns
+==============================================  ============  ============

@@ -28,3 +28,5 @@ merged_lvs_slice,nlm_slice,LVS of the slice's GDS (make merged-lvs),,,,,,,192db0
 merged_lvs_1_2,nlm_top,LVS of the merged GDS (make merged-lvs),,,,,,,192db0a,"release 1.2: PASS, 110 of 110 circuits, 55,550 nets and 41,118 instances matched, SRAMs at their pins (kit's SRAM GDS does not match its CDL in RSC_IHPSG13_CDLYX1_DUMMY and RSC_IHPSG13_WLDRVX8); extraction 2,959 s; merged-lvs-bad refused two nets swapped at an SRAM"
 merged_lvs_1_3,nlm_top_long_flag,LVS of the merged GDS (make merged-lvs),,,,,,,192db0a,"release 1.3: PASS, 110 of 110 circuits, 55,550 nets and 41,118 instances matched, SRAMs at their pins; extraction 2,986 s"
 release_run_7,all,signoff (clean checkout),0.263,0.000,0.010,0,0,219693,7a9e152,"release 1.3, one uninterrupted make signoff PASS in 6,842 s: SIGNOFF PASS nlm_slice, nlm_top and nlm_top_long_flag with release bars, every project check on both tops, views of both tops; digests equal the sixth run; every faulty input refused"
+load_reset_trial_1,nlm_top_load_reset,metal-only change (trial),-1.526,-14.440,,0,0,219693,e54a708,"every load of bypass on passing: in_valid to the SRAMs' A_MEN through the new a21oi misses at 16 endpoints; fanout 9 on the flop's reset and scan_en branches (limit 8); extracted parasitics of the sign-off, slow"
+load_reset_eco,nlm_top_load_reset,metal-only change,0.253,0.000,0.010,0,0,219693,4b6cefd,"release 1.4 change on release 1.3's database: four spares (c17, c18) and the ring synchroniser's reset pin on a tie-high, 27 pins moved, 17 nets rerouted, no cell added, removed, resized or moved; sign-off checks that could run without the slice's folder pass (runs/load_reset_eco)"

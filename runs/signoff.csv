@@ -35,6 +35,24 @@ nlm_top,setup_slack_ns,0.03911
 nlm_top,synth_cells,7389
 nlm_top,timed_endpoints,9568
 nlm_top,wire_length_um,1.24888e+06
+nlm_top_load_reset,bench_cycles,47737
+nlm_top_load_reset,bench_latency_cycles,27
+nlm_top_load_reset,bench_mpixel_per_s,120.005
+nlm_top_load_reset,bench_workload_end_ns,397792
+nlm_top_load_reset,bench_workload_start_ns,43993.3
+nlm_top_load_reset,cell_area_um2,219693
+nlm_top_load_reset,core_area_um2,4.88427e+06
+nlm_top_load_reset,die_area_um2,4.94491e+06
+nlm_top_load_reset,excepted_endpoints,728
+nlm_top_load_reset,exceptions,15
+nlm_top_load_reset,hold_slack_ns,0.009712
+nlm_top_load_reset,max_delays_ns,8
+nlm_top_load_reset,period_ns,8.333
+nlm_top_load_reset,power_mw,94.0392
+nlm_top_load_reset,setup_slack_ns,0.252978
+nlm_top_load_reset,synth_cells,7368
+nlm_top_load_reset,timed_endpoints,9573
+nlm_top_load_reset,wire_length_um,1.25211e+06
 nlm_top_long_flag,bench_cycles,47737
 nlm_top_long_flag,bench_latency_cycles,27
 nlm_top_long_flag,bench_mpixel_per_s,120.005
