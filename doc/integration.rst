@@ -912,6 +912,30 @@ change on the metal layers* run record). ``make checks-load-reset``,
 checks and the views of the release 1.4 top into ``build/checks_load_reset``
 and ``build/views_load_reset``.
 
+Release 1.4's figures, from its sign-off and project checks on the working
+build, whose database the eighth clean-checkout run built again with the
+same digest:
+
+==========================================  =====================  =====================
+Figure                                      Release 1.3            Release 1.4
+==========================================  =====================  =====================
+top ``6_final.odb`` (SHA-256, 16 digits)    09c99c1578a14b08       9bd77d4d3f7fe5ed
+``nlm_top/nlm_top.gds`` of the views        49b747a4d32317dc       4752d212e9890650
+``nlm_top/nlm_top.v`` of the views          326a6c44ebf2174c       9975f25b4257539e
+setup slack at slow, sign-off and flat      +0.263 ns              +0.253 ns
+hold slack at fast, sign-off and flat       +0.010 ns              +0.010 ns
+flat setup / hold in ``shift``              +2.483 / +0.030 ns     +2.480 / +0.030 ns
+``clk_pix`` insertion and skew at slow      3.310 / 0.501 ns       3.310 / 0.501 ns
+static IR drop, both levels                 0.175% / 0.211%        0.175% / 0.211%
+power on the workload                       94.04 mW               94.04 mW
+==========================================  =====================  =====================
+
+Release 1.4's worst setup path runs from ``in_valid`` into ``A_MEN`` of
+bank 0's narrow SRAM, through the idle state's frame start, whose nand now
+also drives the new ``a21oi``. The status flags keep release 1.3's
++0.263 ns. The abstract and the constraints of the views are release
+1.3's, file for file.
+
 Open items
 ----------
 
@@ -960,7 +984,7 @@ signoff``.
   the maximal rule set alone takes over an hour on the merged layout. The
   sign-off DRC, LVS and IR analysis of the top treat the slices and SRAMs
   as black boxes, each slice judged by its own run.
-- The merged GDS of releases 1.2 and 1.3, and the slice's GDS alone, match
+- The merged GDS of releases 1.2, 1.3 and 1.4, and the slice's GDS alone, match
   netlists written from the routed databases under the kit's KLayout LVS
   deck (``make merged-lvs``; *LVS of the merged top* run record). The
   kit's SRAM layout does not match the kit's own SRAM netlist under that

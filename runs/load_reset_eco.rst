@@ -104,7 +104,11 @@ Pin                                               Latest         Earliest       
 Sign-off
 --------
 
-On the working build every check that could run passed: ``frozen`` with
+Once the slice's sign-off folder existed, ``signoff run
+signoff/nlm_top_load_reset.toml --record`` on the working build gave
+``SIGNOFF PASS nlm_top_load_reset: 31 passed; not applicable: rebuilt,
+faults, record`` and wrote the change's row of ``runs/signoff.csv``. In
+the first pass every check that could run had passed: ``frozen`` with
 ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
 at 0 and ``nets_rerouted`` at 17, ``equiv`` and ``rtl`` against the
 patched copy, the bench, coverage (99.4% lines, 99.2% branches), mutants

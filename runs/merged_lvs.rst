@@ -211,3 +211,18 @@ Not judged
   purges.
 - The run is not part of ``make signoff``, so a later change of either
   level's layout needs ``make merged-lvs`` again.
+
+Release 1.4
+-----------
+
+``make merged-lvs GDS=build/nlm_top/results/ihp-sg13g2/nlm_top/load_reset/6_final.gds
+LVS_THREADS=1`` ran on the working build of commit ``4b6cefd``, whose
+release 1.4 database (``9bd77d4d3f7fe5ed``) is that of the eighth release
+run. The extraction took 5,254 s beside the release run. The summary::
+
+    NLM_TOP                              Match        12,858        0    13,027     67  -
+    NLM_SLICE                            Match        27,695        0    27,599    150  -
+    110 of 110 circuits match; over all circuits 55,550 nets matched and 0 unmatched, 1,148 devices matched and 0 unmatched, 41,118 instances matched and 0 unmatched
+    merged lvs: PASS (6_final.gds of nlm_top/load_reset)
+
+The counts equal those of releases 1.2 and 1.3.

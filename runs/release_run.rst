@@ -595,3 +595,77 @@ This is the run that release 1.3 rests on. ``make merged-decks`` and ``make
 merged-lvs`` are not part of ``make signoff``. They ran on the working
 build, whose GDS files have the digests above (*DRC of the merged top*,
 *LVS of the merged top*).
+
+Eighth run, commit d8ae5c9 (release 1.4)
+----------------------------------------
+
+A clone under ``/var/cache`` with its own empty ``build/`` and the
+specification's lock beside it, started at commit ``d8ae5c9`` at 15:19:41
+UTC with an empty ``HOME`` and eight threads. A first start at ``4b6cefd``
+was stopped after 20 minutes, in the slice's routing, because the
+floorplan check of the working build counted release 1.4's chained spare
+flop as one flop too many (``FAIL scan: 1484 of 1483 scan flops on a
+chain``). ``d8ae5c9`` holds the fix.
+
+=======================================================  ===========
+Result                                                   Written (UTC)
+=======================================================  ===========
+slice ``6_final.odb``                                    15:42
+slice sign-off with release bars                         15:51
+release 1.2 top ``6_final.odb``                          16:40
+release 1.2 top sign-off with release bars               16:53
+release 1.3 sign-off with release bars                   17:11
+release 1.4 ``6_final.odb``                              17:22
+release 1.4 sign-off with release bars                   17:35
+=======================================================  ===========
+
+Verdicts::
+
+    SIGNOFF PASS nlm_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS nlm_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS nlm_top_long_flag: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF FAIL nlm_top_load_reset (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+    checks: PASS
+
+The release 1.4 sign-off failed only on ``record``::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for nlm_top_load_reset: run once with --record, and commit it
+
+The row was written by ``signoff run signoff/nlm_top_load_reset.toml
+--record`` on the working build, whose release 1.4 database has the same
+digest (``SIGNOFF PASS nlm_top_load_reset: 31 passed; not applicable:
+rebuilt, faults, record``), and committed as ``1a9d157``. The clone took
+that commit, which changes no input of any stage, and the same sign-off
+ran again with the release bars on the clone's build, into a folder of its
+own, and passed::
+
+    SIGNOFF PASS nlm_top_load_reset: 32 passed; not applicable: rebuilt, faults.
+
+Digests (first 16 hexadecimal digits of SHA-256) equal those of the
+seventh run and of the working build: release 1.2's top
+``a81e703a491d8cff``, release 1.3 ``09c99c1578a14b08``, the slice
+``6804cf8ff13f00f4``. Release 1.4's ``6_final.odb`` is
+``9bd77d4d3f7fe5ed`` in the clone and in the working build. The release 1.4
+stage printed the working build's counts::
+
+    metal_eco: 27 pins moved, 4 nets created, 17 nets touched
+    metal_eco: 35 nets beyond the table's given their start wires back, 0 kept as routed
+    metal_eco: 17 nets with changed wires, 0 of them beyond the table's nets
+    metal_eco: 0 cells added
+    metal_eco: 0 cells removed
+    metal_eco: 0 cells resized
+    metal_eco: 0 cells moved
+
+Sign-off figures of release 1.4: setup +0.253 ns at slow, hold +0.010 ns
+at fast, power on the workload 94.04 mW, 17 nets rerouted, no cell added,
+removed, resized or moved.
+
+After the sign-off runs, ``make signoff`` went on in the clone with the
+project's checks: ``checks: PASS`` (release 1.2's top) and
+``checks-long-flag: PASS`` (release 1.3). The checks of release 1.4, the
+clock hand-off and views of the three tops and the faulty inputs had not
+finished when this record was written, so release 1.4 does not yet rest on
+one uninterrupted ``make signoff``. On the working build the same checks,
+views and faulty inputs of release 1.4 passed (*Release 1.4 change on the
+metal layers*).

@@ -16,34 +16,53 @@ bank columns.
 
 ## Status
 
-Release 1.3 is release 1.2 with one change of function made on the metal
-layers alone: beat W - 1 of a later line without `tlast` sets the `long`
-error flag and no longer `width` (interface, *Stream errors*). The change
-takes six of release 1.2's spare cells and reroutes 22 nets. No cell was
-added, removed, resized or moved, and the base layers, ports, pins and
+Release 1.4 is release 1.3 with two corrections of function, made on the
+metal layers alone. A load that switches filtering on no longer cuts a
+bypass frame in progress: beats pass up to the next `tuser` beat
+(interface, *Commit*). The ring reset reaches every ring segment at a
+`clk_ring` edge, so a reset that meets a shift in flight can no longer move
+some segments and hold others (interface, *Resets*). The change takes four
+of release 1.3's spare cells, puts the ring synchroniser's second stage on
+the tie-high cell beside it, moves 27 pins and reroutes 17 nets. No cell
+was added, removed, resized or moved, and the base layers, ports, pins and
 outline are release 1.2's. The slice is unchanged. The specification's
-*Release 1.3 change* section and the integration notes' *Release 1.3*
-section describe it, and `runs/long_flag_eco` records it.
+*Release 1.4 change* section and the integration notes' *Release 1.4*
+section describe it, `runs/load_reset_eco` records the layout and
+`runs/load_reset_bench` the tests, each failing on release 1.3 and passing
+on release 1.4. Release 1.4 starts from release 1.3's database, so
+release 1.3's stage and patch stay in the build and none has fallen out
+of use.
 
-Release 1.3 is recorded from one uninterrupted clean-checkout `make
-signoff` of commit `7a9e152` (`runs/release_run`, seventh run), whose flow
-is that of `fe95464`. From an empty build and an empty `HOME` at eight
-threads it built the slice, release 1.2's top and the change in 6,842 s,
-and gave SIGNOFF PASS with the release bars for the slice, release 1.2's
-top and the change (`nlm_top_long_flag`). Every project check passed on
-both tops, flat timing included, and the hand-off views of both tops were
-written and read back. Every faulty input was refused on the same build.
-Its databases and GDS files have the digests of the sixth run and of the
-working build. `signoff/pending` is empty.
+Release 1.4 is signed off on the working build of commit `4b6cefd`
+(flow of `d8ae5c9` for the project's checks): `SIGNOFF PASS
+nlm_top_load_reset` with the release bars' checks, 31 passed and recorded
+in `runs/signoff.csv`, and every project check on the release 1.4 top
+passed there (`make checks-load-reset`, `make clock-handoff-load-reset`,
+`make views-load-reset`), and `make checks-load-reset-bad` and `make
+eco-load-reset-bad` refused their faulty inputs, as did `make views-load-reset-bad` and `make clock-handoff-load-reset-bad`. Its database is the same, digest for digest, in
+the eighth clean-checkout run (`runs/release_run`), which started at commit
+`d8ae5c9`. That run gave SIGNOFF PASS with the release bars for the slice,
+release 1.2's top and release 1.3. Its release 1.4 sign-off passed every
+check but `record`, since `runs/signoff.csv` had no row for release 1.4
+yet. Once the row was committed (`1a9d157`), the same sign-off ran again on
+that run's build with the release bars, and passed (`SIGNOFF PASS nlm_top_load_reset: 32 passed`). The run had not finished its
+project checks, views and faulty inputs when this commit was written
+(`runs/release_run`, eighth run, says how far it came), so release 1.4 is
+not yet recorded from one uninterrupted clean-checkout `make signoff`.
+`signoff/pending` is empty.
 
 CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
-commits `7773e07`, `fe95464` and `df3846c`, 14 passed and 0 failed each.
+commit `d8ae5c9`, 21 passed and 0 failed, in 27 minutes beside the
+release run. The later commits change documents, run records and the
+recorded sign-off figures only.
 
-The figures below come from the seventh run unless a
-row names another run. The RTL of release 1.2 is frozen at commit
-`0bcbbca`, and release 1.3's changes to it are the patch
-`eco/long_flag.patch`. The outline is fixed at 2,959.68 by 1,670.76 um
-(4.945 mm2), derived in the specification's Floorplan section.
+The figures below come from the seventh run for the slice and releases
+1.2 and 1.3, and from the working build of release 1.4 (equal in the eighth
+run's sign-off), unless a row names another run. The RTL of release 1.2 is frozen at commit `0bcbbca`, and the changes
+of releases 1.3 and 1.4 to it are the patches `eco/long_flag.patch` and
+`eco/load_reset.patch`, applied in that order. The outline is fixed at
+2,959.68 by 1,670.76 um (4.945 mm2), derived in the specification's
+Floorplan section.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -51,46 +70,49 @@ row names another run. The RTL of release 1.2 is frozen at commit
 | latency, input (x+3, y+3) to output (x, y) | 30 cycles | 27 (24 inside the frame) | bench `workload` (RTL), `runs/release_run` |
 | slice sign-off, release bars | SIGNOFF PASS | PASS, 29 checks | `runs/release_run` |
 | release 1.2 top sign-off, release bars | SIGNOFF PASS | PASS, 31 checks | `runs/release_run` |
-| release 1.3 change sign-off, release bars | SIGNOFF PASS | PASS, 32 checks (frozen, equivalence and RTL against the patched copy) | `runs/release_run`, `runs/long_flag_eco` |
-| change on the metal layers | no cell added, removed, resized or moved | 0, 0, 0, 0; 6 spares used, 22 nets rerouted | sign-off `frozen`, `runs/long_flag_eco` |
-| test of the change | fails on release 1.2, passes on the copy | `errors_line` runs fail on release 1.2's RTL, every run passes on the copy | `runs/long_flag_bench` |
+| release 1.3 sign-off, release bars | SIGNOFF PASS | PASS, 32 checks (frozen, equivalence and RTL against the patched copy) | `runs/release_run`, `runs/long_flag_eco` |
+| release 1.4 sign-off, release bars | SIGNOFF PASS | PASS, 32 checks (frozen against release 1.3, equivalence and RTL against the patched copy) | `runs/release_run`, `runs/load_reset_eco` |
+| changes on the metal layers | no cell added, removed, resized or moved | 0, 0, 0, 0 in both; release 1.3 6 spares, 22 nets rerouted; release 1.4 4 spares and a tie, 17 nets rerouted | sign-off `frozen`, `runs/long_flag_eco`, `runs/load_reset_eco` |
+| tests of the changes | fail on the release before, pass on the copy | 1.3: `errors_line` runs fail on release 1.2's RTL; 1.4: `bypass`, `reset_ring`, `reset_both` and the ring reset spread bench fail on release 1.3's RTL; every run passes on its copy | `runs/long_flag_bench`, `runs/load_reset_bench` |
 | slice setup / hold slack, sign-off | 0 | +0.232 / +0.052 ns | `runs/release_run` |
-| top setup / hold slack, sign-off | 0 | release 1.3 +0.263 / +0.010 ns (release 1.2 +0.039 / +0.010 ns) | `runs/release_run` |
-| flat setup / hold slack, both levels, func | 0 | release 1.3 +0.263 / +0.010 ns (release 1.2 +0.039 / +0.010 ns) | `make flat-timing`, `make checks-long-flag`, `runs/release_run` |
-| flat setup / hold slack, both levels, shift | 0 | +2.483 / +0.030 ns | `make flat-timing`, `runs/release_run` |
+| top setup / hold slack, sign-off | 0 | release 1.4 +0.253 / +0.010 ns (1.3 +0.263 / +0.010, 1.2 +0.039 / +0.010 ns) | `runs/release_run` |
+| flat setup / hold slack, both levels, func | 0 | release 1.4 +0.253 / +0.010 ns (1.3 +0.263 / +0.010, 1.2 +0.039 / +0.010 ns) | `make flat-timing`, `make checks-load-reset`, `runs/release_run` |
+| flat setup / hold slack, both levels, shift | 0 | release 1.4 +2.480 / +0.030 ns (1.2 and 1.3 +2.483 / +0.030 ns) | `make flat-timing`, `runs/release_run` |
 | die area, slice / top | 711,700 / 4,945,000 um2 | 711,611 / 4,944,914 um2 | sign-off goals, `runs/release_run` |
 | slice utilisation | 58 +- 2% | 59.2% routed, spares in | `make floorplan-final`, `runs/release_run` |
 | spare cells, slice / top | about 2% of cell area, every register within 150 um | 8,237 um2 (2.01%), farthest 128.1 um / 6,046 um2 (2.75%), farthest 147.7 um | `make spares`, `runs/release_run` |
 | DRC and LVS, both levels | clean | clean | `runs/release_run` |
-| kit antenna deck with and without diode credit, merged top GDS | ratio 200 (220 without credit) | no item in release 1.2 or 1.3; largest ratio 189.3 | `make merged-decks`, `runs/antenna_strict` |
-| DRC of the merged top GDS, every sign-off deck | clean | only the kit's 5,120 off-grid pin vertices inside its SRAMs, in release 1.2 and 1.3 | `make merged-decks`, `runs/merged_drc` |
-| LVS of the merged top GDS, kit's KLayout deck | match | releases 1.2 and 1.3 and the slice match, 110 of 110 circuits at the top, 0 unmatched; SRAMs judged at their pins | `make merged-lvs`, `runs/merged_lvs` |
+| kit antenna deck with and without diode credit, merged top GDS | ratio 200 (220 without credit) | no item in release 1.2 or 1.3; largest ratio 189.3; not run on release 1.4 | `make merged-decks`, `runs/antenna_strict` |
+| DRC of the merged top GDS, every sign-off deck | clean | only the kit's 5,120 off-grid pin vertices inside its SRAMs, in release 1.2 and 1.3; not run on release 1.4 | `make merged-decks`, `runs/merged_drc` |
+| LVS of the merged top GDS, kit's KLayout deck | match | releases 1.2, 1.3 and 1.4 and the slice match, 110 of 110 circuits at the top, 0 unmatched; SRAMs judged at their pins | `make merged-lvs`, `runs/merged_lvs` |
 | static IR drop, both levels | 3% per rail | 0.175% VDD, 0.211% VSS | `make ir-sum`, `runs/release_run` |
 | clk_pix insertion, both levels, slow with derates | 4.6 ns | 3.310 ns | `make clock-report`, `runs/release_run` |
 | clk_pix skew, both levels, slow with derates | 0.6 ns | 0.501 ns (0.268 at fast) | `make clock-report`, `runs/release_run` |
 | hold buffers | 8% of cell area | slice 0.41%, top 3.80% | `make hold-share`, `runs/release_run` |
 | channels between slices | 40 um | 39.84 um each | `make floorplan-final`, `runs/release_run` |
-| power on the workload | | 94.0 mW (slices 17.06 mW each) | `runs/release_run` |
+| power on the workload | | 94.0 mW in releases 1.2 to 1.4 (slices 17.06 mW each) | `runs/release_run` |
 | cells | about 78,000 planned | 24,625 a slice and 7,389 at the top synthesised (105,889) | specification, Cell counts |
-| mutants caught | 85% and 70% | top 29/30 and 15/20, slice 28/30 and 16/20 | sign-off `mutants`, `runs/release_run` |
-| coverage | 90% lines and branches | top 99.4% and 99.1%, slice 100% and 100% | sign-off `coverage`, `runs/release_run` |
+| mutants caught | 85% and 70% | top 29/30 and 15/20 (release 1.4's draw 28/30 and 15/20), slice 28/30 and 16/20 | sign-off `mutants`, `runs/release_run` |
+| coverage | 90% lines and branches | top 99.4% and 99.1% (release 1.4 99.4% and 99.2%), slice 100% and 100% | sign-off `coverage`, `runs/release_run` |
 
-Closed in release 1.3, beside the change itself: the worst top setup path
-of release 1.2 is traced (`runs/top_setup_trace`: the column comparator
-spans the clock gap on 2.1 mm of wire, and its fall from +0.143 to +0.039
-ns between the fourth and fifth runs is the routing's coupling on that
-path), and the change's buffer on bit 0 of that comparator takes the top
-to +0.263 ns. The rise of the `clk_pix` skew from 0.457 to 0.501 ns is
-traced (`runs/clock_skew_trace`). `make check-floorplan-top` holds the
-frozen outline and the chains through the slices, and runs in `make
-checks` as `floorplan-targets`. The top's GDS holds each cell once, with
-its flattened layout unchanged (`runs/gds_merge`). Every sign-off DRC deck and the kit's antenna deck, with and without its diode credit, ran on the merged GDS of releases 1.2 and 1.3, where the slices' gates are drawn (`make merged-decks`): the DRC decks find only the kit's 5,120 off-grid pin vertices inside its SRAMs, and the antenna decks find nothing (`runs/merged_drc`, `runs/antenna_strict`). Every
-project check refuses its faulty input on the seventh run's own build
-(`make checks-bad`, `make checks-long-flag-bad`, `make eco-long-flag-bad`,
-`make views-bad`, `make views-long-flag-bad`, `make clock-handoff-bad` and
-`make clock-handoff-long-flag-bad`). The integration notes' tables of
-timing, clock arrival, power and digests give release 1.3's figures, with
-release 1.2's digests beside them.
+Closed in release 1.4, beside the corrections: the interface's rules for
+the stream errors at the edges of a frame, the commit's request and
+`ring_busy`, the first beat passed after a load into bypass, and the
+slice's `col_first`, `part_valid` and `cfg_load` say what the design does,
+and the reference model sets `height` alone for an early beat after the
+last line. The floorplan check counts a spare flop that a change has put to
+use like any other flop. Every project check refused its faulty input on
+release 1.4's working build (`make checks-load-reset-bad`, `make
+eco-load-reset-bad`, `make ring-spread-bad`) and, for releases 1.2 and 1.3,
+on the seventh run's build. Release 1.3's closures stand:
+its worst setup path traced (`runs/top_setup_trace`), the skew's rise
+traced (`runs/clock_skew_trace`), the frozen outline held by `make
+floorplan-targets`, each cell once in the top's GDS (`runs/gds_merge`), and
+every sign-off DRC deck and the kit's antenna decks run on the merged GDS
+of releases 1.2 and 1.3 (`runs/merged_drc`, `runs/antenna_strict`). The
+integration notes' tables of timing, clock arrival and power give release
+1.3's figures. Release 1.4's own figures and digests are in their *Release
+1.4* section.
 
 Open: nothing is listed in `signoff/pending`. Weaknesses that pass their
 limits with little to spare are listed in the integration notes' *Open
@@ -101,13 +123,17 @@ farthest from a spare cluster (147.7 of 150 um). The top's spares take
 that may change the base layers, since a metal-only release leaves the
 tree's cells and the slice as they are: the clock trim that would narrow
 the skew (about 0.46 ns by arithmetic, not built), and antenna areas in the
-slice's abstract.
-The merged GDS of releases 1.2 and 1.3, where the slices and SRAMs are
-drawn, matches a netlist written from the routed databases under the kit's
-KLayout LVS deck (`make merged-lvs`, `runs/merged_lvs`). The kit's SRAM
-layout does not match the kit's own SRAM netlist under that deck, in two of
-its cells, so the SRAMs are judged at their pins and their insides are not
-compared.
+slice's abstract. Release 1.4's ring reset bench with one late segment runs
+on RTL only, and the ring reset's assertion on the routed top was timed by
+hand at the slow corner only. A fault that moved a load made while beats
+still pass by less than a line would escape the tests. The merged DRC and
+antenna decks were not run on release 1.4's GDS.
+The merged GDS of releases 1.2, 1.3 and 1.4, where the slices and SRAMs
+are drawn, matches a netlist written from the routed databases under the
+kit's KLayout LVS deck (`make merged-lvs`, `runs/merged_lvs`). The kit's
+SRAM layout does not match the kit's own SRAM netlist under that deck, in
+two of its cells, so the SRAMs are judged at their pins and their insides
+are not compared.
 
 ## Tools
 
