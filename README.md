@@ -33,23 +33,25 @@ on release 1.4. Release 1.4 starts from release 1.3's database, so
 release 1.3's stage and patch stay in the build and none has fallen out
 of use.
 
-Release 1.4 is signed off on the working build of commit `4b6cefd`
-(flow of `d8ae5c9` for the project's checks): `SIGNOFF PASS
-nlm_top_load_reset` with the release bars' checks, 31 passed and recorded
-in `runs/signoff.csv`, and every project check on the release 1.4 top
-passed there (`make checks-load-reset`, `make clock-handoff-load-reset`,
-`make views-load-reset`), and `make checks-load-reset-bad` and `make
-eco-load-reset-bad` refused their faulty inputs, as did `make views-load-reset-bad` and `make clock-handoff-load-reset-bad`. Its database is the same, digest for digest, in
-the eighth clean-checkout run (`runs/release_run`), which started at commit
-`d8ae5c9`. That run gave SIGNOFF PASS with the release bars for the slice,
-release 1.2's top and release 1.3. Its release 1.4 sign-off passed every
-check but `record`, since `runs/signoff.csv` had no row for release 1.4
-yet. Once the row was committed (`1a9d157`), the same sign-off ran again on
-that run's build with the release bars, and passed (`SIGNOFF PASS nlm_top_load_reset: 32 passed`). The run had not finished its
-project checks, views and faulty inputs when this commit was written
-(`runs/release_run`, eighth run, says how far it came), so release 1.4 is
-not yet recorded from one uninterrupted clean-checkout `make signoff`.
-`signoff/pending` is empty.
+Release 1.4 is signed off on the working build of commit `4b6cefd`:
+`SIGNOFF PASS nlm_top_load_reset` (31 passed, the figures recorded in
+`runs/signoff.csv`). Every project check on the release 1.4 top passed on
+that build (`make checks-load-reset`, with `floorplan-targets` run again
+after the fix of `d8ae5c9`, `make clock-handoff-load-reset` and `make
+views-load-reset`), and `make checks-load-reset-bad`, `make
+eco-load-reset-bad`, `make views-load-reset-bad` and `make
+clock-handoff-load-reset-bad` refused their faulty inputs.
+
+The eighth clean-checkout run (`runs/release_run`) started at commit
+`d8ae5c9` and built the same databases, digest for digest. It gave SIGNOFF
+PASS with the release bars for the slice, release 1.2's top and release
+1.3. Its release 1.4 sign-off failed only on `record`, because
+`runs/signoff.csv` had no row for release 1.4 yet. With the row committed
+(`1a9d157`), the same sign-off ran again on that run's build with the
+release bars and passed (`SIGNOFF PASS nlm_top_load_reset: 32 passed`).
+The run had not finished its project checks, views and faulty inputs when
+this commit was written, so release 1.4 does not yet rest on one
+uninterrupted clean-checkout `make signoff`. `signoff/pending` is empty.
 
 CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
 commit `d8ae5c9`, 21 passed and 0 failed, in 27 minutes beside the
@@ -58,7 +60,8 @@ recorded sign-off figures only.
 
 The figures below come from the seventh run for the slice and releases
 1.2 and 1.3, and from the working build of release 1.4 (equal in the eighth
-run's sign-off), unless a row names another run. The RTL of release 1.2 is frozen at commit `0bcbbca`, and the changes
+run's sign-off), unless a row names another run. The RTL of release 1.2
+is frozen at commit `0bcbbca`, and the changes
 of releases 1.3 and 1.4 to it are the patches `eco/long_flag.patch` and
 `eco/load_reset.patch`, applied in that order. The outline is fixed at
 2,959.68 by 1,670.76 um (4.945 mm2), derived in the specification's
