@@ -345,8 +345,8 @@ through a two-stage synchroniser and performs the load:
   frame at once with an error. In bypass, and while beats still pass after a
   load that switched filtering on, it is a cycle in which no beat was
   accepted at the previous edge and no line is open (the last beat passed had
-  ``tlast``, or none has passed since the last reset or load). The commit
-  therefore never waits for a stream that has stopped.
+  ``tlast``, or none has passed since the last reset or load). With no
+  stream running, as at bring-up, the load therefore happens at once.
 * At the load the active configuration of the top (``bypass``,
   ``frame_height``) and of all four slices (``strength``, ``start``,
   ``slope``) is copied from the ring, all in the same frame. The six status
