@@ -661,11 +661,21 @@ Sign-off figures of release 1.4: setup +0.253 ns at slow, hold +0.010 ns
 at fast, power on the workload 94.04 mW, 17 nets rerouted, no cell added,
 removed, resized or moved.
 
-After the sign-off runs, ``make signoff`` went on in the clone with the
-project's checks: ``checks: PASS`` (release 1.2's top) and
-``checks-long-flag: PASS`` (release 1.3). The checks of release 1.4, the
-clock hand-off and views of the three tops and the faulty inputs had not
-finished when this record was written, so release 1.4 does not yet rest on
-one uninterrupted ``make signoff``. On the working build the same checks,
+After the sign-off runs, ``make signoff`` went on in the clone::
+
+    checks: PASS
+    checks-long-flag: PASS
+    checks-load-reset: PASS
+    clock-handoff: PASS (build/views/clock_handoff.txt)
+    views-check: PASS (build/views)
+    clock-handoff: PASS (build/views_long_flag/clock_handoff.txt)
+
+Release 1.4's flat timing gave ``setup/func/slow`` +0.253 ns at
+``u_line_memory.g_bank[0].u_sram.u_narrow/A_MEN`` and ``hold/func/fast``
++0.010 ns at ``m_axis_tdata[1]``, its scan shift passed every chain and its
+floorplan check passed. The views of releases 1.3 and 1.4, release 1.4's
+clock hand-off and the faulty inputs had not finished at 18:41 UTC, when
+this record was written, and the run ends with the session. Release 1.4
+therefore does not yet rest on one uninterrupted ``make signoff``. On the working build the same checks,
 views and faulty inputs of release 1.4 passed (*Release 1.4 change on the
 metal layers*).

@@ -31,4 +31,4 @@ release_run_7,all,signoff (clean checkout),0.263,0.000,0.010,0,0,219693,7a9e152,
 load_reset_trial_1,nlm_top_load_reset,metal-only change (trial),-1.526,-14.440,,0,0,219693,e54a708,"every load of bypass on passing: in_valid to the SRAMs' A_MEN through the new a21oi misses at 16 endpoints; fanout 9 on the flop's reset and scan_en branches (limit 8); extracted parasitics of the sign-off, slow"
 load_reset_eco,nlm_top_load_reset,metal-only change,0.253,0.000,0.010,0,0,219693,4b6cefd,"release 1.4 change on release 1.3's database: four spares (c17, c18) and the ring synchroniser's reset pin on a tie-high, 27 pins moved, 17 nets rerouted, no cell added, removed, resized or moved; sign-off checks that could run without the slice's folder pass (runs/load_reset_eco)"
 merged_lvs_1_4,nlm_top_load_reset,LVS of the merged GDS (make merged-lvs),,,,,,,4b6cefd,"release 1.4: PASS, 110 of 110 circuits, 55,550 nets and 41,118 instances matched, SRAMs at their pins; extraction 5,254 s beside the release run"
-release_run_8,all,signoff (clean checkout),0.253,0.000,0.010,0,0,219693,d8ae5c9,"release 1.4: SIGNOFF PASS nlm_slice, nlm_top and nlm_top_long_flag with release bars; nlm_top_load_reset failed only on record (no row), passed (32) when run again on the same build after 1a9d157 recorded the row; checks and checks-long-flag PASS; its remaining checks, views and faulty inputs had not finished when this row was written"
+release_run_8,all,signoff (clean checkout),0.253,0.000,0.010,0,0,219693,d8ae5c9,"release 1.4: SIGNOFF PASS nlm_slice, nlm_top and nlm_top_long_flag with release bars; nlm_top_load_reset failed only on record (no row), passed (32) when run again on the same build after 1a9d157 recorded the row; checks, checks-long-flag and checks-load-reset PASS (flat +0.253 / +0.010 ns), clock hand-off and views of release 1.2 and clock hand-off of 1.3 PASS; views of 1.3 and 1.4, 1.4's clock hand-off and the faulty inputs unfinished at 18:41 UTC, when the session had to land"

@@ -49,9 +49,14 @@ PASS with the release bars for the slice, release 1.2's top and release
 `runs/signoff.csv` had no row for release 1.4 yet. With the row committed
 (`1a9d157`), the same sign-off ran again on that run's build with the
 release bars and passed (`SIGNOFF PASS nlm_top_load_reset: 32 passed`).
-The run had not finished its project checks, views and faulty inputs when
-this commit was written, so release 1.4 does not yet rest on one
-uninterrupted clean-checkout `make signoff`. `signoff/pending` is empty.
+The project checks then passed on the three tops (`checks`,
+`checks-long-flag` and `checks-load-reset`, flat timing of release 1.4
++0.253 / +0.010 ns), and the clock hand-off and views of release 1.2's top
+and the clock hand-off of release 1.3 passed. The views of releases 1.3
+and 1.4, release 1.4's clock hand-off and the faulty inputs had not
+finished when this commit was written, and the run ends with the session,
+so release 1.4 does not yet rest on one uninterrupted clean-checkout `make
+signoff`. `signoff/pending` is empty.
 
 CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
 commit `d8ae5c9`, 21 passed and 0 failed, in 27 minutes beside the
