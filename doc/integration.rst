@@ -997,9 +997,11 @@ signoff``.
 - Release 1.4's tests of its two corrections are bench runs on RTL and,
   for the reset, a second bench in which one slice takes the ring reset
   late (*Release 1.4 tests before and after the change* run record). That
-  bench runs on RTL only. The assertion of the ring reset on the routed
-  top was timed by hand at the slow corner only (*Release 1.4 change on the
-  metal layers*). A fault that let the open-line register or the load point
+  bench runs on RTL only. The ring reset's assertion on the routed top is
+  given by a report (``make ring-reset-timing``) at the slow and fast
+  corners up to each slice's port, and no check judges it; inside a slice
+  only its release is timed, by the model's removal check (*Release 1.4
+  change on the metal layers*). A fault that let the open-line register or the load point
   follow ``bypass`` in place of ``passing`` would shift a load made while
   beats still pass by less than a line, and no test aims at it.
 - The slice's abstract carries no antenna areas, so the top's router and

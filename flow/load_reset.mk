@@ -2,7 +2,7 @@
 # metal layers of release 1.3's final database (FLOW_VARIANT load_reset,
 # with its settings in flow/nlm_top_load_reset).
 
-.PHONY: synth-load-reset eco-load-reset eco-load-reset-bad final-load-reset corners-load-reset signoff-load-reset ci-early-load-reset image-load-reset ring-spread ring-spread-bad
+.PHONY: synth-load-reset eco-load-reset eco-load-reset-bad final-load-reset corners-load-reset signoff-load-reset ci-early-load-reset image-load-reset ring-spread ring-spread-bad ring-reset-timing
 
 load_reset_results := $(call folder,nlm_top,load_reset,results)
 load_reset_objects := $(call folder,nlm_top,load_reset,objects)
@@ -70,3 +70,16 @@ ring-spread-bad: load-reset-source
 	@cat $(ring_spread)/release13/run.log
 	@grep -q '(misaligned)' $(ring_spread)/release13/run/ring_spread.log
 	@echo "ring-spread-bad: pass, release 1.3's segments fell out of line"
+
+# A report, not a check: the ring reset's assertion and release from the
+# synchroniser's second stage to the five registers that decide a segment's
+# move, at the fast and slow corners of release 1.4's sign-off folder.
+ring-reset-timing:
+	@test -d build/signoff/nlm_top_load_reset/layout || { echo "ring-reset-timing: run make signoff-load-reset first"; exit 1; }
+	@mkdir -p build/ring_reset_timing
+	@for pair in fast_1p32V_m40C:fast slow_1p08V_125C:slow; do \
+		RRT_SIGNOFF=build/signoff/nlm_top_load_reset RRT_CORNER=$${pair%:*} RRT_ROLE=$${pair#*:} RRT_SDC=flow/nlm_top/func.sdc \
+			openroad -threads 1 -no_splash -exit scripts/ring_reset_timing.tcl >build/ring_reset_timing/$${pair%:*}.log 2>&1 || \
+			{ tail -5 build/ring_reset_timing/$${pair%:*}.log; exit 1; }; \
+		sed -n '/^ring reset timing: /,$$p' build/ring_reset_timing/$${pair%:*}.log | grep -v '^\[' ; \
+	done

@@ -83,23 +83,43 @@ Ring reset timing
 -----------------
 
 The ring reset now leaves ``u_ring_reset.release_stage[1]`` at a
-``clk_ring`` edge. Timed from that flop's clock pin on the sign-off's slow
-parasitics (OpenSTA, by hand, not kept), it reaches the five registers
-whose value decides a ring segment's move between 4.04 and 5.82 ns after
-the edge, while the clock reaches the ring flops between 2.23 and 2.67 ns.
-Each segment therefore takes its last shift at that edge and clears before
-the next falling edge, at 20 ns, when the gates' latches open. The fast
-corner was not timed by hand.
+``clk_ring`` edge. ``make ring-reset-timing`` (``scripts/ring_reset_timing.tcl``,
+a report that prints no verdict) times that flop's path to the five
+registers whose value decides a ring segment's move, with OpenSTA on the
+routed database, the parasitics and the Liberty files of the sign-off
+folder ``build/signoff/nlm_top_load_reset``, one corner a session, with
+recovery and removal checks on. On the working build, whose database is
+the one recorded in this record's digests, it gave at the slow and fast
+corners (ns after the ``clk_ring`` edge at the clock source; the launching
+flop's clock arrives at 2.528 and 1.090 ns):
 
-================================================  =============  =============  ===============
-Pin                                               Latest         Earliest       Removal slack
-================================================  =============  =============  ===============
-``u_ring_ctrl.u_ring_port.stage_move/RESET_B``    5.133 ns       4.636 ns       2.521 ns
-``u_slice0/rst_ring_n``                           5.807 ns       5.246 ns       3.658 ns
-``u_slice1/rst_ring_n``                           5.816 ns       5.254 ns       3.707 ns
-``u_slice2/rst_ring_n``                           4.478 ns       4.043 ns       2.471 ns
-``u_slice3/rst_ring_n``                           4.554 ns       4.112 ns       2.537 ns
-================================================  =============  =============  ===============
+======================================  ========  ==================  ==================  ==================
+Pin                                     Corner    Assertion, latest   Assertion,          Removal slack
+                                                  and release,        earliest, and
+                                                  latest              release, earliest
+======================================  ========  ==================  ==================  ==================
+``u_ring_port.stage_move/RESET_B``      slow      4.937, 5.133        4.459, 4.636        2.521
+``u_slice0/rst_ring_n``                 slow      5.558, 5.807        5.021, 5.246        3.658
+``u_slice1/rst_ring_n``                 slow      5.567, 5.816        5.029, 5.254        3.707
+``u_slice2/rst_ring_n``                 slow      4.339, 4.478        3.918, 4.043        2.471
+``u_slice3/rst_ring_n``                 slow      4.415, 4.554        3.987, 4.112        2.537
+``u_ring_port.stage_move/RESET_B``      fast      1.927, 1.990        1.741, 1.798        0.835
+``u_slice0/rst_ring_n``                 fast      2.176, 2.258        1.966, 2.040        1.271
+``u_slice1/rst_ring_n``                 fast      2.183, 2.265        1.973, 2.047        1.307
+``u_slice2/rst_ring_n``                 fast      1.723, 1.767        1.556, 1.596        0.851
+``u_slice3/rst_ring_n``                 fast      1.781, 1.826        1.608, 1.649        0.889
+======================================  ========  ==================  ==================  ==================
+
+Recovery slack is 35.360 ns or more at both corners. The clock reaches the
+sinks of ``clk_ring`` between 2.228 and 2.666 ns at slow and between 0.983
+and 1.200 ns at fast (integration notes, clock insertion table, release
+1.3's run, whose clock tree release 1.4 keeps). Each segment therefore takes
+its last shift at that edge and clears before the next falling edge, at
+20 ns, when the gates' latches open, at both corners. At a slice's port the
+report ends at the slice's model: the assertion's path inside the slice is
+not in the table, while the release's is, in the model's removal check. The
+slow rows equal the ones first timed by hand in the same way, before the
+script was written.
 
 Sign-off
 --------

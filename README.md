@@ -132,8 +132,9 @@ that may change the base layers, since a metal-only release leaves the
 tree's cells and the slice as they are: the clock trim that would narrow
 the skew (about 0.46 ns by arithmetic, not built), and antenna areas in the
 slice's abstract. Release 1.4's ring reset bench with one late segment runs
-on RTL only, and the ring reset's assertion on the routed top was timed by
-hand at the slow corner only. A fault that moved a load made while beats
+on RTL only, and the ring reset's assertion on the routed top is reported at the slow
+and fast corners up to each slice's port (`make ring-reset-timing`), not
+judged by a check. A fault that moved a load made while beats
 still pass by less than a line would escape the tests. The merged DRC and
 antenna decks were not run on release 1.4's GDS.
 The merged GDS of releases 1.2, 1.3 and 1.4, where the slices and SRAMs
@@ -170,6 +171,7 @@ check with its failing case.
 | `make endpoints-long-flag`, `make image-long-flag` | the four endpoints that the change feeds, in both sign-off runs, and a picture of the change |
 | `make final-load-reset`, `make signoff-load-reset` | the release 1.4 change on release 1.3's final database, to GDS, and its sign-off |
 | `make eco-load-reset-bad`, `make image-load-reset` | the release 1.4 stage refusing a resized and a moved cell, and a picture of the change in the window that `load_reset_window` gives |
+| `make ring-reset-timing` | a report of the ring reset's assertion and release from its synchroniser to the five registers that decide a ring segment's move, at the slow and fast corners of release 1.4's sign-off folder |
 | `make checks`, `make checks-bad` | the project's own checks, and each on its faulty input |
 | `make long-flag-source`, `make long-flag-source-bad` | release 1.3's patched copy of the sources in `build/long_flag/src` and its design description, and the patch refused on a shifted copy |
 | `make load-reset-source`, `make load-reset-source-bad` | release 1.4's copy in `build/load_reset/src`, with release 1.3's patch and its own, its design description and one on release 1.3's RTL, and its patch refused on a shifted copy |
