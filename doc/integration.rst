@@ -975,8 +975,8 @@ signoff``.
   because the models start at an ideal clock port and take the slices'
   trees from their models.
 - The kit's antenna deck, with and without its diode credit, and every
-  DRC deck of the top's sign-off ran on the merged GDS of releases 1.2 and
-  1.3, where the slices and SRAMs are drawn (``make merged-decks``; *DRC of
+  DRC deck of the top's sign-off ran on the merged GDS of releases 1.2,
+  1.3 and 1.4, where the slices and SRAMs are drawn (``make merged-decks``; *DRC of
   the merged top* and *Strict antenna deck on the top* run records). The
   DRC decks find only the 5,120 off-grid Metal1 pin vertices inside the
   kit's SRAMs, and the antenna decks find nothing. The largest ratio is

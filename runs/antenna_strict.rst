@@ -79,12 +79,15 @@ release run, commit ``0d4be04``        0            none over 200
 release run, commit ``fd3160b``        0            none over 200
 release 1.2, flow of ``710c336``       0            189.3
 release 1.3, change's variant          0            189.3
+release 1.4, its variant               0            189.3
 =====================================  ===========  ================
 
 The rule's 5% margin picks six pins on the ``b28faa1`` top (three at 0%).
 Until release 1.2 the deck was not run on the merged GDS of any other
-build. The largest ratios of releases 1.2 and 1.3 come from the margin copy
-of the deck (see *Releases 1.2 and 1.3*). The slice's own
+build. The largest ratios of releases 1.2 to 1.4 come from the margin copy
+of the deck (see *Releases 1.2 and 1.3*; release 1.4's three decks gave
+the same lines as release 1.3's, in 786, 723 and 711 s, *DRC of the merged
+top*, *Release 1.4*). The slice's own
 GDS was first run through it for release 1.1 (see *Slice GDS* below).
 
 Release 1.1

@@ -140,6 +140,51 @@ file instead. The decks' reports were written by calls of the script whose
 table step was changed afterwards. The tables above were written from those
 reports by the committed script.
 
+Release 1.4
+-----------
+
+The merged GDS of release 1.4 is ``nlm_top/results/ihp-sg13g2/nlm_top/load_reset/``
+``6_final.gds`` of the working build (``6_final.odb`` ``9bd77d4d3f7fe5ed``,
+GDS ``4752d212e9890650``, the digests of the ninth clean-checkout run's
+files). ``scripts/merged_decks.py all`` ran it into one folder in four
+calls with some decks each (``--only``), from 19:24 to 23:06 UTC on
+26 December, beside the ninth run and CI, at most six threads of decks at
+once. The kit's antenna decks need no sign-off folder. ``back``, ``front``
+and ``wells`` took their commands from the ninth run's release sign-off of
+release 1.2's top. A release sign-off of a block of over 10,000 cells on
+this kit leaves out the maximal rule set, so the commands of ``extra0`` to
+``extra5`` came from a run of the top's ``drc`` alone without the release
+bars (``signoff run signoff/nlm_top.toml --only drc``) on the working
+build. Each call printed a table of the decks run so far, and
+``merged_decks.py table`` then printed the whole one::
+
+    merged decks: PASS (12 of 12 decks ran, table in build/decks/load_reset/table.rst)
+
+===================  =======  ========  =========  ======
+Deck                 Threads  Items     Time       Peak
+===================  =======  ========  =========  ======
+``back``             2        5,120     1,198 s    6.4 GB
+``front``            2        0         1,310 s    8.4 GB
+``wells``            1        0         327 s      1.7 GB
+``extra0``           1        0         5,574 s    11.6 GB
+``extra1``           1        0         2,040 s    4.0 GB
+``extra2``           1        0         2,954 s    7.0 GB
+``extra3``           1        0         3,113 s    7.9 GB
+``extra4``           1        0         3,443 s    6.2 GB
+``extra5``           1        0         1,228 s    5.9 GB
+``antenna``          1        0         786 s      3.7 GB
+``antenna_strict``   1        0         723 s      2.0 GB
+``antenna_margin``   1        (listed)  711 s      2.0 GB
+===================  =======  ========  =========  ======
+
+The only items are the kit's 5,120 ``metal1_pin_Offgrid`` vertices inside
+its SRAMs, each where the same deck on the kit's GDS of that macro has one.
+The antenna decks give the same lines as for release 1.3: no gate shape at
+a ratio of 200 or over in the strict deck, and in the margin copy 209 gate
+shapes at 100 or over, the largest at the top 189.3 at (1468.89, 507.37).
+No deck found an item at the spare cells or wires that release 1.4
+connects, in a slice, or at the edge of a macro.
+
 Release 1.1, by hand
 --------------------
 

@@ -90,8 +90,8 @@ Floorplan section.
 | slice utilisation | 58 +- 2% | 59.2% routed, spares in | `make floorplan-final`, `runs/release_run` |
 | spare cells, slice / top | about 2% of cell area, every register within 150 um | 8,237 um2 (2.01%), farthest 128.1 um / 6,046 um2 (2.75%), farthest 147.7 um | `make spares`, `runs/release_run` |
 | DRC and LVS, both levels | clean | clean | `runs/release_run` |
-| kit antenna deck with and without diode credit, merged top GDS | ratio 200 (220 without credit) | no item in release 1.2 or 1.3; largest ratio 189.3; not run on release 1.4 | `make merged-decks`, `runs/antenna_strict` |
-| DRC of the merged top GDS, every sign-off deck | clean | only the kit's 5,120 off-grid pin vertices inside its SRAMs, in release 1.2 and 1.3; not run on release 1.4 | `make merged-decks`, `runs/merged_drc` |
+| kit antenna deck with and without diode credit, merged top GDS | ratio 200 (220 without credit) | no item in releases 1.2, 1.3 and 1.4; largest ratio 189.3 | `make merged-decks`, `runs/antenna_strict` |
+| DRC of the merged top GDS, every sign-off deck | clean | only the kit's 5,120 off-grid pin vertices inside its SRAMs, in releases 1.2, 1.3 and 1.4 | `make merged-decks`, `runs/merged_drc` |
 | LVS of the merged top GDS, kit's KLayout deck | match | releases 1.2, 1.3 and 1.4 and the slice match, 110 of 110 circuits at the top, 0 unmatched; SRAMs judged at their pins | `make merged-lvs`, `runs/merged_lvs` |
 | static IR drop, both levels | 3% per rail | 0.175% VDD, 0.211% VSS | `make ir-sum`, `runs/release_run` |
 | clk_pix insertion, both levels, slow with derates | 4.6 ns | 3.310 ns | `make clock-report`, `runs/release_run` |
@@ -117,7 +117,8 @@ its worst setup path traced (`runs/top_setup_trace`), the skew's rise
 traced (`runs/clock_skew_trace`), the frozen outline held by `make
 floorplan-targets`, each cell once in the top's GDS (`runs/gds_merge`), and
 every sign-off DRC deck and the kit's antenna decks run on the merged GDS
-of releases 1.2 and 1.3 (`runs/merged_drc`, `runs/antenna_strict`). The
+of releases 1.2 and 1.3 (`runs/merged_drc`, `runs/antenna_strict`), and
+since on release 1.4's, with the same items. The
 integration notes' tables of timing, clock arrival and power give release
 1.3's figures. Release 1.4's own figures and digests are in their *Release
 1.4* section.
@@ -135,8 +136,7 @@ slice's abstract. Release 1.4's ring reset bench with one late segment runs
 on RTL only, and the ring reset's assertion on the routed top is reported at the slow
 and fast corners up to each slice's port (`make ring-reset-timing`), not
 judged by a check. A fault that moved a load made while beats
-still pass by less than a line would escape the tests. The merged DRC and
-antenna decks were not run on release 1.4's GDS.
+still pass by less than a line would escape the tests.
 The merged GDS of releases 1.2, 1.3 and 1.4, where the slices and SRAMs
 are drawn, matches a netlist written from the routed databases under the
 kit's KLayout LVS deck (`make merged-lvs`, `runs/merged_lvs`). The kit's
