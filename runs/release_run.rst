@@ -676,6 +676,110 @@ Release 1.4's flat timing gave ``setup/func/slow`` +0.253 ns at
 floorplan check passed. The views of releases 1.3 and 1.4, release 1.4's
 clock hand-off and the faulty inputs had not finished at 18:41 UTC, when
 this record was written, and the run ends with the session. Release 1.4
-therefore does not yet rest on one uninterrupted ``make signoff``. On the working build the same checks,
-views and faulty inputs of release 1.4 passed (*Release 1.4 change on the
-metal layers*).
+therefore did not rest on one uninterrupted ``make signoff`` until the
+ninth run below. On the working build the same checks, views and faulty
+inputs of release 1.4 passed (*Release 1.4 change on the metal layers*).
+
+Ninth run, commit 8257f5c (release 1.4)
+---------------------------------------
+
+A clone under ``/var/cache`` with its own empty ``build/`` and the
+specification's lock beside it, started at commit ``8257f5c`` at 19:11:41
+UTC on 26 December with an empty ``HOME`` and eight threads. The commit
+holds release 1.4's row of ``runs/signoff.csv``, so the sign-off of every
+level ran once, with the release bars, in one uninterrupted ``make
+signoff``. CI (eight threads, 21:56 to 22:24), the merged decks of release 1.4
+(up to six threads, *DRC of the merged top*) and the ring reset timing
+report ran beside it, at times more threads than the machine's 15 cores,
+which made it slower than the seventh run.
+
+=======================================================  ===========
+Result                                                   Written (UTC)
+=======================================================  ===========
+slice ``6_final.odb``                                    19:36
+slice sign-off with release bars                         19:47
+release 1.2 top ``6_final.odb``                          20:39
+release 1.2 top sign-off with release bars               20:52
+release 1.3 sign-off with release bars                   21:12
+release 1.4 ``6_final.odb``                              21:23
+release 1.4 sign-off with release bars                   21:37
+``make signoff`` ended, exit status 0, after 13,864 s    23:02
+=======================================================  ===========
+
+Verdicts and the project checks, in the order that ``make signoff`` ran
+them::
+
+    SIGNOFF PASS nlm_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS nlm_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS nlm_top_long_flag: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS nlm_top_load_reset: 32 passed; not applicable: rebuilt, faults
+    checks: PASS
+    checks-long-flag: PASS
+    checks-load-reset: PASS
+    clock-handoff: PASS (build/views/clock_handoff.txt)
+    views-check: PASS (build/views)
+    clock-handoff: PASS (build/views_long_flag/clock_handoff.txt)
+    views-check: PASS (build/views_long_flag)
+    clock-handoff: PASS (build/views_load_reset/clock_handoff.txt)
+    views-check: PASS (build/views_load_reset)
+    signoff: PASS
+
+Digests (first 16 hexadecimal digits of SHA-256) equal those of the seventh
+and eighth runs and of the working build: the slice ``6804cf8ff13f00f4``,
+release 1.2's top ``a81e703a491d8cff``, release 1.3 ``09c99c1578a14b08``,
+release 1.4 ``9bd77d4d3f7fe5ed`` with its GDS ``4752d212e9890650``. Release
+1.4's views hold that GDS, the netlist ``9975f25b4257539e`` and the LEF
+``89ca6d92477cd79d``. The release 1.4 stage printed the working build's
+counts (27 pins moved, 17 nets with changed wires, 0 cells added, removed,
+resized or moved).
+
+Release 1.4's flat timing (``make checks-load-reset``)::
+
+    PASS setup/func/slow: WNS 0.253 ns, worst at u_line_memory.g_bank[0].u_sram.u_narrow/A_MEN
+    PASS hold/func/fast: WNS 0.010 ns, worst at m_axis_tdata[1]
+    PASS setup/shift/slow: WNS 2.480 ns
+    PASS hold/shift/fast: WNS 0.030 ns
+
+The sign-off figures of release 1.4 equal the recorded ones: setup +0.253
+ns at slow, hold +0.010 ns at fast, power on the workload 94.039 mW. The
+top's spares kept 28 clusters, 6,046 um2 (2.75%), the farthest register
+147.7 um from a cluster.
+
+Each release's ECO stage ran twice in this run. The stage's inputs include
+its patched copy's design description (``build/long_flag/design.json``,
+``build/load_reset/design.json``), which the stage does not wait for, so in
+an empty build it runs before that file is written. The next target that
+needs the stage then finds its inputs changed and runs it again: release
+1.3's after its sign-off, on the way to release 1.4, and release 1.4's in
+``views-load-reset``, after its sign-off. Both second runs wrote databases
+with the digests above, and each sign-off's report names the digest of the
+database that it judged, which is the same, so the sign-offs judged what
+the run left. The flaw is in the make targets' order, and is listed in the README.
+
+Faulty inputs, after ``make signoff``, each target ending with exit status
+0 because its check refused the fault::
+
+    checks-bad                    clock-report, flat-timing, hold-share, floorplan-final, floorplan-targets, ir-sum,
+                                  four-state, scan-shift, spares and gds-once each refused its faulty input (183 s)
+    checks-long-flag-bad          the same, and the spare check refused the used spares without the change's table
+                                  and the row spare_c04_buf_4_0/A on in_last, not long_flag_in_last (185 s)
+    checks-load-reset-bad         the same, and the spare check refused the used spares without the change's tables
+                                  and the row spare_c17_a21oi_1_0/A1 on load_reset_pass_held, not net2319 (193 s)
+    eco-long-flag-bad             the stage refused the resized and the moved cell (381 s)
+    eco-load-reset-bad            the stage refused the resized and the moved cell of cluster c00 (FLW-0959, 405 s)
+    views-bad                     GDS without u_slice2, s_axis_tvalid on the north edge, gate area of scan_en halved,
+                                  model and shift model 0.5 ns off, earliest clk_pix arrival 0.3 ns early (46 s)
+    clock-handoff-bad             tree without the clock pin of u_line_memory.g_bank[1].u_sram.u_wide (2 s)
+    views-long-flag-bad           the same refusals on release 1.3's views (45 s)
+    clock-handoff-long-flag-bad   the same refusal on release 1.3's tree (1 s)
+    views-load-reset-bad          the same refusals on release 1.4's views (41 s)
+    clock-handoff-load-reset-bad  the same refusal on release 1.4's tree (2 s)
+    ring-spread                   release 1.4's RTL: every segment moved alike at all seven offsets (8 s)
+    ring-spread-bad               release 1.3's RTL: FAIL 7 of 7 offsets, the segments fell out of line (8 s)
+
+The faulty inputs ended at 23:27:45 UTC, 15,364 s after the start.
+
+This is the run that release 1.4 rests on. ``make merged-decks``, ``make
+merged-lvs`` and ``make ring-reset-timing`` are not part of ``make
+signoff``. They ran on the working build, whose files have the digests
+above.

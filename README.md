@@ -33,40 +33,32 @@ on release 1.4. Release 1.4 starts from release 1.3's database, so
 release 1.3's stage and patch stay in the build and none has fallen out
 of use.
 
-Release 1.4 is signed off on the working build of commit `4b6cefd`:
-`SIGNOFF PASS nlm_top_load_reset` (31 passed, the figures recorded in
-`runs/signoff.csv`). Every project check on the release 1.4 top passed on
-that build (`make checks-load-reset`, with `floorplan-targets` run again
-after the fix of `d8ae5c9`, `make clock-handoff-load-reset` and `make
-views-load-reset`), and `make checks-load-reset-bad`, `make
-eco-load-reset-bad`, `make views-load-reset-bad` and `make
-clock-handoff-load-reset-bad` refused their faulty inputs.
-
-The eighth clean-checkout run (`runs/release_run`) started at commit
-`d8ae5c9` and built the same databases, digest for digest. It gave SIGNOFF
-PASS with the release bars for the slice, release 1.2's top and release
-1.3. Its release 1.4 sign-off failed only on `record`, because
-`runs/signoff.csv` had no row for release 1.4 yet. With the row committed
-(`1a9d157`), the same sign-off ran again on that run's build with the
-release bars and passed (`SIGNOFF PASS nlm_top_load_reset: 32 passed`).
-The project checks then passed on the three tops (`checks`,
-`checks-long-flag` and `checks-load-reset`, flat timing of release 1.4
-+0.253 / +0.010 ns), and the clock hand-off and views of release 1.2's top
-and the clock hand-off of release 1.3 passed. The views of releases 1.3
-and 1.4, release 1.4's clock hand-off and the faulty inputs had not
-finished when this commit was written, and the run ends with the session,
-so release 1.4 does not yet rest on one uninterrupted clean-checkout `make
-signoff`. `signoff/pending` is empty.
+Release 1.4 rests on the ninth clean-checkout run (`runs/release_run`),
+one uninterrupted `make signoff` of commit `8257f5c` on a clone with an
+empty `build/` and an empty `HOME`, eight threads, 13,864 s, exit status
+0: SIGNOFF PASS with the release bars for the slice (29 passed), release
+1.2's top (31), release 1.3 (32) and release 1.4 (32), then every project
+check on the three tops (`checks`, `checks-long-flag`,
+`checks-load-reset`), the clock hand-off and the hand-off views of the
+three tops. Every database has the digest of the working build and of the
+seventh and eighth runs. After it, on the same build,
+every faulty-input target refused its fault (`checks-bad`,
+`checks-long-flag-bad`, `checks-load-reset-bad`, `eco-long-flag-bad`,
+`eco-load-reset-bad`, the views and clock hand-off of the three tops,
+and `ring-spread-bad`) and `ring-spread` passed, ending 15,364 s after the
+start. The flaw that run showed is listed under Open below.
+`signoff/pending` is empty.
 
 CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
-commit `d8ae5c9`, 21 passed and 0 failed, in 27 minutes beside the
-release run. The later commits change documents, run records and the
-recorded sign-off figures only.
+commit `ec566aa`, 21 passed and 0 failed, in 28 minutes beside the
+release run. The commits after `8257f5c` add the ring reset timing report
+(`make ring-reset-timing`, not part of `make signoff`) and change
+documents and run records only.
 
-The figures below come from the seventh run for the slice and releases
-1.2 and 1.3, and from the working build of release 1.4 (equal in the eighth
-run's sign-off), unless a row names another run. The RTL of release 1.2
-is frozen at commit `0bcbbca`, and the changes
+The figures below come from the ninth run (commit `8257f5c`), unless a
+row names another run; the slice's and releases 1.2's and 1.3's equal the
+seventh run's. The RTL of release 1.2 is frozen at commit `0bcbbca`, and
+the changes
 of releases 1.3 and 1.4 to it are the patches `eco/long_flag.patch` and
 `eco/load_reset.patch`, applied in that order. The outline is fixed at
 2,959.68 by 1,670.76 um (4.945 mm2), derived in the specification's
@@ -110,9 +102,8 @@ slice's `col_first`, `part_valid` and `cfg_load` say what the design does,
 and the reference model sets `height` alone for an early beat after the
 last line. The floorplan check counts a spare flop that a change has put to
 use like any other flop. Every project check refused its faulty input on
-release 1.4's working build (`make checks-load-reset-bad`, `make
-eco-load-reset-bad`, `make ring-spread-bad`) and, for releases 1.2 and 1.3,
-on the seventh run's build. Release 1.3's closures stand:
+the ninth run's build, for releases 1.2, 1.3 and 1.4 (`runs/release_run`).
+Release 1.3's closures stand:
 its worst setup path traced (`runs/top_setup_trace`), the skew's rise
 traced (`runs/clock_skew_trace`), the frozen outline held by `make
 floorplan-targets`, each cell once in the top's GDS (`runs/gds_merge`), and
@@ -136,7 +127,12 @@ slice's abstract. Release 1.4's ring reset bench with one late segment runs
 on RTL only, and the ring reset's assertion on the routed top is reported at the slow
 and fast corners up to each slice's port (`make ring-reset-timing`), not
 judged by a check. A fault that moved a load made while beats
-still pass by less than a line would escape the tests.
+still pass by less than a line would escape the tests. The ECO stages of
+releases 1.3 and 1.4 read their patched copy's design description, which
+`make` does not write before them, so in an empty build each stage runs
+once more after its release's sign-off; in the ninth run both second runs
+gave the signed-off databases again, digest for digest, and the order of
+the targets is not yet mended.
 The merged GDS of releases 1.2, 1.3 and 1.4, where the slices and SRAMs
 are drawn, matches a netlist written from the routed databases under the
 kit's KLayout LVS deck (`make merged-lvs`, `runs/merged_lvs`). The kit's
