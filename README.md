@@ -50,10 +50,11 @@ start. The flaw that run showed is listed under Open below.
 `signoff/pending` is empty.
 
 CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
-commit `ec566aa`, 21 passed and 0 failed, in 28 minutes beside the
-release run. The commits after `8257f5c` add the ring reset timing report
-(`make ring-reset-timing`, not part of `make signoff`) and change
-documents and run records only.
+commit `7262a10`, 21 passed and 0 failed, in 32 minutes on an otherwise
+idle machine (and on `ec566aa` in 28 minutes beside the release run). The
+commits after `8257f5c` add the ring reset timing report (`make
+ring-reset-timing`, not part of `make signoff`) and change documents and
+run records only.
 
 The figures below come from the ninth run (commit `8257f5c`), unless a
 row names another run; the slice's and releases 1.2's and 1.3's equal the
