@@ -585,7 +585,8 @@ Arc, from the clock edge at the port                 Slow      Fast
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
+The pixel reset is asserted asynchronously and the ring reset at the first
+``clk_ring`` edge after its pin falls. Each is released through a two-stage
 synchroniser in its own clock domain at the top, which also drives the
 slices' resets. Each must be held low for at least 80 ns, two ``clk_ring``
 cycles and more than nine ``clk_pix`` cycles, with both clocks running.
@@ -607,8 +608,8 @@ interface* document (Resets) gives what each does to a commit in progress.
 At power-up both resets are held low for the minimum length with both clocks
 running. After the release the block passes the stream unfiltered (bypass)
 until the ring has been written with 1,082 shifts and a commit has been
-loaded. With ``test_mode`` high the synchronisers are bypassed and the
-internal resets follow the pins.
+loaded, and then up to the next ``tuser`` beat. With ``test_mode`` high the
+synchronisers are bypassed and the internal resets follow the pins.
 
 Scan
 ----

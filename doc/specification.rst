@@ -148,10 +148,11 @@ status hold register at the acknowledge). Every crossing path is bounded to
 8 ns by ``set_max_delay`` and has no hold check.
 
 There are two modes. ``func`` is normal operation. ``shift`` is scan shift,
-with ``scan_en`` and ``test_mode`` held high and both clocks at 40 ns. Each
-reset is asserted asynchronously and released through a synchroniser in its
-own domain at the top. The synchronised resets feed the slices. In test mode
-the reset pins drive the internal resets directly.
+with ``scan_en`` and ``test_mode`` held high and both clocks at 40 ns. The
+pixel reset is asserted asynchronously and the ring reset at the first
+``clk_ring`` edge after its pin falls. Each is released through a
+synchroniser in its own domain at the top. The synchronised resets feed the
+slices. In test mode the reset pins drive the internal resets directly.
 
 Clock gating
 ~~~~~~~~~~~~
