@@ -15,7 +15,9 @@ synth-load-reset: load-reset-source
 	@grep -q '^export VERILOG_FILES="build/load_reset/src/rtl/' $(load_reset_objects)/vars.sh || \
 		{ echo "synth-load-reset: the variant did not read the patched copy"; exit 1; }
 
-eco-load-reset: final-long-flag
+# The variant's settings name the patched copy's design description, which
+# the stage's stamp takes in, so the copy is written first.
+eco-load-reset: final-long-flag load-reset-source
 	@mkdir -p $(load_reset_results) $(load_reset_reports) $(call folder,nlm_top,load_reset,logs)
 	$(call stage,nlm_top,load_reset,eco,../long_flag/6_final.odb,final,\
 		$(call metal_eco_stage,load_reset,$$::env(NLM_ECO_EDITS),$(load_reset_results)/6_1_fill.odb,$(load_reset_objects)/metal_eco.log),6_1_fill.odb)

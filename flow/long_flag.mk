@@ -26,8 +26,10 @@ metal_eco_stage = rm -f $(3); \
 	grep -q '^metal_eco: $(3) written' $(4) || { grep -m3 'ERROR' $(4); echo "eco-$(subst _,-,$(1)): see $(4)"; exit 1; }
 
 # The stage's input lies in release 1.2's folder, named from the variant's,
-# which must exist for the name to resolve.
-eco-long-flag: final-top
+# which must exist for the name to resolve. The variant's settings name the
+# patched copy's design description, which the stage's stamp takes in, so
+# the copy is written first.
+eco-long-flag: final-top long-flag-source
 	@mkdir -p $(long_flag_results) $(long_flag_reports) $(call folder,nlm_top,long_flag,logs)
 	$(call stage,nlm_top,long_flag,eco,../base/6_final.odb,final,\
 		$(call metal_eco_stage,long_flag,$$::env(NLM_ECO_EDITS),$(long_flag_results)/6_1_fill.odb,$(long_flag_objects)/metal_eco.log),6_1_fill.odb)
