@@ -1007,9 +1007,12 @@ signoff``.
   given by a report (``make ring-reset-timing``) at the slow and fast
   corners up to each slice's port, and no check judges it; inside a slice
   only its release is timed, by the model's removal check (*Release 1.4
-  change on the metal layers*). A fault that let the open-line register or the load point
-  follow ``bypass`` in place of ``passing`` would shift a load made while
-  beats still pass by less than a line, and no test aims at it.
+  change on the metal layers*). A load made while beats still pass is placed
+  by the ports only to within two ring edges, so a fault that moves it by
+  two pixel cycles or less escapes the bench; faults that let the
+  open-line register or the load point follow ``bypass`` in place of
+  ``passing`` are caught (*Release 1.4 tests before and after the change*
+  run record, *A load while beats still pass*).
 - The ECO stages of releases 1.3 and 1.4 read their patched copy's design
   description, but ``make`` does not write it before them. In an empty
   build each stage therefore runs once more when a later target needs it,

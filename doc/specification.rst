@@ -738,8 +738,10 @@ Test plan
 Every run of the testbench compares each output beat with the bench's model of
 the interface document, and checks ``m_axis_tdata[15:12]`` in every cycle,
 ``ring_dout`` against the ring contents that the bench tracks and
-``ring_busy`` against the commit handshake. The sign-off mutant check repeats
-the runs on each mutant.
+``ring_busy`` against the commit handshake. From release 1.4 the bench also
+holds each fall of ``ring_busy`` that no reset disturbs to the sixth to
+eighth ``clk_ring`` edge after the load that its model gives. The sign-off
+mutant check repeats the runs on each mutant.
 
 The mutants below survive that check. None of them changes anything that the
 interface document defines, under any stream, ring traffic or reset sequence

@@ -249,7 +249,7 @@ index 5cdc169..dd0303c 100644
        config_known = request_known;
        hold = flags;
 diff --git a/tb/nlm_top_tb.sv b/tb/nlm_top_tb.sv
-index 26c90ae..1df2ea7 100644
+index 26c90ae..c5d735b 100644
 --- a/tb/nlm_top_tb.sv
 +++ b/tb/nlm_top_tb.sv
 @@ -261,7 +261,10 @@ module nlm_top_tb;
@@ -264,7 +264,7 @@ index 26c90ae..1df2ea7 100644
          fail($sformatf("missing output beat: frame %0d pixel (%0d, %0d) data %0d tuser %0d tlast %0d",
                         x.frame, x.x, x.y, x.data, x.user, x.last));
        end else begin
-@@ -336,8 +339,9 @@ module nlm_top_tb;
+@@ -336,14 +339,16 @@ module nlm_top_tb;
        if (rec_in_reset || s - 1 < ring_first_accept) begin
          if (!ring_busy && !reset_starts && s >= ring_judge_sample) fail("ring_busy low before the ring reset release completes");
        end else if (reset_starts) begin
@@ -276,7 +276,14 @@ index 26c90ae..1df2ea7 100644
        end else if (hs_active) begin
          if (!ring_busy) begin
            if (!hs_disturbed && s < hs_commit_edge + 9)
-@@ -371,8 +375,9 @@ module nlm_top_tb;
+             fail($sformatf("ring_busy fell %0d edges after the commit, before a handshake can complete", s - hs_commit_edge));
+           if (!hs_disturbed) begin
+             if (pm.request_pending) fail("ring_busy fell before the pixel domain loaded the commit");
++            else check_fall_after_load(s - 1);
+             for (int i = 0; i < 6; i++) begin
+               ring_stages[12 + i] = pm.hold[i];
+               ring_known[12 + i] = 1'b1;
+@@ -371,8 +376,9 @@ module nlm_top_tb;
        if (accepted && rec_commit) accept_commit(s - 1);
      end
      if (reset_starts) begin
@@ -288,7 +295,7 @@ index 26c90ae..1df2ea7 100644
          void'(move_edge.pop_back());
          void'(move_bit.pop_back());
        end
-@@ -382,7 +387,7 @@ module nlm_top_tb;
+@@ -382,7 +388,7 @@ module nlm_top_tb;
        end
      end
      if (!rst_ring_n) begin
@@ -297,7 +304,23 @@ index 26c90ae..1df2ea7 100644
        ring_in_reset = 1;
        ring_reset_sample = s;
      end else if (ring_in_reset) begin
-@@ -411,9 +416,14 @@ module nlm_top_tb;
+@@ -396,6 +402,15 @@ module nlm_top_tb;
+     rec_commit = ring_commit;
+   endtask
+ 
++  // ring_busy falls at the sixth clk_ring edge after the load, or up to two
++  // edges later (interface, Commit); f is the edge at which it fell
++  function automatic void check_fall_after_load(int f);
++    int first = ring_edge_after(pix_edge_time(pm.last_load_edge));
++    if (f < first + 5 || f > first + 7)
++      fail($sformatf("ring_busy fell at ring edge %0d, which is edge %0d after the load at pixel edge %0d, not the sixth to eighth",
++                     f, f - first + 1, pm.last_load_edge));
++  endfunction
++
+   task automatic accept_commit(int t);
+     ring_t snapshot = ring_stages;
+     ring_t snapshot_known = ring_known;
+@@ -411,9 +426,14 @@ module nlm_top_tb;
      hs_disturbed = 0;
      hs_commit_edge = t;
      commits_accepted++;
@@ -313,14 +336,17 @@ index 26c90ae..1df2ea7 100644
    // stimulus: a task drives just after the falling edge and the clock
    // process idles every input that nothing drove
  
-@@ -1340,21 +1350,60 @@ module nlm_top_tb;
+@@ -1340,21 +1360,60 @@ module nlm_top_tb;
      send_frame(img);
      min_vblank(12);
      drain();
 +
 +    run_reset_ring_phase();
-+  endtask
-+
+   endtask
+ 
+-  // settles the race outcomes of a reset during a commit by one beat: a
+-  // beat with tlast and without tuser passes in bypass and is dropped while
+-  // filtering
 +  // A ring reset falls before or after a ring edge while a shift is accepted
 +  // at every edge, so shifts are in flight at r - 2, r - 1 and r. The next
 +  // ring write reads every stage back on ring_dout. The ports see one reset
@@ -356,11 +382,8 @@ index 26c90ae..1df2ea7 100644
 +               offsets[k], edge_near, shifts_accepted - shifts, error_total - errors);
 +    end
 +    $display("NOTE ring reset phase: one reset for every segment, the spread between segments not modelled");
-   endtask
- 
--  // settles the race outcomes of a reset during a commit by one beat: a
--  // beat with tlast and without tuser passes in bypass and is dropped while
--  // filtering
++  endtask
++
 +  // settles the race outcomes of a reset during a commit by one beat with
 +  // tuser and tlast: it passes in bypass, and after a load that switched
 +  // filtering on it starts a frame that ends at once with a width error
@@ -379,7 +402,7 @@ index 26c90ae..1df2ea7 100644
        fail($sformatf("probe beat passed as data %0d tuser %0d tlast %0d", probe_data, probe_user, probe_last));
      probe_valid = 0;
    endtask
-@@ -1444,7 +1493,10 @@ module nlm_top_tb;
+@@ -1444,7 +1503,10 @@ module nlm_top_tb;
          previous = outcome;
          if (changes > 1) fail($sformatf("reset sweep %0d: outcome changed back at step %0d", kind, d));
          if (bypass_seen) pm.resolve(default_cfg);
@@ -391,7 +414,7 @@ index 26c90ae..1df2ea7 100644
          img = frame_image(4, 4);
          send_frame(img);
          min_vblank(4);
-@@ -1588,7 +1640,7 @@ module nlm_top_tb;
+@@ -1588,7 +1650,7 @@ module nlm_top_tb;
      px_idle(4);
  
      // a commit reaches the pixel domain inside an open line: the line
@@ -400,12 +423,13 @@ index 26c90ae..1df2ea7 100644
      fork
        begin
          for (int i = 0; i < 200; i++) px_pixel(rand_range(0, 4095), i == 0, i == 199);
-@@ -1646,6 +1698,71 @@ module nlm_top_tb;
+@@ -1646,6 +1708,166 @@ module nlm_top_tb;
      send_frame(img);
      min_vblank(9);
      drain();
 +
 +    run_commit_phase();
++    run_passing_load_phase();
 +  endtask
 +
 +  // A commit that switches filtering on while a bypass frame of 12 lines of
@@ -469,14 +493,109 @@ index 26c90ae..1df2ea7 100644
 +      if (beats_checked - beats != 2 * W * H)
 +        fail($sformatf("commit phase %0d: %0d output beats compared, expected %0d", k, beats_checked - beats, 2 * W * H));
 +    end
++  endtask
++
++  // A second commit while beats still pass after a load that switched
++  // filtering on. The bypass frame has 10 lines of 64 beats, with 4 idle
++  // cycles after beat 31 of each line and the minimum blanking between
++  // lines. The first commit loads in line 1 and switches filtering on. The
++  // request of a second commit, with the same fields, reaches the pixel
++  // domain in line 5 at each phase: before the idle cycles, in them, after
++  // them, on the tlast beat and in the blanking. Its load must wait for a
++  // cycle after no accepted beat with no line open, which the bench's model
++  // gives, and the ring monitor holds ring_busy's fall to the sixth to
++  // eighth ring edge after that load. The frame must leave whole and the
++  // next one is filtered.
++  task automatic run_passing_load_phase();
++    localparam int W = 64;
++    localparam int H = 10;
++    localparam int GAP_AT = 31;
++    localparam int GAP = 4;
++    localparam int PERIOD = W + GAP + MIN_HBLANK;
++    int phases[6] = '{4, 20, 33, 45, 67, 70};
++    nlm_config cfg = random_config(1'b0, H, 1);
++    nlm_image img;
++    write_config(cfg);
++    ring_idle(4);
++    foreach (phases[k]) begin
++      int t1;
++      int t2;
++      int start;
++      int target;
++      int loads;
++      int beats;
++      int frames;
++      int first_load;
++      int load_line;
++      int load_cycle;
++      reset_pulse(1'b1, 1'b0, $realtime + 3.0);
++      settle();
++      if (!pm.active.bypass) fail("bench: bypass not active after the pixel reset");
++      loads = pm.load_count;
++      beats = beats_checked;
++      frames = pm.frames_started;
++
++      // the second request reaches the pixel domain on cycle phases[k] of
++      // line 5, and the first one in line 1, 5 to 15 cycles into it
++      t1 = ring_upcoming() + 40;
++      t2 = t1 + int'($floor(real'(4 * PERIOD + phases[k] - 10) * pix_period / RING_PERIOD + 0.5));
++      start = request_edge(t2) - (5 * PERIOD + phases[k]);
++      target = request_edge(t2);
++      first_load = -1;
++      fork
++        begin
++          px_until(start);
++          img = frame_image(W, H);
++          frames_sent++;
++          for (int y = 0; y < H; y++) begin
++            for (int x = 0; x < W; x++) begin
++              px_pixel(img.pixel[y * W + x], x == 0 && y == 0, x == W - 1);
++              if (x == GAP_AT) px_idle(GAP);
++            end
++            if (y < H - 1) px_idle(MIN_HBLANK);
++          end
++        end
++        begin
++          ring_until(t1);
++          ring_cycle(rand32() % 2, 1'b0, 1'b1);
++          wait_busy_low(200);
++          first_load = pm.last_load_edge;
++          if (pm.active.bypass || !pm.passing) fail("bench: the first load did not switch filtering on with beats passing");
++          ring_until(t2);
++          ring_cycle(rand32() % 2, 1'b0, 1'b1);
++          wait_busy_low(200);
++        end
++      join
++      min_vblank(W);
++      img = frame_image(W, H);
++      send_frame(img);
++      min_vblank(W);
++      drain();
++
++      load_line = (pm.last_load_edge - start) / PERIOD;
++      load_cycle = (pm.last_load_edge - start) % PERIOD;
++      $display("NOTE passing load %0d: first load on cycle %0d of line %0d, second request on cycle %0d of line 5, its load on cycle %0d of line %0d, %0d beats compared",
++               k, (first_load - start) % PERIOD, (first_load - start) / PERIOD, request_edge(t2) - start - 5 * PERIOD,
++               load_cycle, load_line, beats_checked - beats);
++      if (request_edge(t1) < start + PERIOD + 5 || request_edge(t1) > start + PERIOD + 15)
++        fail($sformatf("bench: the first request reached the pixel domain on edge %0d of the frame", request_edge(t1) - start));
++      if (pm.load_count != loads + 2 || first_load < start + PERIOD || pm.last_load_edge < target ||
++          pm.last_load_edge > start + H * PERIOD)
++        fail("bench: the loads did not happen while the bypass frame passed");
++      if (pm.frames_started != frames + 1 || pm.frame_config.bypass)
++        fail("bench: the model filtered no frame after the loads");
++      if (beats_checked - beats != 2 * W * H)
++        fail($sformatf("passing load %0d: %0d output beats compared, expected %0d", k, beats_checked - beats, 2 * W * H));
++    end
    endtask
  
    // top level
-@@ -1679,6 +1796,8 @@ module nlm_top_tb;
+@@ -1679,6 +1901,9 @@ module nlm_top_tb;
        "reset_both": run_reset_both();
        "ring": run_ring();
        "bypass": run_bypass();
 +      "commit_phase": run_commit_phase();
++      "passing_load": run_passing_load_phase();
 +      "reset_ring_phase": run_reset_ring_phase();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

@@ -7,7 +7,9 @@ model, the bench's own model and the model's tests. Each was run on release
 1.4's patched copy (``build/load_reset/src``) and on a copy that holds the
 same bench, model and tests with release 1.3's RTL (``design_release13_rtl``
 description, and ``make ring-spread-bad``). All runs below are from the
-working build of commit ``e54a708`` at four threads.
+working build of commit ``e54a708`` at four threads, except those of *A
+load while beats still pass*, which ran on the bench that the commit adding
+that section carries.
 
 A load that switches filtering on
 ---------------------------------
@@ -98,12 +100,71 @@ Three faults were put into copies of the changed lines by hand and run on
 its timed second stage (``reset_ring`` and ``reset_both`` fail). These
 copies were not kept.
 
+A load while beats still pass
+-----------------------------
+
+A load while beats still pass after a load that switched filtering on is
+timed by the open-line register and the load point that ``passing``
+selects. A fault that let either follow ``bypass`` in place of ``passing``
+moves such a load by less than a line. The output is the same either way,
+since every beat passes, so only the handshake's timing shows it. The
+bench of the copy now aims at it in two ways:
+
+* The ring monitor holds each undisturbed fall of ``ring_busy`` to the
+  sixth to eighth ``clk_ring`` edge after the load that the bench's model
+  gives (interface, *Commit*). Before, it checked only that the model had
+  loaded by then.
+* The ``bypass`` run ends with a new phase (``+test=passing_load`` alone).
+  At six phases it resets the pixel domain and sends a bypass frame of 10
+  lines of 64 beats, with 4 idle cycles after beat 31 of each line. A
+  first commit loads in line 1 and switches filtering on. The request of a
+  second commit, with the same fields, reaches the pixel domain in line 5
+  before the idle cycles, in them, after them, on the ``tlast`` beat and in
+  the blanking. Both frames' beats are compared, and the second frame is
+  filtered.
+
+Both benches, before and now, were built with the sign-off's Verilator
+command line on release 1.4's copy and on two copies with a fault put into
+``nlm_stream_in.sv`` by hand. On each, the twelve runs of the sign-off's
+list were run, and with the bench now also ``passing_load`` (seed 10).
+Release 1.4 with the bench now::
+
+    NOTE passing load 0: first load on cycle 69 of line 1, second request on cycle 4 of line 5, its load on cycle 69 of line 5, 1280 beats compared
+    NOTE passing load 4: first load on cycle 69 of line 1, second request on cycle 67 of line 5, its load on cycle 69 of line 5, 1280 beats compared
+    NOTE passing load 5: first load on cycle 69 of line 1, second request on cycle 70 of line 5, its load on cycle 70 of line 5, 1280 beats compared
+
+==================================================  ==================  ===================
+Copy                                                bench before        bench now
+==================================================  ==================  ===================
+release 1.4                                         12 of 12 pass       13 of 13 pass
+load point on ``bypass`` in place of ``passing``    12 of 12 pass       ``bypass`` and
+                                                                        ``passing_load`` fail
+open-line register cleared on ``bypass`` in place   12 of 12 pass       ``bypass`` and
+of ``passing``                                                          ``passing_load`` fail
+==================================================  ==================  ===================
+
+With the load point on ``bypass``, phases 0 to 3 fail, three as a fall of
+``ring_busy`` before the model's load and one as a fall on the first ring
+edge after it, which the new rule of the monitor refuses::
+
+    MISMATCH 101132.8 ns (pix edge 12137, ring edge 2529): ring_busy fell at ring edge 2528, which is edge 1 after the load at pixel edge 12130, not the sixth to eighth
+
+With the open-line register cleared on ``bypass``, phases 0 to 2 fail: the
+load falls in the idle cycles inside the line. In both faults a request
+that arrives on the ``tlast`` beat or in the blanking loads within two
+cycles of the right edge, and the ports' timing cannot tell the two apart.
+The faulty copies were not kept.
+
+With the bench now, ``signoff run signoff/nlm_top_load_reset.toml --only
+lock,design,bench,coverage,mutants`` (four threads, on the working build)
+gave the figures of the table above: 16 of 16 bench runs, 99.4% of lines
+and 99.2% of branches, 28 of 30 mutants and 15 of 20 control mutants, with
+the same seven survivors.
+
 Not covered
 -----------
 
-A load while beats still pass is timed by the open-line register and the
-load point that ``passing`` selects. A fault that let them follow ``bypass``
-in place of ``passing`` would move such a load by less than a line, and only
-the handshake's timing would show it. No test aims at it. The spread bench
-runs on RTL only, since the final netlist is flattened for gate-level
-simulation.
+A fault that moves a load while beats pass by two pixel cycles or less
+escapes: the acknowledge crosses two synchronisers, so the ports place a
+load only to within two ring edges. The spread bench runs on RTL only,
+since the final netlist is flattened for gate-level simulation.

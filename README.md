@@ -127,8 +127,10 @@ the skew (about 0.46 ns by arithmetic, not built), and antenna areas in the
 slice's abstract. Release 1.4's ring reset bench with one late segment runs
 on RTL only, and the ring reset's assertion on the routed top is reported at the slow
 and fast corners up to each slice's port (`make ring-reset-timing`), not
-judged by a check. A fault that moved a load made while beats
-still pass by less than a line would escape the tests. The ECO stages of
+judged by a check. The ports place a load made while beats still pass
+only to within two ring edges, so a fault that moves it by two pixel
+cycles or less would escape the tests; the faults that move it further
+are caught (`runs/load_reset_bench`, *A load while beats still pass*). The ECO stages of
 releases 1.3 and 1.4 read their patched copy's design description, which
 `make` does not write before them, so in an empty build each stage runs
 once more after its release's sign-off; in the ninth run both second runs
