@@ -159,7 +159,16 @@ With the bench now, ``signoff run signoff/nlm_top_load_reset.toml --only
 lock,design,bench,coverage,mutants`` (four threads, on the working build)
 gave the figures of the table above: 16 of 16 bench runs, 99.4% of lines
 and 99.2% of branches, 28 of 30 mutants and 15 of 20 control mutants, with
-the same seven survivors.
+the same seven survivors. A full sign-off with the release bars on the
+working build of commit ``1719ee6``, ``signoff run
+signoff/nlm_top_load_reset.toml --release -j 4``, judged release 1.4's
+database ``9bd77d4d3f7fe5ed`` and GDS ``4752d212e9890650`` with this bench
+(``nlm_top_tb.sv`` of the copy ``28c9cc669fcb5bcd``)::
+
+    SIGNOFF PASS nlm_top_load_reset: 32 passed; not applicable: rebuilt, faults
+
+Its figures equal the recorded ones: setup +0.253 ns, hold +0.010 ns, power
+94.039 mW, 120.0 Mpixel/s and a latency of 27 cycles.
 
 Not covered
 -----------
