@@ -33,8 +33,8 @@ gave the same databases, sign-off figures and project checks, and views
 equal file for file but for the date line of the parasitics. Release 1.2's digests are given beside
 release 1.3's, as the base of the change. Release 1.4 changes 17 nets of
 release 1.3 and no cell, and its own figures and digests, equal in the
-ninth clean-checkout run (one uninterrupted ``make signoff`` of commit
-``8257f5c``), are given under *Release 1.4*. The other tables were
+tenth clean-checkout run (one uninterrupted ``make signoff`` of commit
+``d8c5cf8``), are given under *Release 1.4*. The other tables were
 not written again for it.
 
 Views
@@ -915,7 +915,7 @@ checks and the views of the release 1.4 top into ``build/checks_load_reset``
 and ``build/views_load_reset``.
 
 Release 1.4's figures, from its sign-off and project checks on the working
-build, whose database and views the ninth clean-checkout run built again
+build, whose database and views the tenth clean-checkout run built again
 with the same digests:
 
 ==========================================  =====================  =====================
@@ -949,8 +949,8 @@ In the seventh release run (release 1.3, one uninterrupted ``make
 signoff`` of commit ``7a9e152``) the slice, release 1.2's top and the
 change passed the sign-off command with its release bars (``SIGNOFF PASS
 nlm_top_long_flag``), and every project check passed on both tops. In the
-ninth release run (release 1.4, one uninterrupted ``make signoff`` of
-commit ``8257f5c``) the slice and the tops of releases 1.2, 1.3 and 1.4
+tenth release run (release 1.4, one uninterrupted ``make signoff`` of
+commit ``d8c5cf8``) the slice and the tops of releases 1.2, 1.3 and 1.4
 passed the sign-off command with its release bars (``SIGNOFF PASS
 nlm_top_load_reset``), and every project check passed on the three tops.
 ``signoff/pending`` is empty. The
@@ -1013,12 +1013,6 @@ signoff``.
   open-line register or the load point follow ``bypass`` in place of
   ``passing`` are caught (*Release 1.4 tests before and after the change*
   run record, *A load while beats still pass*).
-- The ECO stages of releases 1.3 and 1.4 read their patched copy's design
-  description, but ``make`` does not write it before them. In an empty
-  build each stage therefore runs once more when a later target needs it,
-  after that release's sign-off. In the ninth run both second runs gave
-  the same databases, digest for digest, as the ones signed off (*Clean-checkout
-  runs of make signoff*, ninth run). The order of the targets is not yet mended.
 - The slice's abstract carries no antenna areas, so the top's router and
   antenna check, and the ``test_mode`` pin of the top's abstract, do not
   count the gates that a top net reaches inside the slices. On the merged

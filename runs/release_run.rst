@@ -754,7 +754,8 @@ needs the stage then finds its inputs changed and runs it again: release
 ``views-load-reset``, after its sign-off. Both second runs wrote databases
 with the digests above, and each sign-off's report names the digest of the
 database that it judged, which is the same, so the sign-offs judged what
-the run left. The flaw is in the make targets' order, and is listed in the README.
+the run left. The flaw was in the make targets' order, and the tenth run's
+commit mends it.
 
 Faulty inputs, after ``make signoff``, each target ending with exit status
 0 because its check refused the fault::
@@ -779,7 +780,96 @@ Faulty inputs, after ``make signoff``, each target ending with exit status
 
 The faulty inputs ended at 23:27:45 UTC, 15,364 s after the start.
 
-This is the run that release 1.4 rests on. ``make merged-decks``, ``make
-merged-lvs`` and ``make ring-reset-timing`` are not part of ``make
+Release 1.4 rested on this run until the tenth. ``make merged-decks``,
+``make merged-lvs`` and ``make ring-reset-timing`` are not part of ``make
 signoff``. They ran on the working build, whose files have the digests
-above.
+above and those of the tenth run.
+
+Tenth run, commit d8c5cf8 (release 1.4)
+---------------------------------------
+
+A clone under ``/var/cache`` with its own empty ``build/`` and the
+specification's lock beside it, started at commit ``d8c5cf8`` at 00:55:12
+UTC on 27 December with an empty ``HOME`` and eight threads. The commit
+differs from the ninth run's in that each ECO stage of releases 1.3 and 1.4
+depends on its patched copy (``flow/long_flag.mk``, ``flow/load_reset.mk``).
+CI (eight threads, twice) and a sign-off of release 1.4 on the working
+build (four threads) ran beside it.
+
+=======================================================  ===========
+Result                                                   Written (UTC)
+=======================================================  ===========
+slice ``6_final.odb``                                    01:23
+slice sign-off with release bars                         01:34
+release 1.2 top ``6_final.odb``                          02:32
+release 1.2 top sign-off with release bars               02:47
+release 1.3 ``6_final.odb``                              02:54
+release 1.3 sign-off with release bars                   03:10
+release 1.4 ``6_final.odb``                              03:18
+release 1.4 sign-off with release bars                   03:35
+``make signoff`` ended, exit status 0, after 16,078 s    05:23
+=======================================================  ===========
+
+Verdicts and the project checks, in the order that ``make signoff`` ran
+them::
+
+    SIGNOFF PASS nlm_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS nlm_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS nlm_top_long_flag: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS nlm_top_load_reset: 32 passed; not applicable: rebuilt, faults
+    checks: PASS
+    checks-long-flag: PASS
+    checks-load-reset: PASS
+    clock-handoff: PASS (build/views/clock_handoff.txt)
+    views-check: PASS (build/views)
+    clock-handoff: PASS (build/views_long_flag/clock_handoff.txt)
+    views-check: PASS (build/views_long_flag)
+    clock-handoff: PASS (build/views_load_reset/clock_handoff.txt)
+    views-check: PASS (build/views_load_reset)
+    signoff: PASS
+
+Each ECO stage ran once. The log holds two runs of the metal-layer change,
+one for each release, each after its patched copy was written, and the
+later targets found both stages' inputs unchanged (``nlm_top eco: inputs
+unchanged`` for release 1.3 on the way to release 1.4). The flaw of the
+ninth run is mended.
+
+Digests equal those of the seventh to ninth runs and of the working build:
+the slice ``6804cf8ff13f00f4``, release 1.2's top ``a81e703a491d8cff``,
+release 1.3 ``09c99c1578a14b08``, release 1.4 ``9bd77d4d3f7fe5ed`` with its
+GDS ``4752d212e9890650``; release 1.4's views hold that GDS, the netlist
+``9975f25b4257539e`` and the LEF ``89ca6d92477cd79d``. The sign-off
+figures equal the recorded ones (setup +0.232, +0.039, +0.263 and +0.253
+ns for the slice and releases 1.2 to 1.4, power 94.039 mW for release
+1.4). Release 1.4's flat timing (``make
+checks-load-reset``) gave +0.253 ns setup at slow and +0.010 ns hold at fast
+in ``func``, +2.480 / +0.030 ns in ``shift``, and the clock report 3.310 ns
+insertion and 0.501 ns skew at slow.
+
+Faulty inputs, after ``make signoff``, each target ending with exit status
+0 because its check refused the fault, with the ninth run's refusals::
+
+    checks-bad                    230 s
+    checks-long-flag-bad          219 s
+    checks-load-reset-bad         204 s
+    eco-long-flag-bad             400 s
+    eco-load-reset-bad            474 s
+    views-bad                     62 s
+    clock-handoff-bad             4 s
+    views-long-flag-bad           57 s
+    clock-handoff-long-flag-bad   3 s
+    views-load-reset-bad          58 s
+    clock-handoff-load-reset-bad  2 s
+    ring-spread                   passed, 9 s
+    ring-spread-bad               release 1.3's segments fell out of line, 9 s
+
+On the way, the ECO stages' faulty-input targets found both stages'
+inputs unchanged. The faulty inputs ended at 05:52:01 UTC, 17,809 s after
+the start.
+
+This is the run that release 1.4 rests on. Release 1.4's sign-off in it ran
+the bench of commit ``d8c5cf8``. The commits after it add a phase and a
+rule to release 1.4's bench (*Release 1.4 tests before and after the
+change* run record, *A load while beats still pass*), with which a full
+sign-off of release 1.4 with the release bars passed on the working build
+(32 passed), and change documents and run records.

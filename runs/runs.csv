@@ -35,3 +35,4 @@ release_run_8,all,signoff (clean checkout),0.253,0.000,0.010,0,0,219693,d8ae5c9,
 merged_decks_1_4,nlm_top,merged DRC and antenna decks,,,,,0,,8257f5c,"release 1.4 merged GDS 4752d212e9890650: 12 of 12 decks PASS; only the kit's 5,120 metal1_pin_Offgrid vertices inside its SRAMs; antenna and strict antenna 0 items, margin copy largest ratio 189.3 at the top; back/front/wells commands from the ninth run's release sign-off, extra0-5 from a drc-only run of the working build"
 ring_reset_timing_1_4,nlm_top,ring reset timing report,,,,,,,ec566aa,"make ring-reset-timing on release 1.4's sign-off folder: assertion at the five move-deciding pins 3.918-5.567 ns (slow) and 1.556-2.183 ns (fast) after the clk_ring edge; removal slack >= 2.471 (slow) and 0.835 (fast), recovery >= 35.360 ns"
 release_run_9,all,signoff (clean checkout),0.253,0.000,0.010,0,0,219693,8257f5c,"release 1.4, one uninterrupted make signoff PASS in 13,864 s: SIGNOFF PASS nlm_slice (29), nlm_top (31), nlm_top_long_flag (32) and nlm_top_load_reset (32) with release bars; checks, checks-long-flag and checks-load-reset PASS (1.4 flat +0.253 / +0.010 ns); clock hand-off and views of the three tops PASS; digests equal the seventh and eighth runs; every faulty input refused, ring-spread PASS and ring-spread-bad refused, done after 15,364 s; both ECO stages ran a second time after their sign-offs (design description written after the stage), same digests"
+release_run_10,all,signoff (clean checkout),0.253,0.000,0.010,0,0,219693,d8c5cf8,"release 1.4, one uninterrupted make signoff PASS in 16,078 s: SIGNOFF PASS nlm_slice (29), nlm_top (31), nlm_top_long_flag (32) and nlm_top_load_reset (32) with release bars; checks, checks-long-flag and checks-load-reset PASS (1.4 flat +0.253 / +0.010 ns); clock hand-off and views of the three tops PASS; each ECO stage ran once; digests equal the seventh to ninth runs; every faulty input refused, ring-spread PASS and ring-spread-bad refused, done after 17,809 s"

@@ -33,34 +33,37 @@ on release 1.4. Release 1.4 starts from release 1.3's database, so
 release 1.3's stage and patch stay in the build and none has fallen out
 of use.
 
-Release 1.4 rests on the ninth clean-checkout run (`runs/release_run`),
-one uninterrupted `make signoff` of commit `8257f5c` on a clone with an
-empty `build/` and an empty `HOME`, eight threads, 13,864 s, exit status
+Release 1.4 rests on the tenth clean-checkout run (`runs/release_run`),
+one uninterrupted `make signoff` of commit `d8c5cf8` on a clone with an
+empty `build/` and an empty `HOME`, eight threads, 16,078 s, exit status
 0: SIGNOFF PASS with the release bars for the slice (29 passed), release
 1.2's top (31), release 1.3 (32) and release 1.4 (32), then every project
 check on the three tops (`checks`, `checks-long-flag`,
 `checks-load-reset`), the clock hand-off and the hand-off views of the
-three tops. Every database has the digest of the working build and of the
-seventh and eighth runs. After it, on the same build,
-every faulty-input target refused its fault (`checks-bad`,
-`checks-long-flag-bad`, `checks-load-reset-bad`, `eco-long-flag-bad`,
-`eco-load-reset-bad`, the views and clock hand-off of the three tops,
-and `ring-spread-bad`) and `ring-spread` passed, ending 15,364 s after the
-start. The flaw that run showed is listed under Open below.
+three tops. Each ECO stage ran once, and every database has the digest of
+the working build and of the seventh to ninth runs.
+After it, on the same build, every faulty-input target refused its fault
+(`checks-bad`, `checks-long-flag-bad`, `checks-load-reset-bad`,
+`eco-long-flag-bad`, `eco-load-reset-bad`, the views and clock hand-off of
+the three tops, and `ring-spread-bad`) and `ring-spread` passed, ending
+17,809 s after the start.
 `signoff/pending` is empty.
 
-CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
-commit `7262a10`, 21 passed and 0 failed, in 32 minutes on an otherwise
-idle machine (and on `ec566aa` in 28 minutes beside the release run). The
-commits after `8257f5c` add the ring reset timing report (`make
-ring-reset-timing`, not part of `make signoff`) and change documents and
-run records only.
+The commits after `d8c5cf8` add a phase and a rule to release 1.4's bench
+(`runs/load_reset_bench`, *A load while beats still pass*). With that
+bench, `signoff run signoff/nlm_top_load_reset.toml --release` passed on
+the working build of commit `1719ee6` against the same database and GDS
+(32 passed, the same figures). The other commits change documents and run
+records only.
 
-The figures below come from the ninth run (commit `8257f5c`), unless a
-row names another run; the slice's and releases 1.2's and 1.3's equal the
-seventh run's. The RTL of release 1.2 is frozen at commit `0bcbbca`, and
-the changes
-of releases 1.3 and 1.4 to it are the patches `eco/long_flag.patch` and
+CI (`bash .ci/run` on a clean checkout with an empty `HOME`) passed on
+commit `84f2ebc`, 21 passed and 0 failed, in 31 minutes beside the release
+run (and on `d8c5cf8` in 32 minutes).
+
+The figures below come from the tenth run (commit `d8c5cf8`), unless a
+row names another run; they equal the ninth run's, and the slice's and
+releases 1.2's and 1.3's the seventh run's. The RTL of release 1.2 is
+frozen at commit `0bcbbca`, and the changes of releases 1.3 and 1.4 to it are the patches `eco/long_flag.patch` and
 `eco/load_reset.patch`, applied in that order. The outline is fixed at
 2,959.68 by 1,670.76 um (4.945 mm2), derived in the specification's
 Floorplan section.
@@ -103,7 +106,11 @@ slice's `col_first`, `part_valid` and `cfg_load` say what the design does,
 and the reference model sets `height` alone for an early beat after the
 last line. The floorplan check counts a spare flop that a change has put to
 use like any other flop. Every project check refused its faulty input on
-the ninth run's build, for releases 1.2, 1.3 and 1.4 (`runs/release_run`).
+the tenth run's build, for releases 1.2, 1.3 and 1.4 (`runs/release_run`).
+Each ECO stage now waits for its patched copy, so an empty build runs it
+once (tenth run). Release 1.4's bench now also places a second load made
+while beats still pass, and holds `ring_busy`'s fall to the load
+(`runs/load_reset_bench`).
 Release 1.3's closures stand:
 its worst setup path traced (`runs/top_setup_trace`), the skew's rise
 traced (`runs/clock_skew_trace`), the frozen outline held by `make
@@ -130,12 +137,7 @@ and fast corners up to each slice's port (`make ring-reset-timing`), not
 judged by a check. The ports place a load made while beats still pass
 only to within two ring edges, so a fault that moves it by two pixel
 cycles or less would escape the tests; the faults that move it further
-are caught (`runs/load_reset_bench`, *A load while beats still pass*). The ECO stages of
-releases 1.3 and 1.4 read their patched copy's design description, which
-`make` does not write before them, so in an empty build each stage runs
-once more after its release's sign-off; in the ninth run both second runs
-gave the signed-off databases again, digest for digest, and the order of
-the targets is not yet mended.
+are caught (`runs/load_reset_bench`, *A load while beats still pass*).
 The merged GDS of releases 1.2, 1.3 and 1.4, where the slices and SRAMs
 are drawn, matches a netlist written from the routed databases under the
 kit's KLayout LVS deck (`make merged-lvs`, `runs/merged_lvs`). The kit's
